@@ -346,7 +346,8 @@ Flush timer
 
 A context's timer restarts whenever a cell for it is accepted. When a context
 has gone ``FLUSH_TIMEOUT`` cycles without an accepted cell and its open segment
-is not empty, its segment is closed as flushed within 64 cycles. A flush is
+is not empty, its segment is closed as flushed within 64 cycles. This bound
+holds for a ``FLUSH_TIMEOUT`` of 64 or more, the range that is supported. A flush is
 cancelled when a cell for the same context is accepted in the cycle before the
 flush would close it, since that cell restarts the timer. A ``FLUSH_TIMEOUT``
 of 0 turns flushing off.
@@ -359,9 +360,10 @@ Rate and latency
 
 With ``out_ready`` held high, no register access and no flush, the CFT accepts
 one legacy cell in every cycle for any mix of contexts and payload lengths,
-indefinitely. A legacy cell that closes a full segment while the ready queue
-and the egress are idle has its new cell's beat 0 on ``out_data`` at most 13
-cycles after the cycle in which it was on ``in_data``.
+indefinitely. A legacy cell that closes a full segment while the input buffer, the ready
+queue and the egress are empty, and no register access or flush takes a slot,
+has its new cell's beat 0 on ``out_data`` at most 13 cycles after the cycle in
+which it was on ``in_data``.
 
 Register port
 -------------
@@ -372,7 +374,9 @@ performs the access and raises ``reg_ack``, with ``reg_rdata`` valid for a
 read. The requester then lowers ``reg_req``, and the CFT lowers ``reg_ack``.
 A new request may start once ``reg_ack`` is low. Every access is
 acknowledged, including those to unused addresses, which read 0 and ignore
-writes.
+writes. While both domains are out of reset, ``reg_ack`` rises at most 12
+``clk_reg`` cycles after ``reg_req`` rises, and falls at most 4 cycles after
+``reg_req`` falls, whatever the ingress traffic.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +409,7 @@ writes.
    * - 0x004
      - ``MAP_STAGE``
      - RW
-     - Bits 31:0 of the next map entry to be written.
+     - Bits 31:0 of the next map entry to be written. Not reset.
    * - 0x010
      - ``CELLS_RECEIVED``
      - R
@@ -441,7 +445,9 @@ writes.
      - Read: bits 63:32 of entry ``i``. Write: writes entry ``i`` with the
        data as bits 63:32 and ``MAP_STAGE`` as bits 31:0.
 
-Counters are 32 bits, wrap, and are cleared by a core reset.
+Counters are 32 bits, wrap, and are cleared by a core reset. A counter read
+returns the count at the start of the access in the core. ``reg_rdata`` is
+undefined after a write.
 
 Where requests meet
 -------------------
@@ -453,8 +459,10 @@ Where requests meet
    * - Case
      - Outcome
    * - Map write against lookups of the same entry
-     - A cell sent after ``reg_ack`` rises uses the new entry. A cell sent
-       before ``reg_req`` rises uses the old one. Between the two, either.
+     - A cell sent after ``reg_ack`` rises uses the new entry. A cell whose
+       credit has returned before ``reg_req`` rises uses the old one. Any
+       other cell, including one that waits in the input buffer while the
+       pool is full, may use either.
    * - Map read against a map write
      - Both take a lookup slot and are performed in request order, so a read
        after an acknowledged write returns the written value.
@@ -476,21 +484,26 @@ Resets
 ------
 
 The two resets are independent. Each is synchronized to its own clock, and
-each must be held low for at least four cycles of its clock.
+each must be held low for at least four cycles of its clock. At power-up both
+are low, and ``rst_reg_n`` must have been low for four ``clk_reg`` cycles
+before ``rst_core_n`` rises.
 
 A core reset, alone or with the register reset, clears the pipeline, the
 staging pool, the ready queue, the contexts, the counters, ``CONTROL`` and
-``FLUSH_TIMEOUT``. While it is asserted, ``in_credit`` and ``out_valid`` are
-low. A cell cut short at the egress is not completed, and the east neighbor
+``FLUSH_TIMEOUT``. From the third ``clk_core`` edge after ``rst_core_n`` falls
+until the reset ends, ``in_credit`` and ``out_valid`` are low. The two edges
+before are taken by the reset synchronizer. A cell cut short at the egress is not completed, and the east neighbor
 drops it. The link layer's credit count is cleared by the same reset, and the
 link layer sends nothing until credits return. After the reset ends, the CFT
 writes every context's state (``CONTEXTS`` cycles), then sets ``READY``. It
 returns its ``IN_CREDITS`` credits, one per cycle, only once ``READY`` and
 ``MAP_ENABLE`` are both set. The map keeps its contents.
 
-A register reset alone abandons the access in flight: ``reg_ack`` is low while
-it is asserted, and a write in flight may or may not have been performed. It
-changes no core state. The register port never raises ``reg_ack`` while either
-domain is in reset. A request raised in the first ``clk_reg`` cycle after
-either reset ends is held until both domains are out of reset and is then
-performed normally.
+A register reset alone abandons the access in flight: ``reg_ack`` is low from
+the third ``clk_reg`` edge after ``rst_reg_n`` falls until the reset ends, and a write in flight may or may not have been performed. It
+changes no core state. The register port does not raise ``reg_ack`` while either
+domain is in reset, except that an access already performed may still be
+acknowledged on the first three ``clk_reg`` edges after ``rst_core_n`` falls.
+A write that meets a core reset leaves either the written value or the reset
+value. A request raised in the first ``clk_reg`` cycle after either reset ends
+is held until both domains are out of reset and is then performed normally.

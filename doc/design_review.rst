@@ -1,0 +1,140 @@
+Design review
+=============
+
+The design was reviewed before any RTL was written, from the requirements and
+the design alone, by engineers who had no part in it. Each finding was shown
+with a concrete failing case. The design in this manual includes every fix.
+Findings that duplicated an earlier one are listed under it. The bench runs
+named below are self-checking against the reference model, and the layout
+items are checked in the first full pass of the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1, B3
+     - With a fixed ring of 512 bytes per context, eight contexts fed in
+       rotation become ready together at 270 bytes. The last waits behind
+       seven cells, its ring fills and the ingress stops for 18 cycles, so the
+       rate falls to 0.876 cells per cycle (0.81 over 32 contexts). Two
+       contexts that become ready one cycle apart fail the same way.
+     - Serious
+     - The staging buffer is one pool of 256 rows with next-row links and a
+       free bitmap, and each context holds a chain. The pool bound and the
+       flush-timeout floor are derived in Design (Staging pool and row
+       chains, Flush timer and the lookup slot).
+     - ``adversarial`` with both patterns and ``workload`` with random mixes,
+       each printing ``FIGURE accepted_per_cycle``, held to at least 1.0.
+   * - O2
+     - Withholding credits cannot stop a cell that finds no room in I3,
+       because its credit and those of the cells ahead were granted earlier
+       and I1 to I3 cannot stall. The cell is dropped or overwrites unread
+       bytes. ``out_ready`` held low reaches the same case.
+     - Serious
+     - Admission at the input buffer's output reserves rows and queue entries
+       for the cell and every cell in I1 to I3, and the buffer absorbs the
+       rest while credits stop.
+     - ``backpressure``, ``out_ready`` held low for thousands of cycles under
+       full traffic, with no loss and no credit overrun.
+   * - O3, L2
+     - A flush one slot behind a cell of the same context reads window 0 on
+       the edge that writes the cell's bytes, so beat 0 and the CRC-32 carry
+       stale data.
+     - Serious
+     - The flush is cancelled in I3 when the forwarding select hits, and the
+       cell restarts the timer.
+     - ``flush``, a timer expiring one cycle after a cell of the same
+       context.
+   * - O4
+     - With only context numbers in the ready queue, a context queued twice
+       before its first cell is read gets its first header from state that
+       has moved on to the second cell, with the wrong sequence and packet
+       start.
+     - Serious
+     - Each queue entry carries its cell's header fields, captured in I3.
+     - ``adversarial``, a context queued twice, checked against the model.
+   * - O5
+     - Window 3 is read on the edge that writes other bytes of the same lane
+       word for the next segment (bytes 232 to 235 needed, 238 and 239
+       written).
+     - Minor
+     - None needed. The read returns the old word, and the bytes it needs
+       were written one edge earlier. The macro models follow this rule.
+     - ``adversarial``, one context at full rate.
+   * - L1
+     - A core reset alone in mid-traffic leaves stale pointers and open
+       packets in the context macro, credits with the link layer that the
+       buffer no longer has, a cell sent during reset lost without a count,
+       cells routed by the random map of power-up, and half a cell at the east
+       neighbour.
+     - Serious
+     - No transfer during reset, a sweep of the context words after release,
+       credits only after the sweep and after software sets ``MAP_ENABLE``,
+       the link layer's credit count cleared by the same reset, and the east
+       neighbour dropping a cell cut short.
+     - ``resets``, a core reset alone in mid-traffic, an access in the first
+       cycle after release, and power-up with a random map.
+   * - L3
+     - When credits exceed the credit loop, withholding one credit never
+       yields an idle slot under sustained traffic, so a map access (and
+       ``reg_ack``) or a flush waits without bound.
+     - Serious
+     - A map access or a flush takes a slot by holding the input buffer's
+       output for one cycle.
+     - ``slots``, map accesses and flushes under full traffic, each completed
+       within its bound.
+   * - L4
+     - ASAP7 scan flops have no reset pin, and the only flop with an
+       asynchronous clear has no scan equivalent, so asynchronous resets
+       either leave flops out of the chains or lose their reset.
+     - Serious
+     - Every reset is synchronous, from one reset synchronizer per domain,
+       whose two flops are the only non-scan flops.
+     - ``resets``, and the scan shift simulation through every chain.
+   * - L5
+     - A header drop inside an open packet cannot name its destination, so no
+       packet is marked, and one leaves 54 bytes short under a good CRC-32.
+     - Serious
+     - A header drop marks every context with an open packet bad.
+     - ``errors``, a header drop inside open packets of several contexts.
+   * - B1
+     - Sign-off adds the stated macro power to each macro's Liberty power,
+       which is 5.85 mW for a staging macro whose clocks run in every cycle,
+       so the macros take up to 128 mW against the 25.5 mW of the added
+       figures alone.
+     - Serious
+     - The grid is sized for the sum, and the staging macro clocks are gated
+       by their enables.
+     - Sign-off power and IR run at SS in the first full pass.
+   * - B2
+     - The north row with the map, the context macro and eight staging macros,
+       each with its own channel, is 149.7 um wide against a core of 136 um.
+     - Serious
+     - The context macro is stacked under the map with one shared channel, so
+       the row is 133.6 um wide, and the south row is shifted to keep each
+       lane's macros in one column.
+     - Floorplan run.
+   * - B4
+     - The logic budget of 880 ps left out the scan flop's clock-to-output of
+       103 ps and setup of 40 ps.
+     - Minor
+     - 730 ps flop to flop and 680 ps into a macro.
+     - Placed timing at SS.
+   * - B5
+     - The staging macros have a typical view only, like the other two, so a
+       flow that derates only the map and context macros is optimistic.
+     - Minor
+     - All three masters are derated by 10% in the flow as in sign-off.
+     - Placed timing at SS, compared with sign-off timing.
+   * - B6
+     - The flop estimate disagreed with the widths of the units (the input
+       buffer and the rotator stages alone exceeded half of it).
+     - Minor
+     - The estimate is rebuilt unit by unit from the widths, and the first
+       synthesis replaces it.
+     - First synthesis cell and area report.

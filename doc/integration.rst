@@ -1,0 +1,226 @@
+Integration notes
+=================
+
+The CFT is delivered as a hard block for the column between a legacy link
+layer on its west side and the new fabric's east neighbour across a channel.
+The chip carries twelve of them, one per legacy link group. This chapter gives
+what the chip needs to place, connect, clock and supply the block. Figures that
+only layout can give are marked as still to be filled, and the table at the end
+lists them.
+
+Outline and supplies
+--------------------
+
+The block is a rectangle 1.3 times as tall as it is wide. Its estimated size is
+163 x 212 um to 168 x 218 um. The exact outline comes from the floorplan run
+and is given in the LEF view. Signals inside the block use M1 to M7. M8 and M9
+carry power, and the block's supply pins are its VDD and VSS straps on M9.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 60 24
+
+   * - Edge
+     - Pins in order
+     - Layers
+   * - West, north to south
+     - ``in_valid``, ``in_credit``, ``in_data[0]`` to ``in_data[511]``. The
+       pins lie between the south strip and the map and context macros, so
+       the north-west corner has none.
+     - M4 and M6, alternating
+   * - East, north to south
+     - ``out_valid``, ``out_ready``, ``out_first``, ``out_data[0]`` to
+       ``out_data[511]``, between the two rows of staging macros.
+     - M4 and M6, alternating
+   * - South, west to east
+     - ``reg_req``, ``reg_write``, ``reg_addr[0]`` to ``reg_addr[11]``,
+       ``reg_wdata[0]`` to ``reg_wdata[31]``, ``reg_ack``, ``reg_rdata[0]``
+       to ``reg_rdata[31]``, then ``rst_reg_n``, ``clk_reg``, ``clk_core``
+       and ``rst_core_n`` at the middle of the edge, then ``scan_en``,
+       ``scan_in[0]`` to ``scan_in[16]``, ``scan_out[0]`` to
+       ``scan_out[16]``.
+     - M5 and M7, alternating
+
+Byte ``k`` of ``in_data`` and ``out_data`` is bits ``8k`` to ``8k+7``, so byte 0
+is at the north end of both edges. The pin coordinates are in the LEF view
+from the floorplan run.
+
+Clocks and timing
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - Functional
+     - Scan shift
+     - Notes
+   * - ``clk_core``
+     - 941 ps
+     - 10 ns
+     - Enters at the middle of the south edge. Every ``in_`` and ``out_``
+       port is timed to it.
+   * - ``clk_reg``
+     - 5 ns
+     - 10 ns
+     - Asynchronous to ``clk_core``. Times the ``reg_`` ports and scan
+       chain 16.
+
+``scan_en`` must be held low in functional operation. It is also the test
+enable of every clock gate, so the macro contents are lost during shift.
+
+The port figures below are measured from the mean arrival of the clock at the
+block's registers. The chip's clock tree must deliver each clock to the block's
+pin early by the block's insertion delay, which the Liberty view states after
+the clock tree run. Every port has a minimum delay of 0, so the chip may change
+an input right at the clock edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Ports
+     - Figure
+     - Meaning
+   * - ``in_valid``, ``in_data``
+     - 380 ps
+     - The link layer drives them within 380 ps of the edge.
+   * - ``in_credit``
+     - 380 ps
+     - The link layer has 380 ps of the cycle after the pin.
+   * - ``out_valid``, ``out_first``, ``out_data``
+     - 470 ps
+     - The east neighbour has 470 ps of the cycle after the pin.
+   * - ``out_ready``
+     - 470 ps
+     - The east neighbour drives it within 470 ps of the edge.
+   * - ``reg_`` inputs and outputs
+     - 2.25 ns
+     - The same figure in each direction, on ``clk_reg``.
+
+Every port that switches is registered inside the block, and ``out_ready``
+feeds a single flop.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_reg_n`` are active low, asynchronous at the pins and
+synchronized inside by two flops each. Each must be held low for at least four
+cycles of its own clock. The block's flops follow a reset pin two cycles late,
+so its outputs change on the third rising edge after the pin falls.
+
+After a core reset, the link layer's credit count must be cleared by the same
+reset and start at zero, and the east neighbour must drop a cell that the
+reset cut short. Software loads the map and then sets ``MAP_ENABLE``. The block
+returns its credits only after its context sweep (``CONTEXTS`` cycles) and
+once ``MAP_ENABLE`` is set. The map keeps its contents through a core reset
+and holds arbitrary values at power-up. A register reset alone changes no core
+state.
+
+Flow control and latency
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Value
+     - Use
+   * - Input credits (``IN_CREDITS``)
+     - 4
+     - The link layer's credit count after reset, returned one per cycle.
+   * - Contexts (``CONTEXTS``)
+     - 32
+     - Design estimate, confirmed by the first synthesis (24 to 32 allowed).
+   * - Latency from ``in_data`` to beat 0 on ``out_data``
+     - 13 cycles
+     - For the neighbours' buffers. It holds when the ready queue and the
+       egress are idle.
+   * - Sustained input rate
+     - 1 cell per cycle
+     - With ``out_ready`` high, no register access and no flush.
+
+A credit returned in one cycle may be used in the next. The four beats of a new
+cell leave in consecutive cycles while ``out_ready`` is high.
+
+Register port
+-------------
+
+The register port is a four-phase handshake on ``clk_reg``. The requester
+drives ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` from
+``clk_reg`` and keeps them stable while ``reg_req`` is high. Each access crosses
+into the core clock and back through two-flop synchronizers, and a map access
+also waits for one lookup slot in the core. The time from ``reg_req`` to
+``reg_ack`` is measured by the ``registers`` bench run. The register map is in
+the Interface chapter (Register port).
+
+Power
+-----
+
+Static IR drop inside the block is held within 3% per rail at SS (18.9 mV at
+0.63 V), measured from the block's M9 straps. The drop of the chip's grid up to
+those straps adds to it, so the chip's own budget must leave room for the
+block's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Item
+     - Power
+     - Status
+   * - Each staging macro, clocks running in every cycle, with the 1.5 mW
+       added in sign-off
+     - 7.35 mW
+     - Estimate, typical-only model
+   * - Map macro, with the 1.0 mW added
+     - 3.99 mW
+     - Estimate, typical-only model
+   * - Context macro, with the 0.5 mW added
+     - 6.35 mW
+     - Estimate, typical-only model
+   * - All 18 macros
+     - 127.9 mW
+     - Estimate, upper bound
+   * - Standard cells at the sustained workload
+     - to be filled
+     - Sign-off power run at SS
+   * - Block total
+     - to be filled
+     - Sign-off power run at SS
+
+Deliverables
+------------
+
+The block is handed over as two databases, A0 on the base rules and B0 after
+the hold and transition ECO, each with GDS, LEF, Liberty, netlist, SPEF and SDC
+views built by ``make``, together with the ECO script and its limits. The B0
+ECO changes no pin, flop, macro or clock-tree cell, so the views differ only in
+timing and in the cells that the ECO touched.
+
+Still to be filled
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Source
+   * - Outline and pin coordinates
+     - Floorplan run
+   * - ``CONTEXTS`` and cell counts
+     - First synthesis
+   * - Clock insertion delay of ``clk_core`` and ``clk_reg``
+     - Clock tree run, in the Liberty view
+   * - Standard-cell and total power, measured IR drop
+     - Sign-off power and IR run at SS
+   * - Measured worst latency and lowest rate
+     - ``latency`` and ``workload`` bench runs
+   * - Time from ``reg_req`` to ``reg_ack``
+     - ``registers`` bench run

@@ -1,0 +1,757 @@
+package cft_model_pkg;
+
+  localparam int CONTEXTS = 32;
+  localparam int IN_CREDITS = 4;
+  localparam int PAYLOAD_BYTES = 54;
+  localparam int SEGMENT_BYTES = 236;
+  localparam int NEW_CELL_BYTES = 256;
+  localparam int STAGING_ROWS = 256;
+  localparam int LATENCY_LIMIT = 13;
+  localparam int FLUSH_WINDOW = 64;
+  localparam int FLUSH_TIMEOUT_RESET = 2048;
+  localparam int TIMEOUT_WRITE_SPAN = 70;
+  localparam bit [31:0] ID_VALUE = 32'h4346_5401;
+
+  localparam bit [11:0] ADDR_ID = 12'h000;
+  localparam bit [11:0] ADDR_CONTROL = 12'h001;
+  localparam bit [11:0] ADDR_FLUSH_TIMEOUT = 12'h002;
+  localparam bit [11:0] ADDR_STATUS = 12'h003;
+  localparam bit [11:0] ADDR_MAP_STAGE = 12'h004;
+  localparam bit [11:0] ADDR_CELLS_RECEIVED = 12'h010;
+  localparam bit [11:0] ADDR_CELLS_SENT = 12'h011;
+  localparam bit [11:0] ADDR_DROP_HEADER = 12'h012;
+  localparam bit [11:0] ADDR_DROP_MAP = 12'h013;
+  localparam bit [11:0] ADDR_DROP_PAYLOAD = 12'h014;
+  localparam bit [11:0] ADDR_FLUSHES = 12'h015;
+  localparam bit [11:0] ADDR_MAP = 12'h800;
+
+  typedef bit [7:0] new_cell_t [NEW_CELL_BYTES];
+
+  typedef enum int {
+    FATE_ACCEPTED,
+    FATE_HEADER,
+    FATE_UNMAPPED,
+    FATE_DISABLED,
+    FATE_PAYLOAD
+  } fate_t;
+
+  typedef enum int {
+    CARRY_NONE,
+    CARRY_MUST,
+    CARRY_MAY
+  } carry_t;
+
+  // codes, most significant bit first, no reflection
+
+  function automatic bit [7:0] crc8_byte(bit [7:0] crc, bit [7:0] data);
+    /* verilator no_inline_task */
+    bit [7:0] value;
+    value = crc ^ data;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      value = value[7] ? ((value << 1) ^ 8'h07) : (value << 1);
+    end
+    return value;
+  endfunction
+
+  function automatic bit [15:0] crc16_byte(bit [15:0] crc, bit [7:0] data);
+    /* verilator no_inline_task */
+    bit [15:0] value;
+    value = crc ^ {data, 8'h00};
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      value = value[15] ? ((value << 1) ^ 16'h1021) : (value << 1);
+    end
+    return value;
+  endfunction
+
+  function automatic bit [31:0] crc32_byte(bit [31:0] crc, bit [7:0] data);
+    /* verilator no_inline_task */
+    bit [31:0] value;
+    value = crc ^ {data, 24'h000000};
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      value = value[31] ? ((value << 1) ^ 32'h04C1_1DB7) : (value << 1);
+    end
+    return value;
+  endfunction
+
+  function automatic bit [7:0] legacy_byte(bit [511:0] data, int index);
+    /* verilator no_inline_task */
+    return data[8*index +: 8];
+  endfunction
+
+  function automatic bit [7:0] hec_of(bit [511:0] data);
+    /* verilator no_inline_task */
+    bit [7:0] crc;
+    crc = 8'h00;
+    for (int index = 0; index < 7; index++) begin
+      crc = crc8_byte(crc, legacy_byte(data, index));
+    end
+    return crc;
+  endfunction
+
+  function automatic bit [15:0] payload_crc_of(bit [511:0] data);
+    /* verilator no_inline_task */
+    bit [15:0] crc;
+    crc = 16'hFFFF;
+    for (int index = 8; index < 62; index++) begin
+      crc = crc16_byte(crc, legacy_byte(data, index));
+    end
+    return crc;
+  endfunction
+
+  function automatic bit [15:0] header_crc_of(new_cell_t new_cell);
+    /* verilator no_inline_task */
+    bit [15:0] crc;
+    crc = 16'hFFFF;
+    for (int index = 0; index < 14; index++) begin
+      crc = crc16_byte(crc, new_cell[index]);
+    end
+    return crc;
+  endfunction
+
+  function automatic bit [31:0] trailer_crc_of(new_cell_t new_cell);
+    /* verilator no_inline_task */
+    bit [31:0] crc;
+    crc = 32'hFFFF_FFFF;
+    for (int index = 0; index < 252; index++) begin
+      crc = crc32_byte(crc, new_cell[index]);
+    end
+    return ~crc;
+  endfunction
+
+  // check values of "123456789"
+  function automatic string crc_self_test();
+    /* verilator no_inline_task */
+    string text;
+    bit [7:0] crc8;
+    bit [15:0] crc16;
+    bit [31:0] crc32;
+    text = "123456789";
+    crc8 = 8'h00;
+    crc16 = 16'hFFFF;
+    crc32 = 32'hFFFF_FFFF;
+    for (int index = 0; index < text.len(); index++) begin
+      crc8 = crc8_byte(crc8, text[index]);
+      crc16 = crc16_byte(crc16, text[index]);
+      crc32 = crc32_byte(crc32, text[index]);
+    end
+    crc32 = ~crc32;
+    if (crc8 != 8'hF4) begin
+      return $sformatf("CRC-8 of \"123456789\" is 0x%02h, expected 0xF4", crc8);
+    end
+    if (crc16 != 16'h29B1) begin
+      return $sformatf("CRC-16 of \"123456789\" is 0x%04h, expected 0x29B1", crc16);
+    end
+    if (crc32 != 32'hFC89_1918) begin
+      return $sformatf("CRC-32 of \"123456789\" is 0x%08h, expected 0xFC891918", crc32);
+    end
+    return "";
+  endfunction
+
+  // legacy cell fields
+
+  function automatic bit [511:0] seal_cell(bit [511:0] data);
+    /* verilator no_inline_task */
+    bit [511:0] sealed;
+    bit [15:0] crc;
+    sealed = data;
+    sealed[8*7 +: 8] = hec_of(sealed);
+    crc = payload_crc_of(sealed);
+    sealed[8*62 +: 8] = crc[15:8];
+    sealed[8*63 +: 8] = crc[7:0];
+    return sealed;
+  endfunction
+
+  function automatic bit [511:0] make_cell(bit [7:0] destination, bit sop, bit eop, int length);
+    /* verilator no_inline_task */
+    bit [511:0] data;
+    for (int word = 0; word < 16; word++) begin
+      data[32*word +: 32] = $urandom();
+    end
+    data[8*0 +: 8] = destination;
+    data[8*1 +: 8] = {data[8*1+2 +: 6], eop, sop};
+    data[8*2 +: 8] = {data[8*2+6 +: 2], 6'(length)};
+    return seal_cell(data);
+  endfunction
+
+  function automatic bit [63:0] make_entry(bit valid, bit enable, int context_number, bit [15:0] destination, bit [31:0] template_word);
+    /* verilator no_inline_task */
+    bit [63:0] entry;
+    entry = {$urandom(), $urandom()};
+    entry[63] = valid;
+    entry[62] = enable;
+    entry[52:48] = 5'(context_number);
+    entry[47:16] = template_word;
+    entry[15:0] = destination;
+    return entry;
+  endfunction
+
+  class stream_item;
+    bit is_cell;
+    bit sop;
+    bit marks_bad;
+    int length;
+    bit [7:0] payload[PAYLOAD_BYTES];
+    bit [15:0] destination;
+    bit [31:0] template_word;
+    longint index;
+    longint cycle;
+    int context_number;
+    bit delivered;
+    int delivered_sequence;
+    int delivered_offset;
+
+    function new();
+      is_cell = 0;
+      context_number = 0;
+      delivered = 0;
+      sop = 0;
+      marks_bad = 0;
+      length = 0;
+      destination = 0;
+      template_word = 0;
+      index = 0;
+      cycle = 0;
+    endfunction
+  endclass
+
+  // Segments are matched lazily: the bytes of each context wait here until the
+  // new cell that carries them is seen, because a flush cut is only known then.
+  class context_stream;
+    stream_item items[$];
+    int head_used;
+    int pending_bytes;
+    bit open;
+    carry_t carry;
+    bit [15:0] sequence_number;
+    longint last_cycle;
+
+    function new();
+      clear();
+    endfunction
+
+    function void clear();
+      items.delete();
+      head_used = 0;
+      pending_bytes = 0;
+      open = 0;
+      carry = CARRY_NONE;
+      sequence_number = 0;
+      last_cycle = 0;
+    endfunction
+
+    function void mark_bad();
+      stream_item item;
+      item = new();
+      item.is_cell = 0;
+      items.push_back(item);
+    endfunction
+  endclass
+
+  class cft_model;
+    bit [63:0] map_entry[256];
+    bit map_known[256];
+    context_stream streams[CONTEXTS];
+
+    int unsigned received;
+    int unsigned dropped_header;
+    int unsigned dropped_map;
+    int unsigned dropped_payload;
+    int unsigned cells_sent;
+    int unsigned flushes;
+
+    int unsigned accepted_total;
+    int unsigned full_cells;
+    int unsigned flushed_cells;
+    int unsigned bad_cells;
+    int unsigned started_cells;
+
+    longint cell_index;
+    longint last_full_closing;
+    longint timeout_from[$];
+    int timeout_value[$];
+
+    longint last_closing_cycle;
+    longint last_closing_index;
+
+    // Largest difference in input buffer wait between two cells that the
+    // bench can vouch for, or -1 when backpressure leaves it unbounded.
+    int wait_spread;
+
+    // recent accepted cells of every context, for locating misplaced bytes
+    stream_item recent[$];
+
+    function new();
+      for (int index = 0; index < 256; index++) begin
+        map_entry[index] = 0;
+        map_known[index] = 0;
+      end
+      for (int number = 0; number < CONTEXTS; number++) begin
+        streams[number] = new();
+      end
+      accepted_total = 0;
+      full_cells = 0;
+      flushed_cells = 0;
+      bad_cells = 0;
+      started_cells = 0;
+      cell_index = 0;
+      wait_spread = -1;
+      core_reset(0);
+    endfunction
+
+    function void core_reset(longint cycle);
+      for (int number = 0; number < CONTEXTS; number++) begin
+        streams[number].clear();
+      end
+      received = 0;
+      dropped_header = 0;
+      dropped_map = 0;
+      dropped_payload = 0;
+      cells_sent = 0;
+      flushes = 0;
+      last_full_closing = -1;
+      set_timeout(cycle, FLUSH_TIMEOUT_RESET);
+    endfunction
+
+    function void write_map(int index, bit [63:0] value);
+      map_entry[index] = value;
+      map_known[index] = 1;
+    endfunction
+
+    function void forget_map(int index);
+      map_known[index] = 0;
+    endfunction
+
+    // A write is recorded from its request, and the old value stays possible
+    // for the longest request-to-acknowledge time (12 clk_reg cycles).
+    function void set_timeout(longint cycle, int value);
+      timeout_from.push_back(cycle);
+      timeout_value.push_back(value);
+    endfunction
+
+    function int shortest_timeout(longint from_cycle, longint to_cycle);
+      int shortest;
+      shortest = 0;
+      for (int index = 0; index < timeout_from.size(); index++) begin
+        bit overlaps;
+        longint end_cycle;
+        end_cycle = (index + 1 < timeout_from.size()) ? timeout_from[index + 1] + TIMEOUT_WRITE_SPAN : to_cycle;
+        overlaps = (timeout_from[index] <= to_cycle) && (end_cycle >= from_cycle);
+        if (overlaps && timeout_value[index] != 0) begin
+          if (shortest == 0 || timeout_value[index] < shortest) begin
+            shortest = timeout_value[index];
+          end
+        end
+      end
+      return shortest;
+    endfunction
+
+    function bit entry_mapped(int destination);
+      bit [63:0] entry;
+      entry = map_entry[destination];
+      return entry[63] && (int'(entry[52:48]) < CONTEXTS);
+    endfunction
+
+    function int entry_context(int destination);
+      bit [63:0] entry;
+      entry = map_entry[destination];
+      return int'(entry[52:48]);
+    endfunction
+
+    function int pending_bytes(int number);
+      return streams[number].pending_bytes;
+    endfunction
+
+    function int pending_total();
+      int total;
+      total = 0;
+      for (int number = 0; number < CONTEXTS; number++) begin
+        total += streams[number].pending_bytes;
+      end
+      return total;
+    endfunction
+
+    function bit packet_open(int number);
+      return streams[number].open;
+    endfunction
+
+    // cell checks in the specified order; the first failing one decides
+    function fate_t receive(bit [511:0] data, longint cycle, output string message);
+      bit [7:0] destination;
+      bit [7:0] flags;
+      int length;
+      bit [63:0] entry;
+      int number;
+      context_stream stream;
+      stream_item item;
+
+      message = "";
+      received++;
+      destination = legacy_byte(data, 0);
+      flags = legacy_byte(data, 1);
+      length = int'(data[8*2 +: 6]);
+
+      if (hec_of(data) != legacy_byte(data, 7) || length == 0 || length > PAYLOAD_BYTES) begin
+        dropped_header++;
+        for (int other = 0; other < CONTEXTS; other++) begin
+          if (streams[other].open) begin
+            streams[other].mark_bad();
+          end
+        end
+        return FATE_HEADER;
+      end
+
+      if (!map_known[destination]) begin
+        message = $sformatf("stimulus sent a cell to map entry %0d, whose contents the model does not know", destination);
+      end
+      entry = map_entry[destination];
+      if (!entry_mapped(destination)) begin
+        dropped_map++;
+        return FATE_UNMAPPED;
+      end
+
+      number = entry_context(destination);
+      stream = streams[number];
+      if (!entry[62]) begin
+        dropped_map++;
+        if (stream.open) begin
+          stream.mark_bad();
+        end
+        return FATE_DISABLED;
+      end
+
+      if (payload_crc_of(data) != {legacy_byte(data, 62), legacy_byte(data, 63)}) begin
+        dropped_payload++;
+        if (stream.open) begin
+          stream.mark_bad();
+        end
+        return FATE_PAYLOAD;
+      end
+
+      item = new();
+      item.is_cell = 1;
+      item.sop = flags[0];
+      item.marks_bad = (flags[0] && stream.open) || (!flags[0] && !stream.open);
+      item.length = length;
+      for (int index = 0; index < length; index++) begin
+        item.payload[index] = legacy_byte(data, 8 + index);
+      end
+      item.destination = entry[15:0];
+      item.template_word = entry[47:16];
+      item.index = cell_index;
+      item.cycle = cycle;
+      item.context_number = number;
+      cell_index++;
+      stream.items.push_back(item);
+      recent.push_back(item);
+      if (recent.size() > 4096) begin
+        void'(recent.pop_front());
+      end
+      stream.pending_bytes += length;
+      stream.open = !flags[1];
+      stream.last_cycle = cycle;
+      accepted_total++;
+      return FATE_ACCEPTED;
+    endfunction
+
+    // checks one new cell; returns an empty string when it matches
+    function string check_cell(new_cell_t new_cell, longint cycle);
+      bit [15:0] header_crc;
+      bit [31:0] trailer_crc;
+      int length;
+      int start;
+      bit bad;
+      bit flushed;
+      int number;
+      bit [15:0] sequence_number;
+      context_stream stream;
+      int target;
+      int got;
+      int expected_start;
+      bit inside_bad;
+      bit [15:0] expected_destination;
+      bit [31:0] expected_template;
+      longint closing_index;
+      longint closing_cycle;
+      bit [7:0] expected_payload[SEGMENT_BYTES];
+      int trailing_marks;
+      string where;
+      longint segment_cycles[$];
+
+      length = new_cell[8];
+      start = new_cell[9];
+      bad = new_cell[10][0];
+      flushed = new_cell[10][1];
+      number = new_cell[11][4:0];
+      sequence_number = {new_cell[6], new_cell[7]};
+      where = $sformatf("new cell of context %0d sequence %0d", number, sequence_number);
+
+      // format
+      header_crc = header_crc_of(new_cell);
+      if ({new_cell[14], new_cell[15]} != header_crc) begin
+        return $sformatf("%s: header CRC-16 bytes 14,15 are 0x%02h%02h, expected 0x%04h", where, new_cell[14], new_cell[15], header_crc);
+      end
+      trailer_crc = trailer_crc_of(new_cell);
+      if ({new_cell[252], new_cell[253], new_cell[254], new_cell[255]} != trailer_crc) begin
+        return $sformatf("%s: CRC-32 bytes 252 to 255 are 0x%02h%02h%02h%02h, expected 0x%08h", where, new_cell[252], new_cell[253], new_cell[254], new_cell[255], trailer_crc);
+      end
+      if (new_cell[10][7:2] != 0) begin
+        return $sformatf("%s: flags byte 10 is 0x%02h, bits 7:2 must be 0", where, new_cell[10]);
+      end
+      if (new_cell[11][7:5] != 0) begin
+        return $sformatf("%s: byte 11 is 0x%02h, bits 7:5 must be 0", where, new_cell[11]);
+      end
+      if (number >= CONTEXTS) begin
+        return $sformatf("%s: context above CONTEXTS-1", where);
+      end
+      if (new_cell[12] != 0 || new_cell[13] != 0) begin
+        return $sformatf("%s: bytes 12,13 are 0x%02h%02h, expected 0", where, new_cell[12], new_cell[13]);
+      end
+      if (length < 1 || length > SEGMENT_BYTES) begin
+        return $sformatf("%s: length %0d outside 1 to 236", where, length);
+      end
+      for (int index = 16 + length; index < 252; index++) begin
+        if (new_cell[index] != 0) begin
+          return $sformatf("%s: padding byte %0d is 0x%02h, expected 0 (length %0d)", where, index, new_cell[index], length);
+        end
+      end
+      if (!flushed && length != SEGMENT_BYTES) begin
+        return $sformatf("%s: not flushed but length %0d, a full segment holds 236 bytes", where, length);
+      end
+      if (flushed && length == SEGMENT_BYTES) begin
+        return $sformatf("%s: flushed with 236 bytes, a segment that reaches 236 bytes closes full", where);
+      end
+
+      stream = streams[number];
+      if (sequence_number != stream.sequence_number) begin
+        return $sformatf("%s: sequence expected %0d", where, stream.sequence_number);
+      end
+      if (stream.pending_bytes < length) begin
+        return $sformatf("%s: length %0d (%s) but the context holds only %0d bytes not yet sent", where, length, flushed ? "flushed" : "full", stream.pending_bytes);
+      end
+
+      // cut the expected segment from the stream
+      target = length;
+      got = 0;
+      expected_start = 255;
+      inside_bad = (stream.carry == CARRY_MUST);
+      expected_destination = 0;
+      expected_template = 0;
+      closing_index = -1;
+      closing_cycle = 0;
+      while (got < target) begin
+        stream_item item;
+        int take;
+        item = stream.items[0];
+        if (!item.is_cell) begin
+          inside_bad = 1;
+          void'(stream.items.pop_front());
+          continue;
+        end
+        segment_cycles.push_back(item.cycle);
+        if (stream.head_used == 0) begin
+          item.delivered_sequence = stream.sequence_number;
+          item.delivered_offset = got;
+        end
+        if (stream.head_used == 0) begin
+          if (item.marks_bad) begin
+            inside_bad = 1;
+          end
+          if (item.sop && expected_start == 255) begin
+            expected_start = got;
+          end
+        end
+        take = item.length - stream.head_used;
+        if (take > target - got) begin
+          take = target - got;
+        end
+        for (int index = 0; index < take; index++) begin
+          expected_payload[got + index] = item.payload[stream.head_used + index];
+        end
+        got += take;
+        stream.head_used += take;
+        expected_destination = item.destination;
+        expected_template = item.template_word;
+        closing_index = item.index;
+        closing_cycle = item.cycle;
+        if (stream.head_used == item.length) begin
+          item.delivered = 1;
+          void'(stream.items.pop_front());
+          stream.head_used = 0;
+        end else if (flushed) begin
+          return $sformatf("%s: flushed length %0d ends inside a legacy cell (%0d of its %0d bytes); a flush closes only between cells", where, length, stream.head_used, item.length);
+        end
+      end
+      stream.pending_bytes -= length;
+
+      // payload
+      for (int index = 0; index < length; index++) begin
+        if (new_cell[16 + index] != expected_payload[index]) begin
+          return $sformatf("%s: payload byte %0d (cell byte %0d) is 0x%02h, expected 0x%02h; segment cells sent at cycles %s; %s", where, index, 16 + index, new_cell[16 + index], expected_payload[index],
+                           cycle_list(segment_cycles), locate(new_cell, 16 + index, length - index));
+        end
+      end
+      if ({new_cell[0], new_cell[1]} != expected_destination) begin
+        return $sformatf("%s: new destination 0x%02h%02h, expected 0x%04h", where, new_cell[0], new_cell[1], expected_destination);
+      end
+      if ({new_cell[2], new_cell[3], new_cell[4], new_cell[5]} != expected_template) begin
+        return $sformatf("%s: template 0x%02h%02h%02h%02h, expected 0x%08h", where, new_cell[2], new_cell[3], new_cell[4], new_cell[5], expected_template);
+      end
+      if (start != expected_start) begin
+        return $sformatf("%s: start %0d, expected %0d", where, start, expected_start);
+      end
+
+      // bad flag, with the drop events between a flush cut and the next cell undecided
+      if (inside_bad && !bad) begin
+        return $sformatf("%s: bad flag 0, expected 1", where);
+      end
+      if (!inside_bad && bad && stream.carry != CARRY_MAY) begin
+        trailing_marks = 0;
+        if (flushed) begin
+          while (trailing_marks < stream.items.size() && !stream.items[trailing_marks].is_cell) begin
+            trailing_marks++;
+          end
+        end
+        if (trailing_marks == 0) begin
+          return $sformatf("%s: bad flag 1, expected 0", where);
+        end
+      end
+      if (flushed) begin
+        bit carried_may;
+        carried_may = (stream.carry == CARRY_MAY) && !inside_bad;
+        trailing_marks = 0;
+        while (stream.items.size() > 0 && !stream.items[0].is_cell) begin
+          void'(stream.items.pop_front());
+          trailing_marks++;
+        end
+        if (trailing_marks == 0) begin
+          stream.carry = CARRY_NONE;
+        end else if (!bad) begin
+          stream.carry = CARRY_MUST;
+        end else if (inside_bad || carried_may || trailing_marks > 1) begin
+          stream.carry = CARRY_MAY;
+        end else begin
+          stream.carry = CARRY_NONE;
+        end
+      end else begin
+        stream.carry = CARRY_NONE;
+      end
+
+      // order and timing of closures
+      if (!flushed) begin
+        if (closing_index <= last_full_closing) begin
+          return $sformatf("%s: full segment closed by legacy cell %0d leaves after a full segment closed by later cell %0d", where, closing_index, last_full_closing);
+        end
+        last_full_closing = closing_index;
+        full_cells++;
+      end else begin
+        string message;
+        message = check_flush_timing(segment_cycles, stream, cycle);
+        if (message != "") begin
+          return $sformatf("%s: %s", where, message);
+        end
+        flushed_cells++;
+        flushes++;
+      end
+
+      if (bad) begin
+        bad_cells++;
+      end
+      if (start != 255) begin
+        started_cells++;
+      end
+      last_closing_cycle = closing_cycle;
+      last_closing_index = closing_index;
+      stream.sequence_number++;
+      cells_sent++;
+      return "";
+    endfunction
+
+    // A flush needs a cell of the segment followed by FLUSH_TIMEOUT cycles
+    // without an accepted cell; cells accepted after that expiry and before
+    // the close (at most 64 cycles on) join the flushed segment.
+    function string check_flush_timing(longint segment_cycles[$], context_stream stream, longint cycle);
+      longint next_cycle;
+      int timeout;
+      bit found;
+      timeout = shortest_timeout(segment_cycles[0], cycle);
+      if (timeout == 0) begin
+        return "flushed while FLUSH_TIMEOUT was 0";
+      end
+      if (cycle - segment_cycles[0] <= timeout) begin
+        return $sformatf("flushed %0d cycles after the send of its first cell, within FLUSH_TIMEOUT %0d", cycle - segment_cycles[0], timeout);
+      end
+      if (wait_spread < 0) begin
+        return "";
+      end
+      found = 0;
+      for (int position = 0; position < segment_cycles.size() && !found; position++) begin
+        if (position + 1 < segment_cycles.size()) begin
+          next_cycle = segment_cycles[position + 1];
+        end else if (stream.items.size() > 0 && stream.items[0].is_cell) begin
+          next_cycle = stream.items[0].cycle;
+        end else begin
+          next_cycle = cycle;
+        end
+        if (next_cycle - segment_cycles[position] >= timeout - wait_spread) begin
+          found = 1;
+          if (segment_cycles[segment_cycles.size() - 1] - segment_cycles[position] > timeout + FLUSH_WINDOW + wait_spread) begin
+            return $sformatf("flushed segment holds a cell sent %0d cycles after the expiry that closed it, beyond the closing window of %0d",
+                             segment_cycles[segment_cycles.size() - 1] - segment_cycles[position] - timeout, FLUSH_WINDOW);
+          end
+        end
+      end
+      if (!found) begin
+        return $sformatf("flushed, but no cell of the segment was followed by FLUSH_TIMEOUT %0d idle cycles (sends at cycles %s)", timeout, cycle_list(segment_cycles));
+      end
+      return "";
+    endfunction
+
+    function string cycle_list(longint cycles[$]);
+      string text;
+      text = "";
+      foreach (cycles[index]) begin
+        text = {text, (index == 0) ? "" : " ", $sformatf("%0d", cycles[index])};
+      end
+      return text;
+    endfunction
+
+    // names the recent stream bytes that match the received ones, to locate a misplaced copy
+    function string locate(new_cell_t new_cell, int first, int count);
+      string text;
+      int span;
+      span = (count < 8) ? count : 8;
+      text = "";
+      begin
+        for (int item_index = 0; item_index < recent.size(); item_index++) begin
+          stream_item item;
+          int number;
+          item = recent[item_index];
+          number = item.context_number;
+          for (int offset = 0; offset + span <= item.length; offset++) begin
+            bit match;
+            match = 1;
+            for (int index = 0; index < span && match; index++) begin
+              if (item.payload[offset + index] != new_cell[first + index]) begin
+                match = 0;
+              end
+            end
+            if (match) begin
+              if (item.delivered) begin
+                text = {text, $sformatf("received bytes match byte %0d of context %0d cell %0d (sent cycle %0d, %0d bytes), placed by the model at offset %0d of sequence %0d; ",
+                                        offset, number, item.index, item.cycle, item.length, item.delivered_offset, item.delivered_sequence)};
+              end else begin
+                text = {text, $sformatf("received bytes match byte %0d of context %0d cell %0d (sent cycle %0d, %0d bytes), not yet placed; ",
+                                        offset, number, item.index, item.cycle, item.length)};
+              end
+            end
+          end
+        end
+      end
+      if (text == "") begin
+        text = "received bytes match no recent cell";
+      end
+      return text;
+    endfunction
+  endclass
+
+endpackage

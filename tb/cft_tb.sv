@@ -1,0 +1,2028 @@
+`timescale 1ns/1ps
+
+module cft_tb;
+  import cft_model_pkg::*;
+
+  // An output flop cleared on the third edge after the reset pin falls is
+  // first seen low on the fourth, so edges one to three are not judged.
+  localparam int RESET_GRACE_EDGES = 3;
+  localparam int CORE_RESET_ACK_EDGES = 4;
+
+  // stated bounds
+  localparam int REG_RISE_LIMIT = 12;
+  localparam int REG_FALL_LIMIT = 4;
+  localparam real RESET_SETTLE_NS = 20.0;
+  localparam int REG_WAIT_LIMIT = 4000;
+  localparam int COUNT_LAG = 16;
+  localparam int ACCEPT_SLACK = 8;
+  localparam int FLUSH_EXIT_LIMIT = LATENCY_LIMIT;
+  localparam int HISTORY = 1024;
+  localparam int DRAIN_TIMEOUT = 64;
+
+  // The simulator runs non-blocking assignments of initial processes as
+  // blocking ones, so the register master drives its inputs after the edge.
+  localparam real DRIVE_DELAY_NS = 0.2;
+
+  typedef enum int {
+    READY_ALWAYS,
+    READY_RANDOM,
+    READY_LOW,
+    READY_BURSTS
+  } ready_mode_t;
+
+  typedef enum int {
+    LENGTH_RANDOM,
+    LENGTH_FULL,
+    LENGTH_MOSTLY_FULL,
+    LENGTH_SHORT
+  } length_mode_t;
+
+  // ports
+  logic clk_core;
+  logic rst_core_n;
+  logic in_valid;
+  logic [511:0] in_data;
+  wire in_credit;
+  wire out_valid;
+  logic out_ready;
+  wire out_first;
+  wire [511:0] out_data;
+  logic clk_reg;
+  logic rst_reg_n;
+  logic reg_req;
+  logic reg_write;
+  logic [11:0] reg_addr;
+  logic [31:0] reg_wdata;
+  wire reg_ack;
+  wire [31:0] reg_rdata;
+  logic scan_en;
+  logic [16:0] scan_in;
+  wire [16:0] scan_out;
+
+  cft dut (
+    .clk_core(clk_core),
+    .rst_core_n(rst_core_n),
+    .in_valid(in_valid),
+    .in_data(in_data),
+    .in_credit(in_credit),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_first(out_first),
+    .out_data(out_data),
+    .clk_reg(clk_reg),
+    .rst_reg_n(rst_reg_n),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  cft_model model;
+  string test_name;
+  int seed;
+  real period_ns;
+  longint cycle_budget;
+  bit failed;
+  bit finished;
+
+  // run control
+  longint cycle;
+  int core_low_edges;
+  longint core_release_cycle;
+  int core_resets;
+  int reg_low_edges;
+  int core_low_reg_edges;
+  int reg_resets;
+  realtime last_release_ns;
+
+  // link layer
+  int credits;
+  int credits_returned;
+  bit map_enable_requested;
+  bit [511:0] send_queue[$];
+  longint cells_sent_total;
+  longint last_send_cycle;
+  bit traffic_on;
+  int mix_destinations[$];
+  int pattern[$];
+  int pattern_position;
+  length_mode_t length_mode;
+  int error_percent;
+  int protocol_percent;
+  int error_destinations[$];
+  int packet_left[CONTEXTS];
+  bit map_busy[256];
+  int fates[5];
+
+  // rate window
+  bit window_open;
+  longint window_cycles;
+  longint window_sent;
+  longint window_starved;
+
+  // east neighbor
+  ready_mode_t ready_mode;
+  int ready_percent;
+  int burst_left;
+  bit burst_level;
+  int beat_count;
+  new_cell_t assembled;
+  bit hold_pending;
+  bit [511:0] held_data;
+  bit held_first;
+  longint first_present;
+  bit first_seen;
+  longint cells_checked;
+  longint beat0_taken;
+  longint flushed_beat0_taken;
+  longint out_idle_cycles;
+
+  // latency probe
+  longint probe_index;
+  int latency_worst;
+  int latency_samples;
+
+  // flush watch
+  longint flush_watch[CONTEXTS];
+  bit flush_watch_timed[CONTEXTS];
+  int flush_watch_timeout;
+  int flush_watch_hits;
+  int flush_length[CONTEXTS];
+
+  // counter history, indexed by counter and cycle
+  localparam int COUNT_RECEIVED = 0;
+  localparam int COUNT_HEADER = 1;
+  localparam int COUNT_MAP = 2;
+  localparam int COUNT_PAYLOAD = 3;
+  localparam int COUNT_SENT = 4;
+  localparam int COUNT_FLUSHES = 5;
+  int unsigned history[6][HISTORY];
+
+  // register model
+  bit control_model;
+  int timeout_model;
+  bit [31:0] stage_model;
+  bit stage_known;
+  bit reg_checks_on;
+  int reg_accesses;
+  int reg_reads_checked;
+  int reg_ack_worst;
+  int map_accesses;
+  longint reg_req_cycle;
+  longint reg_ack_cycle;
+  bit reg_ack_previous;
+  bit reg_req_previous;
+  bit [31:0] reg_rdata_previous;
+
+  // failure and pass
+
+  // The caller stops here: the simulator lets a process run on after $finish.
+  task automatic fail(string message);
+    if (!failed) begin
+      failed = 1;
+      $display("BENCH FAIL test %s cycle %0d (%0t): %s", test_name, cycle, $time, message);
+    end
+    $finish;
+    forever begin
+      #1000;
+    end
+  endtask
+
+  task automatic require(bit condition, string message);
+    if (!condition) begin
+      fail(message);
+    end
+  endtask
+
+  // clocks
+  initial begin
+    int high_ps;
+    int low_ps;
+    clk_core = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.941;
+    end
+    high_ps = $rtoi(period_ns * 500.0 + 0.5);
+    low_ps = $rtoi(period_ns * 1000.0 + 0.5) - high_ps;
+    forever begin
+      #(real'(low_ps) / 1000.0);
+      clk_core = 1;
+      #(real'(high_ps) / 1000.0);
+      clk_core = 0;
+    end
+  end
+
+  initial begin
+    real phase_ns;
+    clk_reg = 0;
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    phase_ns = 0.4 + real'((seed * 977) % 2000) / 1000.0;
+    #(phase_ns);
+    forever begin
+      #2.5;
+      clk_reg = 1;
+      #2.5;
+      clk_reg = 0;
+    end
+  end
+
+  // core edge: monitors first, then the drivers for the next cycle
+  always @(posedge clk_core) begin
+    cycle = cycle + 1;
+    if (cycle > cycle_budget) begin
+      fail($sformatf("cycle budget of %0d core cycles exceeded", cycle_budget));
+    end
+    track_core_reset();
+    monitor_credit();
+    monitor_egress();
+    record_history();
+    check_flush_watch();
+    drive_ingress();
+    drive_ready();
+  end
+
+  always @(posedge clk_reg) begin
+    monitor_register_port();
+  end
+
+  task automatic track_core_reset();
+    if (!rst_core_n) begin
+      core_low_edges++;
+      if (core_low_edges == 1) begin
+        core_resets++;
+        model.core_reset(cycle);
+        credits = 0;
+        map_enable_requested = 0;
+        control_model = 0;
+        timeout_model = FLUSH_TIMEOUT_RESET;
+        beat_count = 0;
+        hold_pending = 0;
+        first_seen = 0;
+        beat0_taken = 0;
+        flushed_beat0_taken = 0;
+        for (int number = 0; number < CONTEXTS; number++) begin
+          packet_left[number] = 0;
+          flush_watch[number] = -1;
+        end
+      end
+    end else begin
+      if (core_low_edges > 0) begin
+        core_release_cycle = cycle;
+      end
+      core_low_edges = 0;
+    end
+  endtask
+
+  // link layer
+
+  task automatic monitor_credit();
+    if (core_low_edges > 0) begin
+      if (in_credit && core_low_edges > RESET_GRACE_EDGES) begin
+        fail("in_credit high while rst_core_n is low");
+      end
+      return;
+    end
+    if (!in_credit) begin
+      return;
+    end
+    if (cycle - core_release_cycle <= CONTEXTS) begin
+      fail($sformatf("credit returned %0d cycles after the core reset ended, before the sweep of %0d contexts", cycle - core_release_cycle, CONTEXTS));
+    end
+    if (!map_enable_requested) begin
+      fail("credit returned while MAP_ENABLE has not been written since the core reset");
+    end
+    credits++;
+    credits_returned++;
+    if (credits > IN_CREDITS) begin
+      fail($sformatf("credit overrun: the link layer holds %0d credits, IN_CREDITS is %0d", credits, IN_CREDITS));
+    end
+  endtask
+
+  task automatic drive_ingress();
+    bit [511:0] data;
+    bit have_cell;
+    string message;
+    fate_t fate;
+
+    have_cell = 0;
+    if (core_low_edges == 0 && credits > 0) begin
+      if (send_queue.size() > 0) begin
+        data = send_queue.pop_front();
+        have_cell = 1;
+      end else if (traffic_on) begin
+        have_cell = next_cell(data);
+      end
+    end
+
+    if (window_open) begin
+      window_cycles++;
+      if (have_cell) begin
+        window_sent++;
+      end else if (credits > 0) begin
+        window_starved++;
+      end
+    end
+
+    if (!have_cell) begin
+      in_valid <= 0;
+      in_data <= {16{$urandom()}};
+      return;
+    end
+
+    credits--;
+    in_valid <= 1;
+    in_data <= data;
+    cells_sent_total++;
+    last_send_cycle = cycle;
+    fate = model.receive(data, cycle, message);
+    fates[int'(fate)]++;
+    if (message != "") begin
+      fail(message);
+    end
+  endtask
+
+  function automatic int random_length();
+    case (length_mode)
+      LENGTH_FULL: return PAYLOAD_BYTES;
+      LENGTH_MOSTLY_FULL: return ($urandom_range(0, 3) == 0) ? $urandom_range(1, PAYLOAD_BYTES) : PAYLOAD_BYTES;
+      LENGTH_SHORT: return $urandom_range(1, 12);
+      default: return $urandom_range(1, PAYLOAD_BYTES);
+    endcase
+  endfunction
+
+  // cell for the next free slot, in the current traffic mix
+  function automatic bit next_cell(output bit [511:0] data);
+    int destination;
+    int number;
+    int length;
+    bit sop;
+    bit eop;
+    int tries;
+
+    destination = -1;
+    for (tries = 0; tries < 8 && destination < 0; tries++) begin
+      int candidate;
+      if (pattern.size() > 0) begin
+        candidate = pattern[pattern_position % pattern.size()];
+        pattern_position++;
+      end else begin
+        candidate = mix_destinations[$urandom_range(0, mix_destinations.size() - 1)];
+      end
+      if (!map_busy[candidate]) begin
+        destination = candidate;
+      end
+    end
+    if (destination < 0) begin
+      return 0;
+    end
+
+    length = random_length();
+    number = model.entry_context(destination);
+    if (packet_left[number] == 0) begin
+      sop = 1;
+      packet_left[number] = $urandom_range(1, 6);
+    end else begin
+      sop = 0;
+    end
+    packet_left[number]--;
+    eop = (packet_left[number] == 0);
+    if (protocol_percent > 0 && $urandom_range(0, 99) < protocol_percent) begin
+      if ($urandom_range(0, 1) == 1) begin
+        sop = !sop;
+      end else begin
+        eop = !eop;
+      end
+    end
+    data = make_cell(8'(destination), sop, eop, length);
+    if (error_percent > 0 && $urandom_range(0, 99) < error_percent) begin
+      data = corrupt_cell(data, $urandom_range(0, 4));
+    end
+    return 1;
+  endfunction
+
+  // kinds: 0 HEC, 1 length, 2 payload CRC-16, 3 and 4 error destinations
+  function automatic bit [511:0] corrupt_cell(bit [511:0] data, int kind);
+    bit [511:0] bad;
+    int position;
+    bad = data;
+    case (kind)
+      0: begin
+        position = 8 * $urandom_range(0, 7) + $urandom_range(0, 7);
+        bad[position] = !bad[position];
+      end
+      1: begin
+        bad[8*2 +: 6] = ($urandom_range(0, 1) == 1) ? 6'd0 : 6'($urandom_range(55, 63));
+        bad = seal_cell(bad);
+      end
+      2: begin
+        position = 8 * $urandom_range(8, 63) + $urandom_range(0, 7);
+        bad[position] = !bad[position];
+      end
+      default: begin
+        if (error_destinations.size() > 0) begin
+          bad[8*0 +: 8] = 8'(error_destinations[$urandom_range(0, error_destinations.size() - 1)]);
+          bad = seal_cell(bad);
+        end
+      end
+    endcase
+    return bad;
+  endfunction
+
+  // east neighbor
+
+  task automatic drive_ready();
+    bit level;
+    case (ready_mode)
+      READY_ALWAYS: level = 1;
+      READY_LOW: level = 0;
+      READY_RANDOM: level = ($urandom_range(0, 99) < ready_percent);
+      default: begin
+        if (burst_left == 0) begin
+          burst_level = !burst_level;
+          burst_left = burst_level ? $urandom_range(1, 40) : $urandom_range(1, 12);
+        end
+        burst_left--;
+        level = burst_level;
+      end
+    endcase
+    out_ready <= level;
+  endtask
+
+  task automatic monitor_egress();
+    bit valid;
+    bit ready;
+    bit first;
+    bit [511:0] data;
+    longint present;
+
+    valid = out_valid;
+    ready = out_ready;
+    first = out_first;
+    data = out_data;
+    present = cycle - 1;
+
+    if (core_low_edges > 0) begin
+      if (valid && core_low_edges > RESET_GRACE_EDGES) begin
+        fail("out_valid high while rst_core_n is low");
+      end
+      return;
+    end
+
+    if (hold_pending) begin
+      if (!valid) begin
+        fail("out_valid fell before the beat was taken");
+      end
+      if (data != held_data || first != held_first) begin
+        fail("out_data or out_first changed while out_valid was high and out_ready low");
+      end
+    end
+
+    if (!valid) begin
+      out_idle_cycles++;
+      hold_pending = 0;
+      return;
+    end
+    out_idle_cycles = 0;
+
+    if (first && beat_count != 0) begin
+      fail($sformatf("out_first high on beat %0d of a new cell", beat_count));
+    end
+    if (!first && beat_count == 0) begin
+      fail("beat 0 of a new cell without out_first");
+    end
+    if (first && !first_seen) begin
+      first_seen = 1;
+      first_present = present;
+    end
+
+    if (!ready) begin
+      hold_pending = 1;
+      held_data = data;
+      held_first = first;
+      return;
+    end
+
+    hold_pending = 0;
+    for (int index = 0; index < 64; index++) begin
+      assembled[64*beat_count + index] = data[8*index +: 8];
+    end
+    if (beat_count == 0) begin
+      beat0_taken++;
+      if (data[8*10 + 1]) begin
+        flushed_beat0_taken++;
+      end
+    end
+    beat_count++;
+    if (beat_count == 4) begin
+      beat_count = 0;
+      first_seen = 0;
+      check_new_cell(first_present);
+    end
+  endtask
+
+  task automatic check_new_cell(longint present);
+    string message;
+    int number;
+    bit flushed;
+    longint closing_cycle;
+
+    number = assembled[11][4:0];
+    flushed = assembled[10][1];
+    message = model.check_cell(assembled, present);
+    if (message != "") begin
+      fail(message);
+    end
+    cells_checked++;
+    closing_cycle = model.last_closing_cycle;
+
+    if (!flushed && model.last_closing_index == probe_index) begin
+      int latency;
+      latency = int'(present - closing_cycle);
+      latency_samples++;
+      if (latency > latency_worst) begin
+        latency_worst = latency;
+      end
+      $display("latency probe: context %0d, in_valid cycle %0d, beat 0 cycle %0d, %0d cycles", number, closing_cycle, present, latency);
+    end
+
+    // a flushed segment may trail other contexts' segments only by the closing window
+    if (!flushed) begin
+      for (int other = 0; other < CONTEXTS; other++) begin
+        if (flush_watch[other] >= 0 && closing_cycle > flush_watch[other] + flush_watch_timeout + 2 * FLUSH_WINDOW + ACCEPT_SLACK) begin
+          fail($sformatf("flush of context %0d overdue: its last cell was sent in cycle %0d (FLUSH_TIMEOUT %0d), and a full segment closed by a cell sent in cycle %0d left before it",
+                         other, flush_watch[other], flush_watch_timeout, closing_cycle));
+        end
+      end
+    end else if (flush_watch[number] >= 0) begin
+      if (flush_watch_timed[number] && present - flush_watch[number] > flush_watch_timeout + FLUSH_WINDOW + FLUSH_EXIT_LIMIT) begin
+        fail($sformatf("flushed cell of context %0d on out_data %0d cycles after its last cell, above FLUSH_TIMEOUT %0d + %0d + %0d",
+                       number, present - flush_watch[number], flush_watch_timeout, FLUSH_WINDOW, FLUSH_EXIT_LIMIT));
+      end
+      flush_length[number] = assembled[8];
+      flush_watch[number] = -1;
+      flush_watch_hits++;
+    end
+  endtask
+
+  task automatic check_flush_watch();
+    for (int number = 0; number < CONTEXTS; number++) begin
+      if (flush_watch[number] >= 0 && flush_watch_timed[number] && cycle - flush_watch[number] > flush_watch_timeout + FLUSH_WINDOW + FLUSH_EXIT_LIMIT + 4) begin
+        fail($sformatf("no flushed cell of context %0d within FLUSH_TIMEOUT %0d + %0d + %0d cycles of its last cell (cycle %0d)",
+                       number, flush_watch_timeout, FLUSH_WINDOW, FLUSH_EXIT_LIMIT, flush_watch[number]));
+      end
+    end
+  endtask
+
+  task automatic record_history();
+    int slot;
+    slot = int'(cycle % HISTORY);
+    history[COUNT_RECEIVED][slot] = model.received;
+    history[COUNT_HEADER][slot] = model.dropped_header;
+    history[COUNT_MAP][slot] = model.dropped_map;
+    history[COUNT_PAYLOAD][slot] = model.dropped_payload;
+    history[COUNT_SENT][slot] = int'(beat0_taken);
+    history[COUNT_FLUSHES][slot] = int'(flushed_beat0_taken);
+  endtask
+
+  // register port
+
+  task automatic monitor_register_port();
+    if (!rst_reg_n) begin
+      reg_low_edges++;
+      if (reg_low_edges == 1) begin
+        reg_resets++;
+      end
+    end else begin
+      if (reg_low_edges > 0) begin
+        last_release_ns = $realtime;
+      end
+      reg_low_edges = 0;
+    end
+    if (!rst_core_n) begin
+      core_low_reg_edges++;
+    end else begin
+      if (core_low_reg_edges > 0) begin
+        last_release_ns = $realtime;
+      end
+      core_low_reg_edges = 0;
+    end
+
+    if (reg_ack && reg_low_edges > RESET_GRACE_EDGES) begin
+      fail("reg_ack high while rst_reg_n is low");
+    end
+    // the port decided on the previous edge, from the request seen there
+    if (reg_ack && !reg_ack_previous && reg_low_edges == 0) begin
+      if (core_low_reg_edges > CORE_RESET_ACK_EDGES) begin
+        fail("reg_ack rose while rst_core_n is low");
+      end
+      if (!reg_req_previous && core_low_reg_edges == 0) begin
+        fail("reg_ack rose while reg_req is low");
+      end
+    end
+    if (reg_ack && reg_ack_previous && !reg_write && reg_rdata != reg_rdata_previous && reg_low_edges == 0 && core_low_reg_edges == 0) begin
+      fail("reg_rdata changed while reg_ack was high after a read");
+    end
+    if (!reg_ack && reg_ack_previous && reg_req_previous && reg_low_edges == 0 && core_low_reg_edges == 0) begin
+      fail("reg_ack fell while reg_req was still high");
+    end
+    reg_ack_previous = reg_ack;
+    reg_req_previous = reg_req;
+    reg_rdata_previous = reg_rdata;
+  endtask
+
+  function automatic bit is_map_address(bit [11:0] address);
+    return address >= ADDR_MAP && address < ADDR_MAP + 12'd512;
+  endfunction
+
+  function automatic bit is_unused_address(bit [11:0] address);
+    if (address <= ADDR_MAP_STAGE) begin
+      return 0;
+    end
+    if (address >= ADDR_CELLS_RECEIVED && address <= ADDR_FLUSHES) begin
+      return 0;
+    end
+    return !is_map_address(address);
+  endfunction
+
+  function automatic int unsigned history_at(int counter, longint at_cycle);
+    if (at_cycle < 0) begin
+      return 0;
+    end
+    return history[counter][int'(at_cycle % HISTORY)];
+  endfunction
+
+  // the counter bounds follow the send cycle, since the count event inside lies behind it
+  task automatic check_counter(string name, int counter, int lag, bit [31:0] value);
+    int unsigned lower;
+    int unsigned upper;
+    lower = history_at(counter, reg_req_cycle - lag);
+    upper = history_at(counter, reg_ack_cycle);
+    if (reg_req_cycle - lag < core_release_cycle) begin
+      lower = 0;
+    end
+    if (value < lower || value > upper) begin
+      fail($sformatf("%s read 0x%08h (%0d), expected between %0d and %0d", name, value, value, lower, upper));
+    end
+    reg_reads_checked++;
+  endtask
+
+  task automatic check_read(bit [11:0] address, bit [31:0] value);
+    bit [31:0] expected;
+    bit known;
+    known = 1;
+    expected = 0;
+    if (address == ADDR_ID) begin
+      expected = ID_VALUE;
+    end else if (address == ADDR_CONTROL) begin
+      expected = {31'b0, control_model};
+    end else if (address == ADDR_FLUSH_TIMEOUT) begin
+      expected = 32'(timeout_model);
+    end else if (address == ADDR_STATUS) begin
+      known = 0;
+      if (value[24:16] > 9'(STAGING_ROWS - CONTEXTS)) begin
+        fail($sformatf("STATUS free rows %0d above %0d", value[24:16], STAGING_ROWS - CONTEXTS));
+      end
+      reg_reads_checked++;
+    end else if (address == ADDR_MAP_STAGE) begin
+      known = stage_known;
+      expected = stage_model;
+    end else if (address == ADDR_CELLS_RECEIVED) begin
+      check_counter("CELLS_RECEIVED", COUNT_RECEIVED, COUNT_LAG, value);
+      known = 0;
+    end else if (address == ADDR_CELLS_SENT) begin
+      check_counter("CELLS_SENT", COUNT_SENT, 2, value);
+      known = 0;
+    end else if (address == ADDR_DROP_HEADER) begin
+      check_counter("DROP_HEADER", COUNT_HEADER, COUNT_LAG, value);
+      known = 0;
+    end else if (address == ADDR_DROP_MAP) begin
+      check_counter("DROP_MAP", COUNT_MAP, COUNT_LAG, value);
+      known = 0;
+    end else if (address == ADDR_DROP_PAYLOAD) begin
+      check_counter("DROP_PAYLOAD", COUNT_PAYLOAD, COUNT_LAG, value);
+      known = 0;
+    end else if (address == ADDR_FLUSHES) begin
+      // a flush closes before its cell leaves, so only the lower bound is visible
+      if (value < history_at(COUNT_FLUSHES, reg_req_cycle - 2) && reg_req_cycle - 2 >= core_release_cycle) begin
+        fail($sformatf("FLUSHES read %0d, below the %0d flushed cells already taken", value, history_at(COUNT_FLUSHES, reg_req_cycle - 2)));
+      end
+      reg_reads_checked++;
+      known = 0;
+    end else if (is_map_address(address)) begin
+      int index;
+      index = int'(address - ADDR_MAP) / 2;
+      known = model.map_known[index];
+      expected = address[0] ? model.map_entry[index][63:32] : model.map_entry[index][31:0];
+    end
+    if (known && value != expected) begin
+      fail($sformatf("read of address 0x%03h returned 0x%08h, expected 0x%08h", address, value, expected));
+    end
+    if (known) begin
+      reg_reads_checked++;
+    end
+  endtask
+
+  // effects that may act from the request on
+  task automatic before_access(bit write, bit [11:0] address, bit [31:0] data);
+    if (is_map_address(address)) begin
+      map_accesses++;
+      map_busy[int'(address - ADDR_MAP) / 2] = 1;
+    end
+    if (!write) begin
+      return;
+    end
+    if (address == ADDR_CONTROL && data[0]) begin
+      map_enable_requested = 1;
+    end
+    if (address == ADDR_FLUSH_TIMEOUT) begin
+      model.set_timeout(cycle, int'(data[11:0]));
+    end
+  endtask
+
+  // effects certain once the acknowledge is seen
+  task automatic after_access(bit write, bit [11:0] address, bit [31:0] data);
+    if (is_map_address(address)) begin
+      map_busy[int'(address - ADDR_MAP) / 2] = 0;
+    end
+    if (!write) begin
+      return;
+    end
+    if (address == ADDR_CONTROL) begin
+      control_model = data[0];
+    end else if (address == ADDR_FLUSH_TIMEOUT) begin
+      timeout_model = int'(data[11:0]);
+    end else if (address == ADDR_MAP_STAGE) begin
+      stage_model = data;
+      stage_known = 1;
+    end else if (is_map_address(address)) begin
+      int index;
+      index = int'(address - ADDR_MAP) / 2;
+      if (!address[0]) begin
+        stage_model = data;
+        stage_known = 1;
+      end else if (stage_known) begin
+        model.write_map(index, {data, stage_model});
+      end else begin
+        model.forget_map(index);
+      end
+    end
+  endtask
+
+  // an access abandoned by a register reset may or may not have been performed
+  task automatic abandon_access(bit write, bit [11:0] address);
+    if (is_map_address(address)) begin
+      map_busy[int'(address - ADDR_MAP) / 2] = 0;
+      if (write) begin
+        if (address[0]) begin
+          model.forget_map(int'(address - ADDR_MAP) / 2);
+        end else begin
+          stage_known = 0;
+        end
+      end
+    end
+    if (write && address == ADDR_MAP_STAGE) begin
+      stage_known = 0;
+    end
+    if (write && (address == ADDR_CONTROL || address == ADDR_FLUSH_TIMEOUT)) begin
+      fail("bench error: a CONTROL or FLUSH_TIMEOUT write was abandoned, which the model cannot follow");
+    end
+  endtask
+
+  // One process runs every access, so that the handshake and its checks
+  // exist once; callers post a request and wait for it.
+  bit request_pending;
+  bit request_write;
+  bit [11:0] request_address;
+  bit [31:0] request_data;
+  bit [31:0] request_read_data;
+  bit request_completed;
+
+  task automatic reg_access(input bit write, input bit [11:0] address, input bit [31:0] data, output bit [31:0] read_data, output bit completed);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_pending = 1;
+    wait (request_pending == 0);
+    read_data = request_read_data;
+    completed = request_completed;
+  endtask
+
+  // The request rises at the first clk_reg edge after the call, so a call
+  // made right after a reset ends raises it in the first cycle after it.
+  task automatic serve_access();
+    int waited;
+    int core_resets_before;
+    int reg_resets_before;
+    bit bounded;
+    bit write;
+    bit [11:0] address;
+    bit [31:0] data;
+
+    write = request_write;
+    address = request_address;
+    data = request_data;
+    request_completed = 0;
+    request_read_data = 0;
+    @(posedge clk_reg);
+    while (!rst_reg_n) begin
+      @(posedge clk_reg);
+    end
+    #(DRIVE_DELAY_NS);
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    reg_req = 1;
+    reg_req_cycle = cycle;
+    core_resets_before = core_resets;
+    reg_resets_before = reg_resets;
+    bounded = rst_core_n && ($realtime - last_release_ns > RESET_SETTLE_NS);
+    reg_accesses++;
+    before_access(write, address, data);
+
+    waited = 0;
+    forever begin
+      @(posedge clk_reg);
+      waited++;
+      if (!rst_reg_n) begin
+        #(DRIVE_DELAY_NS);
+        reg_req = 0;
+        abandon_access(write, address);
+        return;
+      end
+      if (reg_ack) begin
+        break;
+      end
+      if (waited > REG_WAIT_LIMIT) begin
+        fail($sformatf("no reg_ack within %0d clk_reg cycles for an access (write %0d) to address 0x%03h", REG_WAIT_LIMIT, write, address));
+      end
+    end
+    reg_ack_cycle = cycle;
+    request_read_data = reg_rdata;
+    // the acknowledge seen on this edge rose on the one before
+    bounded = bounded && core_resets == core_resets_before && core_low_edges == 0 && reg_resets == reg_resets_before;
+    if (bounded) begin
+      if (waited - 1 > reg_ack_worst) begin
+        reg_ack_worst = waited - 1;
+      end
+      if (waited - 1 > REG_RISE_LIMIT) begin
+        fail($sformatf("reg_ack for address 0x%03h rose %0d clk_reg cycles after reg_req, above the specification's %0d", address, waited - 1, REG_RISE_LIMIT));
+      end
+    end
+    after_access(write, address, data);
+    if (!write && reg_checks_on) begin
+      check_read(address, request_read_data);
+    end
+    #(DRIVE_DELAY_NS);
+    reg_req = 0;
+
+    waited = 0;
+    forever begin
+      @(posedge clk_reg);
+      waited++;
+      if (!reg_ack || !rst_reg_n || !rst_core_n) begin
+        break;
+      end
+      if (bounded && waited - 1 >= REG_FALL_LIMIT) begin
+        fail($sformatf("reg_ack still high %0d clk_reg cycles after reg_req fell, above the specification's %0d", waited, REG_FALL_LIMIT));
+      end
+      if (waited > REG_WAIT_LIMIT) begin
+        fail($sformatf("reg_ack still high %0d clk_reg cycles after reg_req fell", REG_WAIT_LIMIT));
+      end
+    end
+    request_completed = 1;
+  endtask
+
+  initial begin
+    request_pending = 0;
+    forever begin
+      wait (request_pending == 1);
+      serve_access();
+      request_pending = 0;
+    end
+  end
+
+  task automatic reg_write_word(bit [11:0] address, bit [31:0] data);
+    bit [31:0] ignored;
+    bit completed;
+    reg_access(1, address, data, ignored, completed);
+    require(completed, $sformatf("write of address 0x%03h abandoned", address));
+  endtask
+
+  task automatic reg_read_word(bit [11:0] address, output bit [31:0] data);
+    bit completed;
+    reg_access(0, address, 0, data, completed);
+    require(completed, $sformatf("read of address 0x%03h abandoned", address));
+  endtask
+
+  task automatic map_write(int index, bit [63:0] entry);
+    reg_write_word(ADDR_MAP + 12'(2 * index), entry[31:0]);
+    reg_write_word(ADDR_MAP + 12'(2 * index + 1), entry[63:32]);
+  endtask
+
+  task automatic map_read(int index, output bit [63:0] entry);
+    bit [31:0] low;
+    bit [31:0] high;
+    reg_read_word(ADDR_MAP + 12'(2 * index), low);
+    reg_read_word(ADDR_MAP + 12'(2 * index + 1), high);
+    entry = {high, low};
+  endtask
+
+  task automatic set_flush_timeout(int value);
+    reg_write_word(ADDR_FLUSH_TIMEOUT, 32'(value));
+  endtask
+
+  // common sequences
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  task automatic wait_ready_status();
+    bit [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read_word(ADDR_STATUS, status);
+      polls++;
+      require(polls < 50, "STATUS READY not set after the core reset");
+    end while (!status[0]);
+  endtask
+
+  task automatic wait_credits(int expected, int limit);
+    int waited;
+    waited = 0;
+    while (credits < expected) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("the link layer holds %0d credits after %0d cycles, expected %0d", credits, limit, expected));
+      end
+    end
+  endtask
+
+  function automatic bit [63:0] standard_entry(int destination);
+    return make_entry(1, 1, destination % CONTEXTS, 16'hA000 + 16'(destination * 37), $urandom());
+  endfunction
+
+  task automatic load_map(int count);
+    for (int destination = 0; destination < count; destination++) begin
+      map_write(destination, standard_entry(destination));
+    end
+  endtask
+
+  task automatic use_destinations(int first, int count);
+    mix_destinations.delete();
+    for (int destination = first; destination < first + count; destination++) begin
+      mix_destinations.push_back(destination);
+    end
+  endtask
+
+  task automatic power_up();
+    rst_core_n = 0;
+    rst_reg_n = 0;
+    #30.3;
+    rst_core_n = 1;
+    #1.9;
+    rst_reg_n = 1;
+  endtask
+
+  // resets, map of the first destinations, MAP_ENABLE, credits
+  task automatic start_up(int destinations);
+    power_up();
+    wait_ready_status();
+    load_map(destinations);
+    reg_write_word(ADDR_CONTROL, 1);
+    wait_credits(IN_CREDITS, 200);
+    use_destinations(0, destinations);
+  endtask
+
+  task automatic open_window();
+    window_cycles = 0;
+    window_sent = 0;
+    window_starved = 0;
+    window_open = 1;
+  endtask
+
+  task automatic close_window(output real rate);
+    window_open = 0;
+    require(window_starved == 0, $sformatf("the stimulus left a held credit unused in %0d window cycles, so the rate is not measured", window_starved));
+    require(window_cycles > 0, "empty rate window");
+    rate = real'(window_sent) / real'(window_cycles);
+  endtask
+
+  // Stops traffic, flushes every context with a short timeout and checks that
+  // every accepted byte left, the credits came back and the counters agree.
+  task automatic drain_all();
+    int waited;
+    bit [31:0] value;
+
+    traffic_on = 0;
+    ready_mode = READY_ALWAYS;
+    waited = 0;
+    while (send_queue.size() > 0) begin
+      @(posedge clk_core);
+      waited++;
+      require(waited < 20000, "stimulus queue never emptied");
+    end
+    wait_credits(IN_CREDITS, 2000);
+    set_flush_timeout(DRAIN_TIMEOUT);
+    waited = 0;
+    while (model.pending_total() > 0 || beat_count != 0) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 20000) begin
+        for (int number = 0; number < CONTEXTS; number++) begin
+          if (model.pending_bytes(number) > 0) begin
+            fail($sformatf("%0d accepted bytes of context %0d never left (sequence %0d next)", model.pending_bytes(number), number, model.streams[number].sequence_number));
+          end
+        end
+        fail("a partly taken new cell never completed");
+      end
+    end
+    wait_cycles(DRAIN_TIMEOUT + FLUSH_WINDOW + 40);
+    require(out_idle_cycles > DRAIN_TIMEOUT, "out_valid high after every accepted byte had left");
+    require(credits == IN_CREDITS, $sformatf("the link layer holds %0d credits when idle", credits));
+
+    reg_read_word(ADDR_CELLS_RECEIVED, value);
+    reg_read_word(ADDR_CELLS_SENT, value);
+    require(value == model.cells_sent, $sformatf("CELLS_SENT %0d, %0d new cells taken", value, model.cells_sent));
+    reg_read_word(ADDR_DROP_HEADER, value);
+    reg_read_word(ADDR_DROP_MAP, value);
+    reg_read_word(ADDR_DROP_PAYLOAD, value);
+    reg_read_word(ADDR_FLUSHES, value);
+    require(value == model.flushes, $sformatf("FLUSHES %0d, %0d flushed cells taken", value, model.flushes));
+    reg_read_word(ADDR_STATUS, value);
+    require(value[0] == 1, "STATUS READY clear when idle");
+    require(value[24:16] == 9'(STAGING_ROWS - CONTEXTS), $sformatf("STATUS free rows %0d when idle, expected %0d", value[24:16], STAGING_ROWS - CONTEXTS));
+  endtask
+
+  task automatic finish_run(longint minimum_cells);
+    require(cells_checked >= minimum_cells, $sformatf("only %0d new cells checked, the run needs %0d", cells_checked, minimum_cells));
+    require(reg_reads_checked > 0, "no register read checked");
+    $display("summary: %0d legacy cells sent (%0d accepted, %0d header, %0d unmapped, %0d disabled, %0d payload drops), %0d new cells checked (%0d full, %0d flushed, %0d bad, %0d with a start), %0d register accesses, worst reg_ack %0d clk_reg cycles",
+             cells_sent_total, fates[FATE_ACCEPTED], fates[FATE_HEADER], fates[FATE_UNMAPPED], fates[FATE_DISABLED], fates[FATE_PAYLOAD],
+             cells_checked, model.full_cells, model.flushed_cells, model.bad_cells, model.started_cells, reg_accesses, reg_ack_worst);
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    finished = 1;
+    $finish;
+  endtask
+
+  task automatic send_cell(bit [7:0] destination, bit sop, bit eop, int length);
+    send_queue.push_back(make_cell(destination, sop, eop, length));
+  endtask
+
+  task automatic wait_sent();
+    int waited;
+    waited = 0;
+    while (send_queue.size() > 0) begin
+      @(posedge clk_core);
+      waited++;
+      require(waited < 20000, "directed cells never sent");
+    end
+    @(posedge clk_core);
+  endtask
+
+  // egress idle and every full segment out
+  task automatic wait_quiet(int idle_cycles);
+    int waited;
+    bit full_pending;
+    waited = 0;
+    forever begin
+      @(posedge clk_core);
+      waited++;
+      require(waited < 20000, "the egress never went idle");
+      full_pending = 0;
+      for (int number = 0; number < CONTEXTS; number++) begin
+        if (model.pending_bytes(number) >= SEGMENT_BYTES) begin
+          full_pending = 1;
+        end
+      end
+      if (send_queue.size() == 0 && credits == IN_CREDITS && !full_pending && out_idle_cycles >= idle_cycles && beat_count == 0) begin
+        break;
+      end
+    end
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    real rate;
+    int phase_cycles;
+    cycle_budget = 60000;
+    start_up(40);
+    set_flush_timeout(0);
+    ready_mode = READY_ALWAYS;
+    length_mode = LENGTH_RANDOM;
+    traffic_on = 1;
+    wait_cycles(400);
+    open_window();
+    phase_cycles = 2000;
+    for (int phase = 0; phase < 10; phase++) begin
+      case (phase % 5)
+        0: begin
+          pattern.delete();
+          use_destinations(0, 40);
+          length_mode = LENGTH_RANDOM;
+        end
+        1: begin
+          pattern.delete();
+          use_destinations(0, 40);
+          length_mode = LENGTH_FULL;
+        end
+        2: begin
+          pattern.delete();
+          use_destinations($urandom_range(0, 30), 3);
+          length_mode = LENGTH_MOSTLY_FULL;
+        end
+        3: begin
+          pattern.delete();
+          use_destinations(0, 40);
+          length_mode = LENGTH_SHORT;
+        end
+        default: begin
+          pattern.delete();
+          use_destinations(0, 32);
+          length_mode = LENGTH_MOSTLY_FULL;
+        end
+      endcase
+      wait_cycles(phase_cycles);
+    end
+    close_window(rate);
+    $display("workload: %0d cells in %0d cycles", window_sent, window_cycles);
+    $display("FIGURE accepted_per_cycle %0.4f", rate);
+    require(window_sent == window_cycles, $sformatf("accepted %0d cells in %0d cycles, the specification requires one per cycle", window_sent, window_cycles));
+    use_destinations(0, 40);
+    require(model.flushed_cells == 0, "flushed cell with flushing off");
+    drain_all();
+    finish_run(400);
+  endtask
+
+  task automatic adversarial_phase(string name, int rounds_cycles, output real rate);
+    pattern_position = 0;
+    traffic_on = 1;
+    wait_cycles(200);
+    open_window();
+    wait_cycles(rounds_cycles);
+    close_window(rate);
+    $display("adversarial %s: %0d cells in %0d cycles, %0.4f", name, window_sent, window_cycles, rate);
+    require(window_sent == window_cycles, $sformatf("pattern %s: accepted %0d cells in %0d cycles, the specification requires one per cycle", name, window_sent, window_cycles));
+    traffic_on = 0;
+    wait_quiet(20);
+  endtask
+
+  task automatic test_adversarial();
+    real rate;
+    real worst;
+    cycle_budget = 60000;
+    start_up(32);
+    set_flush_timeout(0);
+    ready_mode = READY_ALWAYS;
+    length_mode = LENGTH_FULL;
+    worst = 1.0;
+
+    // eight contexts, four cells each in rotation, then one more each
+    pattern.delete();
+    for (int round = 0; round < 4; round++) begin
+      for (int number = 0; number < 8; number++) begin
+        pattern.push_back(number);
+      end
+    end
+    for (int number = 0; number < 8; number++) begin
+      pattern.push_back(number);
+    end
+    adversarial_phase("eight contexts", 4000, rate);
+    worst = (rate < worst) ? rate : worst;
+
+    // the same over every context
+    pattern.delete();
+    for (int round = 0; round < 4; round++) begin
+      for (int number = 0; number < CONTEXTS; number++) begin
+        pattern.push_back(number);
+      end
+    end
+    for (int number = 0; number < CONTEXTS; number++) begin
+      pattern.push_back(number);
+    end
+    adversarial_phase("all contexts", 4000, rate);
+    worst = (rate < worst) ? rate : worst;
+
+    // two contexts in turn
+    pattern.delete();
+    pattern.push_back(5);
+    pattern.push_back(6);
+    adversarial_phase("two contexts", 3000, rate);
+    worst = (rate < worst) ? rate : worst;
+
+    // one context alone, back to back
+    pattern.delete();
+    pattern.push_back(9);
+    adversarial_phase("one context", 2000, rate);
+    worst = (rate < worst) ? rate : worst;
+
+    pattern.delete();
+    $display("FIGURE accepted_per_cycle %0.4f", worst);
+    require(model.flushed_cells == 0, "flushed cell with flushing off");
+    drain_all();
+    finish_run(500);
+  endtask
+
+  // fill the context to just below 236 bytes, let the egress go idle, then close the segment
+  task automatic latency_probe(int destination, int closing_length);
+    int number;
+    int target;
+    int need;
+    number = destination % CONTEXTS;
+    target = SEGMENT_BYTES - closing_length + $urandom_range(0, closing_length - 1);
+    need = target - model.pending_bytes(number);
+    if (need < 0) begin
+      need += SEGMENT_BYTES;
+    end
+    while (need > 0) begin
+      int length;
+      length = (need > PAYLOAD_BYTES) ? PAYLOAD_BYTES : need;
+      send_cell(8'(destination), 0, 0, length);
+      need -= length;
+    end
+    wait_sent();
+    wait_quiet(30);
+    require(model.pending_bytes(number) == target, $sformatf("latency setup: context %0d holds %0d bytes, expected %0d", number, model.pending_bytes(number), target));
+    probe_index = model.cell_index;
+    send_cell(8'(destination), 0, 0, closing_length);
+    wait_sent();
+    wait_quiet(30);
+    require(model.full_cells > 0 && model.last_closing_index == probe_index, $sformatf("latency probe on context %0d did not close a full segment", number));
+  endtask
+
+  task automatic test_latency();
+    cycle_budget = 40000;
+    start_up(32);
+    set_flush_timeout(0);
+    ready_mode = READY_ALWAYS;
+    latency_worst = 0;
+
+    // keep every packet open so that no drop or mark interferes
+    send_cell(0, 1, 0, 10);
+    send_cell(1, 1, 0, 54);
+    wait_sent();
+    for (int number = 2; number < CONTEXTS; number++) begin
+      send_cell(8'(number), 1, 0, 1 + number);
+    end
+    wait_sent();
+    wait_quiet(30);
+
+    for (int probe = 0; probe < 12; probe++) begin
+      int destination;
+      int closing;
+      destination = (probe * 7) % CONTEXTS;
+      closing = (probe % 3 == 0) ? PAYLOAD_BYTES : $urandom_range(1, PAYLOAD_BYTES);
+      latency_probe(destination, closing);
+    end
+    require(latency_samples >= 12, $sformatf("only %0d latency samples", latency_samples));
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    require(latency_worst <= LATENCY_LIMIT, $sformatf("worst latency %0d cycles above the specification's %0d", latency_worst, LATENCY_LIMIT));
+    drain_all();
+    finish_run(12);
+  endtask
+
+  task automatic test_errors();
+    bit [511:0] legacy;
+    int bad_before;
+    cycle_budget = 60000;
+    start_up(32);
+    set_flush_timeout(300);
+    // 200 and 202 unmapped, 201 disabled on context 5
+    map_write(200, make_entry(0, 1, 3, 16'h1111, 32'h2222_3333));
+    map_write(201, make_entry(1, 0, 5, 16'h4444, 32'h5555_6666));
+    map_write(202, make_entry(0, 0, 7, 16'h7777, 32'h8888_9999));
+    error_destinations.push_back(200);
+    error_destinations.push_back(201);
+    error_destinations.push_back(202);
+    ready_mode = READY_ALWAYS;
+
+    // header errors alone
+    legacy = make_cell(1, 1, 1, 20);
+    legacy[8*7] ^= 1'b1;
+    send_queue.push_back(legacy);
+    send_queue.push_back(corrupt_cell(make_cell(2, 1, 1, 20), 1));
+    legacy = make_cell(3, 1, 1, 20);
+    legacy[8*2 +: 6] = 0;
+    send_queue.push_back(seal_cell(legacy));
+    legacy = make_cell(3, 1, 1, 20);
+    legacy[8*2 +: 6] = 55;
+    send_queue.push_back(seal_cell(legacy));
+    // a HEC error that also names an unmapped entry counts as a header drop
+    legacy = make_cell(200, 1, 1, 20);
+    legacy[8*4] ^= 1'b1;
+    send_queue.push_back(legacy);
+    // unmapped with a bad payload counts as a map drop
+    legacy = make_cell(202, 1, 1, 20);
+    legacy[8*30] ^= 1'b1;
+    send_queue.push_back(legacy);
+    wait_sent();
+    require(model.dropped_header == 5 && model.dropped_map == 1, "error setup: header and map drops");
+
+    // payload error inside an open packet of context 4
+    send_cell(4, 1, 0, 54);
+    send_queue.push_back(corrupt_cell(make_cell(4, 0, 0, 54), 2));
+    send_cell(4, 0, 1, 54);
+    // disabled entry of context 5 inside an open packet
+    send_cell(5, 1, 0, 30);
+    send_cell(201, 0, 0, 30);
+    send_cell(5, 0, 1, 30);
+    // disabled entry of context 5 with no open packet changes nothing
+    send_cell(201, 1, 1, 30);
+    // orphan on context 6, cut-short packet on context 7
+    send_cell(6, 0, 1, 40);
+    send_cell(7, 1, 0, 40);
+    send_cell(7, 1, 1, 40);
+    wait_sent();
+
+    // header error with packets open in contexts 10, 11 and 12, none in 13
+    send_cell(10, 1, 0, 54);
+    send_cell(11, 1, 0, 54);
+    send_cell(12, 1, 0, 54);
+    send_cell(13, 1, 1, 54);
+    legacy = make_cell(14, 1, 1, 54);
+    legacy[8*0 + 3] ^= 1'b1;
+    send_queue.push_back(legacy);
+    for (int round = 0; round < 4; round++) begin
+      send_cell(10, 0, 0, 54);
+      send_cell(11, 0, 0, 54);
+      send_cell(12, 0, 0, 54);
+      send_cell(13, 1, 1, 54);
+    end
+    wait_sent();
+    wait_quiet(20);
+    for (int number = 10; number < 14; number++) begin
+      require(model.pending_bytes(number) < SEGMENT_BYTES, "error setup: full segments of contexts 10 to 13 left");
+    end
+    bad_before = model.bad_cells;
+    require(bad_before >= 3, $sformatf("only %0d bad new cells after the header error with three open packets", bad_before));
+
+    // random mix with errors and protocol faults
+    use_destinations(0, 32);
+    length_mode = LENGTH_RANDOM;
+    error_percent = 12;
+    protocol_percent = 5;
+    ready_mode = READY_BURSTS;
+    traffic_on = 1;
+    wait_cycles(6000);
+    traffic_on = 0;
+    error_percent = 0;
+    protocol_percent = 0;
+    drain_all();
+    require(fates[FATE_HEADER] >= 30 && fates[FATE_UNMAPPED] >= 20 && fates[FATE_DISABLED] >= 10 && fates[FATE_PAYLOAD] >= 20,
+            "the random mix produced too few drops of some kind");
+    require(model.bad_cells >= bad_before + 20, $sformatf("only %0d bad new cells in the random mix", model.bad_cells - bad_before));
+    finish_run(300);
+  endtask
+
+  task automatic test_backpressure();
+    int stalled;
+    longint sent_before;
+    cycle_budget = 60000;
+    start_up(40);
+    length_mode = LENGTH_MOSTLY_FULL;
+    traffic_on = 1;
+
+    for (int round = 0; round < 3; round++) begin
+      ready_mode = READY_ALWAYS;
+      wait_cycles(300);
+      ready_mode = (round == 1) ? READY_RANDOM : READY_LOW;
+      ready_percent = 3;
+      sent_before = cells_sent_total;
+      stalled = 0;
+      for (int wait_index = 0; wait_index < 3500; wait_index++) begin
+        @(posedge clk_core);
+        if (credits == 0) begin
+          stalled++;
+        end
+      end
+      $display("backpressure round %0d: %0d cells taken while out_ready was held off, ingress stalled %0d cycles", round, cells_sent_total - sent_before, stalled);
+      require(stalled > 1500, "the ingress never stalled under backpressure, so admission was not exercised");
+      ready_mode = READY_ALWAYS;
+      wait_cycles(1500);
+    end
+    length_mode = LENGTH_RANDOM;
+    ready_mode = READY_BURSTS;
+    wait_cycles(3000);
+    drain_all();
+    finish_run(300);
+  endtask
+
+  // cell A, then cell B a swept number of cycles after the timeout; one new
+  // cell means that B joined A's segment, two that the flush closed first
+  task automatic flush_race(int destination, int timeout, int offset, ref int joined, ref int split);
+    int number;
+    int sequence_before;
+    longint last;
+    int waited;
+    number = destination % CONTEXTS;
+    sequence_before = model.streams[number].sequence_number;
+    send_cell(8'(destination), 1, 0, 10);
+    wait_sent();
+    wait_cycles(timeout + offset - 1);
+    send_cell(8'(destination), 0, 1, 30);
+    wait_sent();
+    last = last_send_cycle;
+    flush_watch_timeout = timeout;
+    flush_watch_timed[number] = 1;
+    flush_watch[number] = last;
+    waited = 0;
+    while (model.pending_bytes(number) > 0 || beat_count != 0) begin
+      @(posedge clk_core);
+      waited++;
+      require(waited < 2000, "flush race did not settle");
+      if (flush_watch[number] < 0 && model.pending_bytes(number) > 0) begin
+        flush_watch[number] = last;
+      end
+    end
+    flush_watch[number] = -1;
+    if (model.streams[number].sequence_number == 16'(sequence_before + 1)) begin
+      joined++;
+    end else begin
+      split++;
+    end
+  endtask
+
+  task automatic test_flush();
+    int joined;
+    int split;
+    int timeout;
+    cycle_budget = 90000;
+    start_up(32);
+    ready_mode = READY_ALWAYS;
+    model.wait_spread = ACCEPT_SLACK;
+    for (int number = 0; number < CONTEXTS; number++) begin
+      flush_watch[number] = -1;
+    end
+
+    // part segment
+    timeout = 100;
+    set_flush_timeout(timeout);
+    flush_watch_timeout = timeout;
+    send_cell(3, 1, 0, 54);
+    send_cell(3, 0, 1, 46);
+    wait_sent();
+    flush_watch_timed[3] = 1;
+    flush_watch[3] = last_send_cycle;
+    while (flush_watch[3] >= 0) begin
+      @(posedge clk_core);
+    end
+    require(flush_length[3] == 100, $sformatf("flushed cell of context 3 holds %0d bytes, expected 100", flush_length[3]));
+
+    // a full segment followed by its remainder's flush
+    send_cell(4, 1, 0, 54);
+    send_cell(4, 0, 0, 54);
+    send_cell(4, 0, 0, 54);
+    send_cell(4, 0, 0, 54);
+    send_cell(4, 0, 1, 54);
+    wait_sent();
+    flush_watch_timed[4] = 1;
+    flush_watch[4] = last_send_cycle;
+    while (flush_watch[4] >= 0) begin
+      @(posedge clk_core);
+    end
+    require(flush_length[4] == 270 - SEGMENT_BYTES, $sformatf("flushed remainder of context 4 holds %0d bytes", flush_length[4]));
+
+    // expiry one cycle after a same-context cell, swept across the closing window
+    timeout = 64;
+    set_flush_timeout(timeout);
+    joined = 0;
+    split = 0;
+    for (int offset = -3; offset <= FLUSH_WINDOW + 6; offset++) begin
+      flush_race(9 + (offset & 1), timeout, offset, joined, split);
+    end
+    $display("flush race: %0d sweeps joined the late cell to the segment, %0d flushed before it", joined, split);
+    require(joined > 0 && split > 0, "the sweep never reached both sides of the flush closing cycle");
+
+    // a context queued twice before its first cell is read, with marks and starts
+    set_flush_timeout(0);
+    model.wait_spread = -1;
+    ready_mode = READY_LOW;
+    send_cell(20, 1, 0, 54);
+    send_cell(21, 1, 1, 54);
+    send_cell(20, 0, 0, 54);
+    send_cell(20, 0, 1, 54);
+    send_cell(20, 1, 0, 54);
+    send_queue.push_back(corrupt_cell(make_cell(20, 0, 0, 54), 2));
+    send_cell(20, 0, 1, 54);
+    send_cell(20, 1, 1, 17);
+    send_cell(20, 0, 1, 54);
+    send_cell(20, 1, 0, 54);
+    send_cell(20, 0, 0, 54);
+    send_cell(20, 0, 1, 54);
+    wait_sent();
+    wait_cycles(40);
+    ready_mode = READY_ALWAYS;
+    wait_quiet(20);
+    for (int round = 0; round < 6; round++) begin
+      send_cell(22, 1, 0, 54);
+      send_cell(23, 1, 0, 54);
+      send_cell(24, 1, 0, 54);
+    end
+    for (int round = 0; round < 10; round++) begin
+      send_cell(25, (round % 3) == 0, (round % 3) == 2, 54);
+    end
+    wait_sent();
+    wait_quiet(20);
+
+    // beat 3's word written while it is read: the segment closes a few bytes into a lane word
+    for (int shift = 0; shift < 8; shift++) begin
+      int number;
+      int fill;
+      number = 26 + (shift % 4);
+      fill = SEGMENT_BYTES - model.pending_bytes(number);
+      while (fill > PAYLOAD_BYTES - 8) begin
+        send_cell(8'(number), 0, 0, PAYLOAD_BYTES);
+        fill -= PAYLOAD_BYTES;
+      end
+      send_cell(8'(number), 0, 0, fill + 1 + shift);
+      for (int trailing = 0; trailing < 12; trailing++) begin
+        send_cell(8'(number), 0, 0, 1);
+      end
+      wait_sent();
+      wait_quiet(20);
+    end
+
+    drain_all();
+    require(model.flushed_cells >= 70, $sformatf("only %0d flushed cells", model.flushed_cells));
+    finish_run(100);
+  endtask
+
+  task automatic core_reset_pulse(int low_cycles);
+    @(posedge clk_core);
+    #(period_ns * 0.37);
+    rst_core_n = 0;
+    repeat (low_cycles) @(posedge clk_core);
+    #(period_ns * 0.61);
+    rst_core_n = 1;
+  endtask
+
+  task automatic test_reset_core();
+    bit [31:0] value;
+    bit [63:0] entry;
+    int credits_seen;
+    cycle_budget = 90000;
+
+    // power-up: random map contents, no credit before MAP_ENABLE
+    power_up();
+    wait_ready_status();
+    map_read(77, entry);
+    $display("power-up map entry 77: 0x%016h", entry);
+    reg_read_word(ADDR_CONTROL, value);
+    reg_read_word(ADDR_FLUSH_TIMEOUT, value);
+    reg_read_word(ADDR_CELLS_RECEIVED, value);
+    wait_cycles(600);
+    require(credits_returned == 0, "credits returned before MAP_ENABLE");
+    load_map(40);
+    use_destinations(0, 40);
+    credits_seen = credits_returned;
+    reg_write_word(ADDR_CONTROL, 1);
+    wait_credits(IN_CREDITS, 200);
+    wait_cycles(50);
+    require(credits_returned - credits_seen == IN_CREDITS, $sformatf("%0d credits returned after MAP_ENABLE, expected %0d", credits_returned - credits_seen, IN_CREDITS));
+
+    length_mode = LENGTH_RANDOM;
+    ready_mode = READY_BURSTS;
+    traffic_on = 1;
+    wait_cycles(1500);
+
+    for (int round = 0; round < 4; round++) begin
+      int sequence_seen;
+      traffic_on = 1;
+      ready_mode = (round == 2) ? READY_RANDOM : READY_BURSTS;
+      ready_percent = 40;
+      wait_cycles($urandom_range(200, 900));
+      if (round == 1) begin
+        // a read in flight across the reset completes once both domains run
+        fork
+          begin
+            reg_read_word(ADDR_ID, value);
+          end
+          begin
+            wait (reg_req == 1);
+            core_reset_pulse(8);
+          end
+        join
+        require(value == ID_VALUE, "ID read across a core reset");
+      end else begin
+        core_reset_pulse(4 + round);
+      end
+      traffic_on = 0;
+      require(model.pending_total() == 0 && credits == 0, "model not cleared by the core reset");
+
+      // the map enable written in the first clk_reg cycle after the reset ends
+      if (round == 3) begin
+        reg_read_word(ADDR_CONTROL, value);
+        reg_read_word(ADDR_FLUSH_TIMEOUT, value);
+        reg_read_word(ADDR_CELLS_RECEIVED, value);
+        reg_read_word(ADDR_CELLS_SENT, value);
+        wait_cycles(100);
+        require(credits == 0, "credits returned after a core reset before MAP_ENABLE");
+      end
+      credits_seen = credits_returned;
+      reg_write_word(ADDR_CONTROL, 1);
+      wait_credits(IN_CREDITS, 200);
+      wait_cycles(20);
+      require(credits_returned - credits_seen == IN_CREDITS, $sformatf("%0d credits returned after the core reset, expected %0d", credits_returned - credits_seen, IN_CREDITS));
+      traffic_on = 1;
+      map_read($urandom_range(0, 39), entry);
+      sequence_seen = model.cells_sent;
+      wait_cycles(1200);
+      require(model.cells_sent > sequence_seen, "no new cell after the core reset");
+    end
+
+    drain_all();
+    require(core_resets == 5, "core reset count");
+    finish_run(200);
+  endtask
+
+  task automatic register_reset_pulse();
+    @(posedge clk_reg);
+    #1.3;
+    rst_reg_n = 0;
+    repeat (4) @(posedge clk_reg);
+    #0.7;
+    rst_reg_n = 1;
+  endtask
+
+  task automatic test_reset_register();
+    bit [31:0] value;
+    bit [63:0] entry;
+    bit [63:0] old_entry;
+    bit [63:0] new_entry;
+    bit completed;
+    longint sent_before;
+    longint cycles_before;
+    cycle_budget = 60000;
+    start_up(32);
+    set_flush_timeout(1500);
+    length_mode = LENGTH_RANDOM;
+    ready_mode = READY_ALWAYS;
+    traffic_on = 1;
+    wait_cycles(300);
+
+    for (int round = 0; round < 6; round++) begin
+      int index;
+      index = 100 + round;
+      old_entry = make_entry(1, 1, round, 16'(round), 32'(round));
+      new_entry = make_entry(1, 0, round + 8, 16'(round + 100), 32'(round + 100));
+      map_write(index, old_entry);
+      reg_write_word(ADDR_MAP + 12'(2 * index), new_entry[31:0]);
+      sent_before = cells_sent_total;
+      cycles_before = cycle;
+
+      // register reset during a map write, a read, or an acknowledged access
+      fork
+        begin
+          case (round % 3)
+            0: reg_access(1, ADDR_MAP + 12'(2 * index + 1), new_entry[63:32], value, completed);
+            1: reg_access(0, ADDR_ID, 0, value, completed);
+            default: reg_access(0, ADDR_CONTROL, 0, value, completed);
+          endcase
+        end
+        begin
+          if (round % 3 == 2) begin
+            wait (reg_ack == 1);
+          end else begin
+            wait (reg_req == 1);
+            repeat (round / 3) @(posedge clk_reg);
+          end
+          register_reset_pulse();
+        end
+      join
+      // the access in the first clk_reg cycle after the reset ends
+      reg_read_word(ADDR_FLUSH_TIMEOUT, value);
+      require(value == 1500, $sformatf("FLUSH_TIMEOUT %0d after a register reset", value));
+      require(cells_sent_total - sent_before >= cycle - cycles_before - 3, $sformatf("ingress slowed during a register reset: %0d cells in %0d cycles", cells_sent_total - sent_before, cycle - cycles_before));
+      reg_read_word(ADDR_CONTROL, value);
+      map_read(index, entry);
+      require(entry == old_entry || (round % 3 == 0 && entry == new_entry), $sformatf("map entry %0d is 0x%016h after a write abandoned by a register reset, expected 0x%016h or 0x%016h", index, entry, old_entry, new_entry));
+      model.write_map(index, entry);
+      wait_cycles(200);
+    end
+    require(reg_resets == 7, "register reset count");
+    traffic_on = 0;
+    drain_all();
+    finish_run(300);
+  endtask
+
+  task automatic test_slots();
+    real rate;
+    int accesses_before;
+    int flushes_before;
+    int lost;
+    cycle_budget = 80000;
+    start_up(40);
+    model.wait_spread = ACCEPT_SLACK;
+    for (int number = 0; number < CONTEXTS; number++) begin
+      flush_watch[number] = -1;
+    end
+    set_flush_timeout(400);
+    length_mode = LENGTH_RANDOM;
+    ready_mode = READY_ALWAYS;
+    // context 31 is kept out of the mix and flushed under full traffic
+    mix_destinations.delete();
+    for (int destination = 0; destination < 40; destination++) begin
+      if (destination % CONTEXTS != 31) begin
+        mix_destinations.push_back(destination);
+      end
+    end
+    traffic_on = 1;
+    wait_cycles(300);
+
+    accesses_before = map_accesses;
+    flushes_before = model.flushes;
+    open_window();
+    for (int round = 0; round < 16; round++) begin
+      int destination;
+      bit [63:0] entry;
+      bit [63:0] read_back;
+      destination = $urandom_range(0, 39);
+      if (destination % CONTEXTS == 31) begin
+        destination = 0;
+      end
+      // same context, new destination and template, under traffic
+      entry = make_entry(1, 1, destination % CONTEXTS, 16'($urandom()), $urandom());
+      map_write(destination, entry);
+      map_read(destination, read_back);
+      require(read_back == entry, "map read after write under traffic");
+      if (round % 4 == 0) begin
+        send_queue.push_back(make_cell(31, 1, 0, $urandom_range(1, 54)));
+        wait_sent();
+        flush_watch_timeout = 400;
+        flush_watch_timed[31] = 0;
+        flush_watch[31] = last_send_cycle;
+      end
+    end
+    wait_cycles(600);
+    close_window(rate);
+    lost = int'(window_cycles - window_sent);
+    $display("slots: %0d cells in %0d cycles with %0d map accesses and %0d flushes", window_sent, window_cycles, map_accesses - accesses_before, model.flushes - flushes_before);
+    require(lost <= (map_accesses - accesses_before) + (model.flushes - flushes_before),
+            $sformatf("%0d cycles lost to %0d map accesses and %0d flushes, each may take one", lost, map_accesses - accesses_before, model.flushes - flushes_before));
+    require(flush_watch_hits >= 3, "too few flushes under full traffic");
+
+    // cells waiting in the input buffer use the entry in force when they were sent
+    model.wait_spread = -1;
+    use_destinations(0, 3);
+    ready_mode = READY_LOW;
+    wait_cycles(1200);
+    require(credits == 0, "ingress not stalled");
+    for (int destination = 0; destination < 3; destination++) begin
+      map_write(destination, make_entry(1, 1, (destination + 3) % CONTEXTS, 16'($urandom()), $urandom()));
+    end
+    use_destinations(0, 40);
+    ready_mode = READY_ALWAYS;
+    wait_cycles(2000);
+    drain_all();
+    finish_run(400);
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [63:0] entry;
+    bit [11:0] unused[$];
+    cycle_budget = 90000;
+    start_up(32);
+
+    // reset values and masks
+    reg_read_word(ADDR_ID, value);
+    reg_read_word(ADDR_CONTROL, value);
+    reg_read_word(ADDR_FLUSH_TIMEOUT, value);
+    require(value == FLUSH_TIMEOUT_RESET, "FLUSH_TIMEOUT reset value");
+    reg_write_word(ADDR_CONTROL, 32'hFFFF_FFFF);
+    reg_read_word(ADDR_CONTROL, value);
+    require(value == 1, "CONTROL other bits");
+    reg_write_word(ADDR_FLUSH_TIMEOUT, 32'hFFFF_FFFF);
+    reg_read_word(ADDR_FLUSH_TIMEOUT, value);
+    require(value == 32'h0000_0FFF, "FLUSH_TIMEOUT mask");
+    reg_write_word(ADDR_FLUSH_TIMEOUT, 32'h1234_5A5A);
+    reg_read_word(ADDR_FLUSH_TIMEOUT, value);
+    reg_write_word(ADDR_FLUSH_TIMEOUT, 1000);
+    reg_read_word(ADDR_STATUS, value);
+    require(value[0] && value[24:16] == 9'(STAGING_ROWS - CONTEXTS), $sformatf("STATUS 0x%08h when idle", value));
+
+    // read-only registers ignore writes
+    reg_write_word(ADDR_ID, 32'h0);
+    reg_read_word(ADDR_ID, value);
+    reg_write_word(ADDR_CELLS_RECEIVED, 32'h1234);
+    reg_read_word(ADDR_CELLS_RECEIVED, value);
+
+    // unused addresses
+    unused = '{12'h005, 12'h00F, 12'h016, 12'h01F, 12'h020, 12'h3FF, 12'h7FF, 12'hA00, 12'hC35, 12'hFFF};
+    foreach (unused[index]) begin
+      reg_write_word(unused[index], 32'hFFFF_FFFF);
+      reg_read_word(unused[index], value);
+    end
+    reg_read_word(ADDR_CONTROL, value);
+    reg_read_word(ADDR_FLUSH_TIMEOUT, value);
+
+    // MAP_STAGE: a high write takes the last value written by either address
+    reg_write_word(ADDR_MAP_STAGE, 32'hDEAD_BEEF);
+    reg_read_word(ADDR_MAP_STAGE, value);
+    reg_write_word(ADDR_MAP + 12'(2 * 150), 32'h1357_9BDF);
+    reg_read_word(ADDR_MAP_STAGE, value);
+    reg_write_word(ADDR_MAP + 12'(2 * 150 + 1), 32'h0000_0001);
+    reg_write_word(ADDR_MAP_STAGE, 32'h0BAD_F00D);
+    reg_write_word(ADDR_MAP + 12'(2 * 151 + 1), 32'h8000_0002);
+    map_read(150, entry);
+    require(entry == 64'h0000_0001_1357_9BDF, "MAP_STAGE from a low write");
+    map_read(151, entry);
+    require(entry == 64'h8000_0002_0BAD_F00D, "MAP_STAGE from its own address");
+    // a low write alone leaves the entry
+    reg_write_word(ADDR_MAP + 12'(2 * 150), 32'hFFFF_0000);
+    map_read(150, entry);
+
+    // map read after write, walking bits and random entries
+    for (int bit_index = 0; bit_index < 64; bit_index += 3) begin
+      map_write(160 + bit_index / 3, 64'd1 << bit_index);
+    end
+    for (int index = 0; index < 22; index++) begin
+      map_read(160 + index, entry);
+    end
+    for (int round = 0; round < 24; round++) begin
+      int index;
+      index = (round < 2) ? round * 255 : $urandom_range(32, 255);
+      if (index < 32) begin
+        map_write(index, standard_entry(index));
+      end else begin
+        map_write(index, {$urandom(), $urandom()});
+      end
+      map_read(index, entry);
+    end
+
+    // counters read while they count
+    use_destinations(0, 32);
+    error_destinations.push_back(255);
+    map_write(255, make_entry(0, 0, 0, 0, 0));
+    error_percent = 20;
+    length_mode = LENGTH_SHORT;
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    traffic_on = 1;
+    wait_cycles(200);
+    for (int round = 0; round < 6; round++) begin
+      reg_read_word(ADDR_CELLS_RECEIVED, value);
+      reg_read_word(ADDR_CELLS_SENT, value);
+      reg_read_word(ADDR_DROP_HEADER, value);
+      reg_read_word(ADDR_DROP_MAP, value);
+      reg_read_word(ADDR_DROP_PAYLOAD, value);
+      reg_read_word(ADDR_FLUSHES, value);
+      reg_read_word(ADDR_STATUS, value);
+      require(value[0], "STATUS READY clear under traffic");
+    end
+    traffic_on = 0;
+    error_percent = 0;
+    drain_all();
+    require(reg_reads_checked >= 150, $sformatf("only %0d register reads checked", reg_reads_checked));
+    finish_run(20);
+  endtask
+
+  // start
+
+  initial begin
+    string message;
+    failed = 0;
+    finished = 0;
+    cycle = 0;
+    cycle_budget = 1000;
+    core_low_edges = 0;
+    core_release_cycle = 0;
+    core_resets = 0;
+    reg_low_edges = 0;
+    core_low_reg_edges = 0;
+    reg_resets = 0;
+    credits = 0;
+    credits_returned = 0;
+    map_enable_requested = 0;
+    cells_sent_total = 0;
+    last_send_cycle = 0;
+    traffic_on = 0;
+    pattern_position = 0;
+    length_mode = LENGTH_RANDOM;
+    error_percent = 0;
+    protocol_percent = 0;
+    window_open = 0;
+    window_cycles = 0;
+    window_sent = 0;
+    window_starved = 0;
+    ready_mode = READY_ALWAYS;
+    ready_percent = 50;
+    burst_left = 0;
+    burst_level = 0;
+    beat_count = 0;
+    hold_pending = 0;
+    held_data = 0;
+    held_first = 0;
+    first_present = 0;
+    first_seen = 0;
+    cells_checked = 0;
+    beat0_taken = 0;
+    flushed_beat0_taken = 0;
+    out_idle_cycles = 0;
+    probe_index = -1;
+    latency_worst = 0;
+    latency_samples = 0;
+    flush_watch_timeout = 0;
+    flush_watch_hits = 0;
+    control_model = 0;
+    timeout_model = FLUSH_TIMEOUT_RESET;
+    stage_model = 0;
+    stage_known = 0;
+    reg_checks_on = 1;
+    reg_accesses = 0;
+    reg_reads_checked = 0;
+    reg_ack_worst = 0;
+    last_release_ns = 0;
+    map_accesses = 0;
+    reg_req_cycle = 0;
+    reg_ack_cycle = 0;
+    reg_ack_previous = 0;
+    reg_req_previous = 0;
+    reg_rdata_previous = 0;
+    for (int index = 0; index < 5; index++) begin
+      fates[index] = 0;
+    end
+    for (int number = 0; number < CONTEXTS; number++) begin
+      packet_left[number] = 0;
+      flush_watch[number] = -1;
+      flush_watch_timed[number] = 0;
+      flush_length[number] = 0;
+    end
+    for (int index = 0; index < 256; index++) begin
+      map_busy[index] = 0;
+    end
+    for (int counter = 0; counter < 6; counter++) begin
+      for (int index = 0; index < HISTORY; index++) begin
+        history[counter][index] = 0;
+      end
+    end
+
+    rst_core_n = 0;
+    rst_reg_n = 0;
+    in_valid = 0;
+    in_data = 0;
+    out_ready = 0;
+    reg_req = 0;
+    reg_write = 0;
+    reg_addr = 0;
+    reg_wdata = 0;
+    scan_en = 0;
+    scan_in = 0;
+
+    model = new();
+    message = crc_self_test();
+    if (message != "") begin
+      fail(message);
+    end
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    void'($urandom(seed));
+    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": test_workload();
+      "adversarial": test_adversarial();
+      "latency": test_latency();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "flush": test_flush();
+      "reset_core": test_reset_core();
+      "reset_register": test_reset_register();
+      "slots": test_slots();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (!finished) begin
+      fail("test returned without a verdict");
+    end
+  end
+
+  // watchdog in simulated time, in case the core clock stops
+  initial begin
+    #1;
+    #(real'(cycle_budget) * period_ns * 1.2 + 2000.0);
+    forever begin
+      if (real'($time) > real'(cycle_budget) * period_ns * 1.2 + 2000.0) begin
+        fail("watchdog: simulated time beyond the cycle budget");
+      end
+      #1000;
+    end
+  end
+
+endmodule
