@@ -472,7 +472,8 @@ Where requests meet
    * - Flush against a cell of the same context
      - A cell accepted before the flush closes the segment is in that segment;
        a cell accepted one cycle before the closing cycle cancels the flush.
-       No byte is lost or sent twice.
+       If such a cell closes a full segment, the flush closes the segment
+       that holds its remaining bytes. No byte is lost or sent twice.
    * - A beat read against the write of the same staging word
      - Not visible: every byte of a segment is written before the segment
        closes for reading.

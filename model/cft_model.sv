@@ -8,6 +8,9 @@ package cft_model_pkg;
   localparam int STAGING_ROWS = 256;
   localparam int LATENCY_LIMIT = 13;
   localparam int FLUSH_WINDOW = 64;
+  // Cells kept per context for the flush check. They span more cycles than the
+  // largest FLUSH_TIMEOUT and the closing window, so an older cell decides nothing.
+  localparam int FLUSH_CANDIDATES = 8192;
   localparam int FLUSH_TIMEOUT_RESET = 2048;
   localparam int TIMEOUT_WRITE_SPAN = 70;
   localparam bit [31:0] ID_VALUE = 32'h4346_5401;
@@ -185,18 +188,37 @@ package cft_model_pkg;
     return entry;
   endfunction
 
+  typedef class stream_item;
+
+  // The entries that a cell met by a map write may have used. Each entry has
+  // its own item in the stream of its context, and state names the one chosen.
+  class map_choice;
+    int state;
+    stream_item items[$];
+
+    function new();
+      state = -1;
+    endfunction
+  endclass
+
   class stream_item;
     bit is_cell;
     bit sop;
+    bit eop;
+    bit open_before;
     bit marks_bad;
     int length;
     bit [7:0] payload[PAYLOAD_BYTES];
     bit [15:0] destination;
     bit [31:0] template_word;
+    bit [15:0] other_destinations[$];
+    bit [31:0] other_templates[$];
+    map_choice choice;
     longint index;
     longint cycle;
     int context_number;
     bit delivered;
+    bit ends_full;
     int delivered_sequence;
     int delivered_offset;
 
@@ -204,13 +226,34 @@ package cft_model_pkg;
       is_cell = 0;
       context_number = 0;
       delivered = 0;
+      ends_full = 0;
       sop = 0;
+      eop = 0;
+      open_before = 0;
+      choice = null;
       marks_bad = 0;
       length = 0;
       destination = 0;
       template_word = 0;
       index = 0;
       cycle = 0;
+    endfunction
+
+    function bit undecided();
+      return choice != null && choice.state < 0;
+    endfunction
+
+    // an item whose cell went to another entry's context
+    function bit absent();
+      return choice != null && choice.state >= 0 && choice.items[choice.state] != this;
+    endfunction
+
+    function void decide();
+      foreach (choice.items[position]) begin
+        if (choice.items[position] == this) begin
+          choice.state = position;
+        end
+      end
     endfunction
   endclass
 
@@ -225,6 +268,9 @@ package cft_model_pkg;
     bit [15:0] sequence_number;
     longint last_cycle;
 
+    // cells sent whole since the last flushed segment, whose expiries may close the next
+    stream_item since_flush[$];
+
     function new();
       clear();
     endfunction
@@ -237,14 +283,28 @@ package cft_model_pkg;
       carry = CARRY_NONE;
       sequence_number = 0;
       last_cycle = 0;
+      since_flush.delete();
     endfunction
 
-    function void mark_bad();
+    function void mark_bad(longint index);
       stream_item item;
       item = new();
       item.is_cell = 0;
+      item.index = index;
       items.push_back(item);
     endfunction
+
+    function int undecided_bytes();
+      int total;
+      total = 0;
+      foreach (items[position]) begin
+        if (items[position].undecided()) begin
+          total += items[position].length;
+        end
+      end
+      return total;
+    endfunction
+
   endclass
 
   class cft_model;
@@ -280,6 +340,19 @@ package cft_model_pkg;
     // recent accepted cells of every context, for locating misplaced bytes
     stream_item recent[$];
 
+    // the item of the last cell received, null unless it was accepted
+    stream_item last_item;
+
+    // bytes of cells whose context is not yet known
+    int unresolved_bytes;
+
+    // cells met by a map write, and what they were seen to use
+    int met_cells;
+    int kept_cells;
+    int moved_cells;
+    int met_closings;
+    int new_headers;
+
     function new();
       for (int index = 0; index < 256; index++) begin
         map_entry[index] = 0;
@@ -295,6 +368,12 @@ package cft_model_pkg;
       started_cells = 0;
       cell_index = 0;
       wait_spread = -1;
+      last_item = null;
+      met_cells = 0;
+      kept_cells = 0;
+      moved_cells = 0;
+      met_closings = 0;
+      new_headers = 0;
       core_reset(0);
     endfunction
 
@@ -309,6 +388,7 @@ package cft_model_pkg;
       cells_sent = 0;
       flushes = 0;
       last_full_closing = -1;
+      unresolved_bytes = 0;
       set_timeout(cycle, FLUSH_TIMEOUT_RESET);
     endfunction
 
@@ -367,7 +447,7 @@ package cft_model_pkg;
       for (int number = 0; number < CONTEXTS; number++) begin
         total += streams[number].pending_bytes;
       end
-      return total;
+      return total + unresolved_bytes;
     endfunction
 
     function bit packet_open(int number);
@@ -385,6 +465,7 @@ package cft_model_pkg;
       stream_item item;
 
       message = "";
+      last_item = null;
       received++;
       destination = legacy_byte(data, 0);
       flags = legacy_byte(data, 1);
@@ -394,7 +475,7 @@ package cft_model_pkg;
         dropped_header++;
         for (int other = 0; other < CONTEXTS; other++) begin
           if (streams[other].open) begin
-            streams[other].mark_bad();
+            streams[other].mark_bad(cell_index);
           end
         end
         return FATE_HEADER;
@@ -414,7 +495,7 @@ package cft_model_pkg;
       if (!entry[62]) begin
         dropped_map++;
         if (stream.open) begin
-          stream.mark_bad();
+          stream.mark_bad(cell_index);
         end
         return FATE_DISABLED;
       end
@@ -422,7 +503,7 @@ package cft_model_pkg;
       if (payload_crc_of(data) != {legacy_byte(data, 62), legacy_byte(data, 63)}) begin
         dropped_payload++;
         if (stream.open) begin
-          stream.mark_bad();
+          stream.mark_bad(cell_index);
         end
         return FATE_PAYLOAD;
       end
@@ -430,6 +511,8 @@ package cft_model_pkg;
       item = new();
       item.is_cell = 1;
       item.sop = flags[0];
+      item.eop = flags[1];
+      item.open_before = stream.open;
       item.marks_bad = (flags[0] && stream.open) || (!flags[0] && !stream.open);
       item.length = length;
       for (int index = 0; index < length; index++) begin
@@ -450,7 +533,89 @@ package cft_model_pkg;
       stream.open = !flags[1];
       stream.last_cycle = cycle;
       accepted_total++;
+      last_item = item;
       return FATE_ACCEPTED;
+    endfunction
+
+    // Lets an accepted cell use another map entry instead. An entry of the
+    // same context changes only the header of a segment that the cell
+    // closes. An entry of another context moves the cell's bytes, so it is
+    // allowed only for a one-cell packet between closed packets, which leaves
+    // every packet flag the same whichever entry the cell used.
+    function string add_alternative(stream_item item, bit [63:0] entry);
+      int number;
+      context_stream stream;
+      context_stream other;
+      stream_item twin;
+      int position;
+      bit open_then;
+
+      if (item.delivered || (item.choice == null && streams[item.context_number].items.size() > 0
+                             && streams[item.context_number].items[0] == item && streams[item.context_number].head_used > 0)) begin
+        return "";
+      end
+      if (!entry[63] || int'(entry[52:48]) >= CONTEXTS || !entry[62]) begin
+        return $sformatf("bench error: cell %0d may meet a map entry that drops it, which the model cannot follow", item.index);
+      end
+      number = int'(entry[52:48]);
+      if (number == item.context_number) begin
+        if (item.choice != null) begin
+          return $sformatf("bench error: cell %0d may meet more than two map entries", item.index);
+        end
+        if (entry[15:0] != item.destination || entry[47:16] != item.template_word) begin
+          item.other_destinations.push_back(entry[15:0]);
+          item.other_templates.push_back(entry[47:16]);
+          met_cells++;
+        end
+        return "";
+      end
+
+      if (item.choice != null || item.other_destinations.size() > 0) begin
+        return $sformatf("bench error: cell %0d may meet more than two map entries", item.index);
+      end
+      if (!item.sop || !item.eop || item.open_before) begin
+        return $sformatf("bench error: cell %0d may move to context %0d but is not a one-cell packet after a closed packet", item.index, number);
+      end
+      stream = streams[item.context_number];
+      other = streams[number];
+      position = 0;
+      while (position < other.items.size() && other.items[position].index <= item.index) begin
+        position++;
+      end
+      open_then = other.open;
+      for (int later = position; later < other.items.size(); later++) begin
+        if (other.items[later].is_cell) begin
+          open_then = other.items[later].open_before;
+          break;
+        end
+      end
+      if (open_then) begin
+        return $sformatf("bench error: cell %0d may move to context %0d, whose packet was open", item.index, number);
+      end
+
+      twin = new();
+      twin.is_cell = 1;
+      twin.sop = item.sop;
+      twin.eop = item.eop;
+      twin.open_before = 0;
+      twin.marks_bad = 0;
+      twin.length = item.length;
+      twin.payload = item.payload;
+      twin.destination = entry[15:0];
+      twin.template_word = entry[47:16];
+      twin.index = item.index;
+      twin.cycle = item.cycle;
+      twin.context_number = number;
+      item.choice = new();
+      item.choice.items.push_back(item);
+      item.choice.items.push_back(twin);
+      twin.choice = item.choice;
+      other.items.insert(position, twin);
+      stream.pending_bytes -= item.length;
+      unresolved_bytes += item.length;
+      recent.push_back(twin);
+      met_cells++;
+      return "";
     endfunction
 
     // checks one new cell; returns an empty string when it matches
@@ -476,6 +641,7 @@ package cft_model_pkg;
       int trailing_marks;
       string where;
       longint segment_cycles[$];
+      stream_item closing_item;
 
       length = new_cell[8];
       start = new_cell[9];
@@ -525,8 +691,8 @@ package cft_model_pkg;
       if (sequence_number != stream.sequence_number) begin
         return $sformatf("%s: sequence expected %0d", where, stream.sequence_number);
       end
-      if (stream.pending_bytes < length) begin
-        return $sformatf("%s: length %0d (%s) but the context holds only %0d bytes not yet sent", where, length, flushed ? "flushed" : "full", stream.pending_bytes);
+      if (stream.pending_bytes + stream.undecided_bytes() < length) begin
+        return $sformatf("%s: length %0d (%s) but the context holds only %0d bytes not yet sent", where, length, flushed ? "flushed" : "full", stream.pending_bytes + stream.undecided_bytes());
       end
 
       // cut the expected segment from the stream
@@ -538,14 +704,56 @@ package cft_model_pkg;
       expected_template = 0;
       closing_index = -1;
       closing_cycle = 0;
+      closing_item = null;
       while (got < target) begin
         stream_item item;
         int take;
+        if (stream.items.size() == 0) begin
+          return $sformatf("%s: length %0d (%s) but the context holds only %0d bytes not yet sent", where, length, flushed ? "flushed" : "full", got);
+        end
         item = stream.items[0];
+        if (item.absent()) begin
+          void'(stream.items.pop_front());
+          continue;
+        end
         if (!item.is_cell) begin
           inside_bad = 1;
           void'(stream.items.pop_front());
           continue;
+        end
+
+        // a cell met by a map write is here if its bytes are
+        if (item.undecided()) begin
+          bit here;
+          int span;
+          span = (item.length < target - got) ? item.length : target - got;
+          here = 1;
+          for (int index = 0; index < span; index++) begin
+            if (new_cell[16 + got + index] != item.payload[index]) begin
+              here = 0;
+            end
+          end
+          unresolved_bytes -= item.length;
+          if (item == item.choice.items[0]) begin
+            kept_cells += here;
+            moved_cells += !here;
+          end else begin
+            kept_cells += !here;
+            moved_cells += here;
+          end
+          if (here) begin
+            item.decide();
+            stream.pending_bytes += item.length;
+          end else begin
+            foreach (item.choice.items[position]) begin
+              if (item.choice.items[position] != item) begin
+                item.choice.items[position].decide();
+                streams[item.choice.items[position].context_number].pending_bytes += item.length;
+              end
+            end
+            void'(stream.items.pop_front());
+            continue;
+          end
         end
         segment_cycles.push_back(item.cycle);
         if (stream.head_used == 0) begin
@@ -571,10 +779,16 @@ package cft_model_pkg;
         stream.head_used += take;
         expected_destination = item.destination;
         expected_template = item.template_word;
+        closing_item = item;
         closing_index = item.index;
         closing_cycle = item.cycle;
         if (stream.head_used == item.length) begin
           item.delivered = 1;
+          item.ends_full = !flushed && got == target;
+          stream.since_flush.push_back(item);
+          if (stream.since_flush.size() > FLUSH_CANDIDATES) begin
+            void'(stream.since_flush.pop_front());
+          end
           void'(stream.items.pop_front());
           stream.head_used = 0;
         end else if (flushed) begin
@@ -590,11 +804,23 @@ package cft_model_pkg;
                            cycle_list(segment_cycles), locate(new_cell, 16 + index, length - index));
         end
       end
+      // destination and template from one of the entries that the closing cell may have used
+      if (closing_item.other_destinations.size() > 0) begin
+        met_closings++;
+      end
+      foreach (closing_item.other_destinations[position]) begin
+        if ({new_cell[0], new_cell[1]} == closing_item.other_destinations[position]
+            && {new_cell[2], new_cell[3], new_cell[4], new_cell[5]} == closing_item.other_templates[position]) begin
+          expected_destination = closing_item.other_destinations[position];
+          expected_template = closing_item.other_templates[position];
+          new_headers++;
+        end
+      end
       if ({new_cell[0], new_cell[1]} != expected_destination) begin
-        return $sformatf("%s: new destination 0x%02h%02h, expected 0x%04h", where, new_cell[0], new_cell[1], expected_destination);
+        return $sformatf("%s: new destination 0x%02h%02h, expected 0x%04h%s", where, new_cell[0], new_cell[1], expected_destination, alternatives_of(closing_item));
       end
       if ({new_cell[2], new_cell[3], new_cell[4], new_cell[5]} != expected_template) begin
-        return $sformatf("%s: template 0x%02h%02h%02h%02h, expected 0x%08h", where, new_cell[2], new_cell[3], new_cell[4], new_cell[5], expected_template);
+        return $sformatf("%s: template 0x%02h%02h%02h%02h, expected 0x%08h%s", where, new_cell[2], new_cell[3], new_cell[4], new_cell[5], expected_template, alternatives_of(closing_item));
       end
       if (start != expected_start) begin
         return $sformatf("%s: start %0d, expected %0d", where, start, expected_start);
@@ -607,9 +833,7 @@ package cft_model_pkg;
       if (!inside_bad && bad && stream.carry != CARRY_MAY) begin
         trailing_marks = 0;
         if (flushed) begin
-          while (trailing_marks < stream.items.size() && !stream.items[trailing_marks].is_cell) begin
-            trailing_marks++;
-          end
+          trailing_marks = marks_ahead(stream);
         end
         if (trailing_marks == 0) begin
           return $sformatf("%s: bad flag 1, expected 0", where);
@@ -619,9 +843,11 @@ package cft_model_pkg;
         bit carried_may;
         carried_may = (stream.carry == CARRY_MAY) && !inside_bad;
         trailing_marks = 0;
-        while (stream.items.size() > 0 && !stream.items[0].is_cell) begin
+        while (stream.items.size() > 0 && (!stream.items[0].is_cell || stream.items[0].absent())) begin
+          if (!stream.items[0].is_cell) begin
+            trailing_marks++;
+          end
           void'(stream.items.pop_front());
-          trailing_marks++;
         end
         if (trailing_marks == 0) begin
           stream.carry = CARRY_NONE;
@@ -645,10 +871,11 @@ package cft_model_pkg;
         full_cells++;
       end else begin
         string message;
-        message = check_flush_timing(segment_cycles, stream, cycle);
+        message = check_flush_timing(stream, cycle);
         if (message != "") begin
           return $sformatf("%s: %s", where, message);
         end
+        stream.since_flush.delete();
         flushed_cells++;
         flushes++;
       end
@@ -666,44 +893,123 @@ package cft_model_pkg;
       return "";
     endfunction
 
-    // A flush needs a cell of the segment followed by FLUSH_TIMEOUT cycles
-    // without an accepted cell; cells accepted after that expiry and before
-    // the close (at most 64 cycles on) join the flushed segment.
-    function string check_flush_timing(longint segment_cycles[$], context_stream stream, longint cycle);
+    // A flush needs an expiry of its context's timer: a cell accepted after
+    // the last flushed segment, which leaves the open segment non-empty, then
+    // FLUSH_TIMEOUT cycles without an accepted cell. Cells accepted from the
+    // expiry until two cycles before the close, at most 64 cycles after it,
+    // join the flushed segment, even past a full segment that one of them
+    // closed. Send cycles stand for accept cycles within wait_spread.
+    function string check_flush_timing(context_stream stream, longint cycle);
+      stream_item cells[$];
+      longint last_cycle;
       longint next_cycle;
       int timeout;
-      bit found;
-      timeout = shortest_timeout(segment_cycles[0], cycle);
-      if (timeout == 0) begin
-        return "flushed while FLUSH_TIMEOUT was 0";
-      end
-      if (cycle - segment_cycles[0] <= timeout) begin
-        return $sformatf("flushed %0d cycles after the send of its first cell, within FLUSH_TIMEOUT %0d", cycle - segment_cycles[0], timeout);
-      end
-      if (wait_spread < 0) begin
+      int verdict;
+      int verdict_timeout;
+      longint verdict_cycle;
+      longint verdict_gap;
+      cells = stream.since_flush;
+      last_cycle = cells[cells.size() - 1].cycle;
+
+      // verdict of the best candidate: 0 timeout off, 1 too soon, 2 no idle gap, 3 too late
+      verdict = 0;
+      verdict_timeout = 0;
+      verdict_cycle = 0;
+      verdict_gap = 0;
+      for (int position = 0; position < cells.size(); position++) begin
+        if (cells[position].ends_full) begin
+          continue;
+        end
+        timeout = shortest_timeout(cells[position].cycle, cycle);
+        if (timeout == 0) begin
+          continue;
+        end
+        if (cycle - cells[position].cycle <= timeout) begin
+          if (verdict < 1) begin
+            verdict = 1;
+            verdict_timeout = timeout;
+            verdict_cycle = cells[position].cycle;
+          end
+          continue;
+        end
+        if (wait_spread < 0) begin
+          return "";
+        end
+        next_cycle = (position + 1 < cells.size()) ? cells[position + 1].cycle : next_cell_cycle(stream, cycle);
+        if (next_cycle - cells[position].cycle < timeout - wait_spread) begin
+          if (verdict < 2) begin
+            verdict = 2;
+            verdict_timeout = timeout;
+          end
+          continue;
+        end
+        if (last_cycle - cells[position].cycle > timeout + FLUSH_WINDOW - 2 + wait_spread) begin
+          if (verdict < 3) begin
+            verdict = 3;
+            verdict_gap = last_cycle - cells[position].cycle - timeout;
+          end
+          continue;
+        end
         return "";
       end
-      found = 0;
-      for (int position = 0; position < segment_cycles.size() && !found; position++) begin
-        if (position + 1 < segment_cycles.size()) begin
-          next_cycle = segment_cycles[position + 1];
-        end else if (stream.items.size() > 0 && stream.items[0].is_cell) begin
-          next_cycle = stream.items[0].cycle;
-        end else begin
-          next_cycle = cycle;
-        end
-        if (next_cycle - segment_cycles[position] >= timeout - wait_spread) begin
-          found = 1;
-          if (segment_cycles[segment_cycles.size() - 1] - segment_cycles[position] > timeout + FLUSH_WINDOW + wait_spread) begin
-            return $sformatf("flushed segment holds a cell sent %0d cycles after the expiry that closed it, beyond the closing window of %0d",
-                             segment_cycles[segment_cycles.size() - 1] - segment_cycles[position] - timeout, FLUSH_WINDOW);
+
+      case (verdict)
+        0: return "flushed while FLUSH_TIMEOUT was 0, or with only cells that ended a full segment since the last flush";
+        1: return $sformatf("flushed %0d cycles after the send of the oldest cell that could start an expiry (cycle %0d), within FLUSH_TIMEOUT %0d",
+                            cycle - verdict_cycle, verdict_cycle, verdict_timeout);
+        2: return $sformatf("flushed, but no cell sent since the last flush was followed by FLUSH_TIMEOUT %0d cycles without a cell of its context (sends at cycles %s)",
+                            verdict_timeout, cycle_list_of(cells));
+        default: return $sformatf("flushed segment holds a cell sent %0d cycles after the expiry that closed it, beyond the closing window of %0d",
+                                  verdict_gap, FLUSH_WINDOW);
+      endcase
+    endfunction
+
+    // send cycle of the next accepted cell of the stream, or the given cycle when none is known
+    function longint next_cell_cycle(context_stream stream, longint cycle);
+      foreach (stream.items[position]) begin
+        if (stream.items[position].is_cell && !stream.items[position].absent()) begin
+          if (stream.items[position].undecided()) begin
+            return cycle;
           end
+          return stream.items[position].cycle;
         end
       end
-      if (!found) begin
-        return $sformatf("flushed, but no cell of the segment was followed by FLUSH_TIMEOUT %0d idle cycles (sends at cycles %s)", timeout, cycle_list(segment_cycles));
+      return cycle;
+    endfunction
+
+    // drop marks ahead of the next cell of the stream
+    function int marks_ahead(context_stream stream);
+      int count;
+      count = 0;
+      foreach (stream.items[position]) begin
+        if (stream.items[position].is_cell && !stream.items[position].absent()) begin
+          break;
+        end
+        if (!stream.items[position].is_cell) begin
+          count++;
+        end
       end
-      return "";
+      return count;
+    endfunction
+
+    function string alternatives_of(stream_item item);
+      string text;
+      text = "";
+      foreach (item.other_destinations[position]) begin
+        text = {text, $sformatf(" or 0x%04h with template 0x%08h", item.other_destinations[position], item.other_templates[position])};
+      end
+      if (text != "") begin
+        text = {text, " (closing cell met a map write)"};
+      end
+      return text;
+    endfunction
+
+    function string cycle_list_of(stream_item cells[$]);
+      longint cycles[$];
+      foreach (cells[position]) begin
+        cycles.push_back(cells[position].cycle);
+      end
+      return cycle_list(cycles);
     endfunction
 
     function string cycle_list(longint cycles[$]);

@@ -2,10 +2,14 @@ BENCH_DIR := build/bench
 BENCH_FILES = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/macros/*.v)) $(sort $(wildcard tb/cells/*.v)) \
 	$(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv))
 BENCH_PERIOD_NS := 0.941
-BENCH_RUNS := workload adversarial latency errors backpressure flush reset_core reset_register slots registers
+BENCH_RUNS := workload adversarial latency errors backpressure flush reset_core reset_register slots registers \
+	slots_seed2 reset_core_seed3
 
+# plusargs of each run, +test=NAME unless given here
 # power-up with random flop and memory contents, so that the map holds arbitrary entries
-BENCH_ARGS_reset_core := +verilator+rand+reset+2 +verilator+seed+7
+BENCH_ARGS_reset_core := +test=reset_core +verilator+rand+reset+2 +verilator+seed+7
+BENCH_ARGS_slots_seed2 := +test=slots +seed=2
+BENCH_ARGS_reset_core_seed3 := +test=reset_core +seed=3 +verilator+rand+reset+2 +verilator+seed+9
 
 BENCH_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
 	--timescale 1ns/1ps --top-module cft_tb
@@ -20,7 +24,7 @@ $(BENCH_DIR)/obj/Vcft_tb: $(BENCH_FILES) tb/bench.mk
 define bench_run
 	log=$(BENCH_DIR)/logs/$(1).log; \
 	start=$$(date +%s.%N); \
-	$(BENCH_DIR)/obj/Vcft_tb +test=$(1) $(BENCH_ARGS_$(1)) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 && code=0 || code=$$?; \
+	$(BENCH_DIR)/obj/Vcft_tb $(or $(BENCH_ARGS_$(1)),+test=$(1)) +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1 && code=0 || code=$$?; \
 	seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	last=$$(grep -v -e '^- ' -e '^$$' $$log | tail -1 || true); \
 	figures=$$(grep '^FIGURE' $$log | sed 's/^FIGURE //' | tr '\n' ' ' || true); \

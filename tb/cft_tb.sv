@@ -31,6 +31,21 @@ module cft_tb;
   } ready_mode_t;
 
   typedef enum int {
+    RACE_JOINED,
+    RACE_RESTARTED,
+    RACE_SPLIT
+  } race_t;
+
+  typedef struct {
+    int number;
+    longint present;
+    bit flushed;
+    int length;
+  } taken_t;
+
+  typedef taken_t taken_list_t[$];
+
+  typedef enum int {
     LENGTH_RANDOM,
     LENGTH_FULL,
     LENGTH_MOSTLY_FULL,
@@ -116,8 +131,22 @@ module cft_tb;
   int protocol_percent;
   int error_destinations[$];
   int packet_left[CONTEXTS];
+  bit single_packets;
+  bit tag_payload;
+  bit [7:0] payload_tag;
   bit map_busy[256];
   int fates[5];
+
+  // Cells whose credit has not returned, in send order. The first IN_CREDITS
+  // credits after a core reset belong to no cell.
+  stream_item outstanding_items[$];
+  int outstanding_destinations[$];
+  fate_t outstanding_fates[$];
+  int initial_credits_left;
+
+  // map writes between reg_req and the acknowledge, with the new entry
+  bit write_window[256];
+  bit [63:0] window_entry[256];
 
   // rate window
   bit window_open;
@@ -154,6 +183,15 @@ module cft_tb;
   int flush_watch_hits;
   int flush_length[CONTEXTS];
 
+  // flush sweeps: new cells taken, and each sweep's gap and outcome
+  taken_t taken[$];
+  int full_latency;
+  longint race_gaps[$];
+  race_t race_outcomes[$];
+  longint race_closings[$];
+  longint race_closing_seen;
+  longint race_joined_seen;
+
   // counter history, indexed by counter and cycle
   localparam int COUNT_RECEIVED = 0;
   localparam int COUNT_HEADER = 1;
@@ -166,6 +204,8 @@ module cft_tb;
   // register model
   bit control_model;
   int timeout_model;
+  bit control_either;
+  bit timeout_either;
   bit [31:0] stage_model;
   bit stage_known;
   bit reg_checks_on;
@@ -259,6 +299,10 @@ module cft_tb;
         core_resets++;
         model.core_reset(cycle);
         credits = 0;
+        initial_credits_left = IN_CREDITS;
+        outstanding_items.delete();
+        outstanding_destinations.delete();
+        outstanding_fates.delete();
         map_enable_requested = 0;
         control_model = 0;
         timeout_model = FLUSH_TIMEOUT_RESET;
@@ -303,6 +347,15 @@ module cft_tb;
     if (credits > IN_CREDITS) begin
       fail($sformatf("credit overrun: the link layer holds %0d credits, IN_CREDITS is %0d", credits, IN_CREDITS));
     end
+    if (initial_credits_left > 0) begin
+      initial_credits_left--;
+    end else if (outstanding_items.size() == 0) begin
+      fail("credit returned for no cell sent");
+    end else begin
+      void'(outstanding_items.pop_front());
+      void'(outstanding_destinations.pop_front());
+      void'(outstanding_fates.pop_front());
+    end
   endtask
 
   task automatic drive_ingress();
@@ -346,6 +399,25 @@ module cft_tb;
     if (message != "") begin
       fail(message);
     end
+    outstanding_items.push_back(model.last_item);
+    outstanding_destinations.push_back(int'(data[7:0]));
+    outstanding_fates.push_back(fate);
+    if (write_window[data[7:0]]) begin
+      meet_map_write(outstanding_items.size() - 1, window_entry[data[7:0]]);
+    end
+  endtask
+
+  // a cell not yet credited back may use the entry being written
+  task automatic meet_map_write(int position, bit [63:0] entry);
+    string message;
+    case (outstanding_fates[position])
+      FATE_HEADER: return;
+      FATE_ACCEPTED: message = model.add_alternative(outstanding_items[position], entry);
+      default: message = $sformatf("bench error: a cell dropped by the map or payload check met a write of map entry %0d", outstanding_destinations[position]);
+    endcase
+    if (message != "") begin
+      fail(message);
+    end
   endtask
 
   function automatic int random_length();
@@ -385,7 +457,10 @@ module cft_tb;
 
     length = random_length();
     number = model.entry_context(destination);
-    if (packet_left[number] == 0) begin
+    if (single_packets) begin
+      sop = 1;
+      packet_left[number] = 1;
+    end else if (packet_left[number] == 0) begin
       sop = 1;
       packet_left[number] = $urandom_range(1, 6);
     end else begin
@@ -400,11 +475,24 @@ module cft_tb;
         eop = !eop;
       end
     end
-    data = make_cell(8'(destination), sop, eop, length);
+    data = with_tag(make_cell(8'(destination), sop, eop, length));
     if (error_percent > 0 && $urandom_range(0, 99) < error_percent) begin
       data = corrupt_cell(data, $urandom_range(0, 4));
     end
     return 1;
+  endfunction
+
+  // A rolling value in the first payload byte tells apart the cells that can
+  // follow each other in a stream, so that one byte shows where a cell went.
+  function automatic bit [511:0] with_tag(bit [511:0] data);
+    bit [511:0] marked;
+    if (!tag_payload) begin
+      return data;
+    end
+    marked = data;
+    marked[8*8 +: 8] = payload_tag;
+    payload_tag++;
+    return seal_cell(marked);
   endfunction
 
   // kinds: 0 HEC, 1 length, 2 payload CRC-16, 3 and 4 error destinations
@@ -541,6 +629,10 @@ module cft_tb;
     end
     cells_checked++;
     closing_cycle = model.last_closing_cycle;
+    taken.push_back('{number, present, flushed, int'(assembled[8])});
+    if (taken.size() > 64) begin
+      void'(taken.pop_front());
+    end
 
     if (!flushed && model.last_closing_index == probe_index) begin
       int latency;
@@ -682,8 +774,21 @@ module cft_tb;
       expected = ID_VALUE;
     end else if (address == ADDR_CONTROL) begin
       expected = {31'b0, control_model};
+      if (control_either && value == 0) begin
+        expected = 0;
+        control_model = 0;
+      end
+      control_either = 0;
     end else if (address == ADDR_FLUSH_TIMEOUT) begin
       expected = 32'(timeout_model);
+      if (timeout_either && value == FLUSH_TIMEOUT_RESET) begin
+        expected = FLUSH_TIMEOUT_RESET;
+        timeout_model = FLUSH_TIMEOUT_RESET;
+      end
+      if (timeout_either && value == expected) begin
+        model.set_timeout(cycle, int'(value));
+      end
+      timeout_either = 0;
     end else if (address == ADDR_STATUS) begin
       known = 0;
       if (value[24:16] > 9'(STAGING_ROWS - CONTEXTS)) begin
@@ -729,14 +834,40 @@ module cft_tb;
     end
   endtask
 
+  function automatic bit entry_accepts(bit [63:0] entry);
+    return entry[63] && entry[62] && int'(entry[52:48]) < CONTEXTS;
+  endfunction
+
   // effects that may act from the request on
   task automatic before_access(bit write, bit [11:0] address, bit [31:0] data);
+    int index;
+    bit [63:0] entry;
     if (is_map_address(address)) begin
       map_accesses++;
-      map_busy[int'(address - ADDR_MAP) / 2] = 1;
     end
     if (!write) begin
       return;
+    end
+    // A map write may reach any cell not yet credited back. Cells sent during
+    // the access are allowed only when the new entry moves no bytes.
+    if (is_map_address(address) && address[0]) begin
+      index = int'(address - ADDR_MAP) / 2;
+      entry = {data, stage_model};
+      for (int position = 0; position < outstanding_items.size(); position++) begin
+        if (outstanding_destinations[position] == index) begin
+          if (!stage_known) begin
+            fail($sformatf("bench error: map entry %0d written with MAP_STAGE unknown while a cell for it waits", index));
+          end
+          meet_map_write(position, entry);
+        end
+      end
+      if (stage_known && model.map_known[index] && entry_accepts(entry) && entry_accepts(model.map_entry[index])
+          && entry[52:48] == model.map_entry[index][52:48]) begin
+        write_window[index] = 1;
+        window_entry[index] = entry;
+      end else begin
+        map_busy[index] = 1;
+      end
     end
     if (address == ADDR_CONTROL && data[0]) begin
       map_enable_requested = 1;
@@ -747,17 +878,28 @@ module cft_tb;
   endtask
 
   // effects certain once the acknowledge is seen
-  task automatic after_access(bit write, bit [11:0] address, bit [31:0] data);
+  task automatic after_access(bit write, bit [11:0] address, bit [31:0] data, bit met_core_reset);
     if (is_map_address(address)) begin
       map_busy[int'(address - ADDR_MAP) / 2] = 0;
+      write_window[int'(address - ADDR_MAP) / 2] = 0;
     end
     if (!write) begin
       return;
     end
+    // A write that met a core reset may have left the reset value.
     if (address == ADDR_CONTROL) begin
       control_model = data[0];
+      control_either = met_core_reset;
+      if (met_core_reset && data[0]) begin
+        map_enable_requested = 1;
+      end
     end else if (address == ADDR_FLUSH_TIMEOUT) begin
       timeout_model = int'(data[11:0]);
+      timeout_either = met_core_reset;
+      // The flush check takes the shortest timeout in force, so it is given the reset value when that is shorter.
+      if (met_core_reset && (data[11:0] == 0 || int'(data[11:0]) > FLUSH_TIMEOUT_RESET)) begin
+        model.set_timeout(cycle, FLUSH_TIMEOUT_RESET);
+      end
     end else if (address == ADDR_MAP_STAGE) begin
       stage_model = data;
       stage_known = 1;
@@ -779,6 +921,7 @@ module cft_tb;
   task automatic abandon_access(bit write, bit [11:0] address);
     if (is_map_address(address)) begin
       map_busy[int'(address - ADDR_MAP) / 2] = 0;
+      write_window[int'(address - ADDR_MAP) / 2] = 0;
       if (write) begin
         if (address[0]) begin
           model.forget_map(int'(address - ADDR_MAP) / 2);
@@ -875,7 +1018,7 @@ module cft_tb;
         fail($sformatf("reg_ack for address 0x%03h rose %0d clk_reg cycles after reg_req, above the specification's %0d", address, waited - 1, REG_RISE_LIMIT));
       end
     end
-    after_access(write, address, data);
+    after_access(write, address, data, core_resets != core_resets_before || core_low_edges > 0);
     if (!write && reg_checks_on) begin
       check_read(address, request_read_data);
     end
@@ -1076,7 +1219,7 @@ module cft_tb;
   endtask
 
   task automatic send_cell(bit [7:0] destination, bit sop, bit eop, int length);
-    send_queue.push_back(make_cell(destination, sop, eop, length));
+    send_queue.push_back(with_tag(make_cell(destination, sop, eop, length)));
   endtask
 
   task automatic wait_sent();
@@ -1418,17 +1561,31 @@ module cft_tb;
     finish_run(300);
   endtask
 
-  // cell A, then cell B a swept number of cycles after the timeout; one new
-  // cell means that B joined A's segment, two that the flush closed first
-  task automatic flush_race(int destination, int timeout, int offset, ref int joined, ref int split);
+  function automatic taken_list_t taken_of(int number);
+    taken_list_t own;
+    foreach (taken[index]) begin
+      if (taken[index].number == number) begin
+        own.push_back(taken[index]);
+      end
+    end
+    return own;
+  endfunction
+
+  // Cell A, then cell B a swept number of cycles after the timeout. One new
+  // cell before B's own timeout means that B joined the flush of A, one new
+  // cell after it that B restarted the timer, and two that the flush closed
+  // first.
+  task automatic flush_race(int destination, int timeout, int offset);
     int number;
-    int sequence_before;
+    longint first;
     longint last;
     int waited;
+    taken_list_t own;
     number = destination % CONTEXTS;
-    sequence_before = model.streams[number].sequence_number;
+    taken.delete();
     send_cell(8'(destination), 1, 0, 10);
     wait_sent();
+    first = last_send_cycle;
     wait_cycles(timeout + offset - 1);
     send_cell(8'(destination), 0, 1, 30);
     wait_sent();
@@ -1446,17 +1603,139 @@ module cft_tb;
       end
     end
     flush_watch[number] = -1;
-    if (model.streams[number].sequence_number == 16'(sequence_before + 1)) begin
-      joined++;
+    own = taken_of(number);
+
+    race_gaps.push_back(last - first);
+    if (own.size() == 2) begin
+      require(own[0].flushed && own[0].length == 10 && own[1].flushed && own[1].length == 30, "flush race: the two new cells are not the flushed cells of A and B");
+      race_outcomes.push_back(RACE_SPLIT);
+      race_closings.push_back(own[0].present - first);
     end else begin
-      split++;
+      require(own.size() == 1 && own[0].flushed && own[0].length == 40, "flush race: A and B are not in one flushed cell");
+      if (own[0].present - last < timeout) begin
+        race_outcomes.push_back(RACE_JOINED);
+        race_closings.push_back(own[0].present - first);
+      end else begin
+        race_outcomes.push_back(RACE_RESTARTED);
+        race_closings.push_back(-1);
+      end
     end
   endtask
 
-  task automatic test_flush();
+  // Four cells leave a segment 20 bytes short, and a fifth of 54 bytes comes
+  // a swept number of cycles after the timeout. The fifth joins the flush
+  // (a full segment, then its remaining 34 bytes flushed before its own
+  // timeout), restarts the timer (the same two cells, the second after its
+  // timeout), or comes after the flush closed the four cells.
+  task automatic flush_fill_race(int destination, int timeout, int offset);
+    int number;
+    longint first;
+    longint last;
+    int waited;
+    taken_list_t own;
+    number = destination % CONTEXTS;
+    taken.delete();
+    for (int index = 0; index < 4; index++) begin
+      send_cell(8'(destination), index == 0, 0, PAYLOAD_BYTES);
+    end
+    wait_sent();
+    first = last_send_cycle;
+    wait_cycles(timeout + offset - 1);
+    send_cell(8'(destination), 0, 1, PAYLOAD_BYTES);
+    wait_sent();
+    last = last_send_cycle;
+    waited = 0;
+    while (model.pending_bytes(number) > 0 || beat_count != 0) begin
+      @(posedge clk_core);
+      waited++;
+      require(waited < 2000, "flush race against a filling cell did not settle");
+    end
+    own = taken_of(number);
+
+    require(own.size() == 2, $sformatf("flush race against a filling cell: %0d new cells, expected 2", own.size()));
+    if (own[0].flushed) begin
+      require(own[0].length == 4 * PAYLOAD_BYTES && own[1].flushed && own[1].length == PAYLOAD_BYTES, "flush race against a filling cell: the flushed cells do not hold the four cells and the fifth");
+      race_gaps.push_back(last - first);
+      race_outcomes.push_back(RACE_SPLIT);
+      race_closings.push_back(own[0].present - first);
+    end else begin
+      require(own[0].length == SEGMENT_BYTES && own[1].flushed && own[1].length == 5 * PAYLOAD_BYTES - SEGMENT_BYTES, "flush race against a filling cell: expected a full segment and its flushed remainder");
+      // the full segment's beat 0 places the fifth cell's acceptance
+      race_gaps.push_back(own[0].present - full_latency - first);
+      race_outcomes.push_back((own[1].present - last < timeout) ? RACE_JOINED : RACE_RESTARTED);
+      race_closings.push_back(-1);
+    end
+  endtask
+
+  // The closing cycle is not seen at the ports. A flush of an idle context
+  // closes a fixed number of cycles after its cell's send, and its beat 0
+  // follows the close as that of a full segment follows the closing cell's
+  // send by full_latency. B is then accepted delta cycles from the close: at
+  // two or more before it B joins the segment (or restarted the timer before
+  // the expiry), at one before it B cancels the flush, and later it splits.
+  task automatic judge_races(string name, int timeout);
+    longint closing;
     int joined;
+    int cancelled;
     int split;
+    longint restarted_last;
+    longint joined_first;
+    closing = -1;
+    foreach (race_closings[index]) begin
+      if (race_closings[index] >= 0) begin
+        if (closing < 0) begin
+          closing = race_closings[index];
+        end
+        require(race_closings[index] == closing, $sformatf("%s: the flush of an idle context left %0d and %0d cycles after its cell, so the sweep cannot place the closing cycle",
+                                                         name, closing, race_closings[index]));
+      end
+    end
+    require(closing >= 0, $sformatf("%s: no sweep showed the flush of the first cell alone", name));
+    joined = 0;
+    cancelled = 0;
+    split = 0;
+    restarted_last = -1000;
+    joined_first = 1000;
+    foreach (race_gaps[index]) begin
+      longint delta;
+      delta = race_gaps[index] + full_latency - closing;
+      if (delta <= -2) begin
+        require(race_outcomes[index] != RACE_SPLIT, $sformatf("%s: a cell accepted %0d cycles before the flush closed is not in the flushed segment", name, -delta));
+        if (race_outcomes[index] == RACE_JOINED) begin
+          require(race_gaps[index] >= timeout, $sformatf("%s: a cell accepted %0d cycles after the first one joined its flush, before FLUSH_TIMEOUT %0d had passed", name, race_gaps[index], timeout));
+          joined++;
+          joined_first = (delta < joined_first) ? delta : joined_first;
+        end else begin
+          restarted_last = (delta > restarted_last) ? delta : restarted_last;
+        end
+      end else if (delta == -1) begin
+        require(race_outcomes[index] == RACE_RESTARTED, $sformatf("%s: a cell accepted one cycle before the flush closed did not cancel it (%s)", name,
+                                                                 (race_outcomes[index] == RACE_JOINED) ? "it joined the flushed segment" : "the flush closed without it"));
+        cancelled++;
+      end else begin
+        require(race_outcomes[index] == RACE_SPLIT, $sformatf("%s: a cell accepted %0d cycles after the flush closed is in the flushed segment", name, delta));
+        split++;
+      end
+    end
+    // a cell accepted at or after the earliest joining one came after the expiry, in either sweep
+    if (closing == race_closing_seen) begin
+      joined_first = (race_joined_seen < joined_first) ? race_joined_seen : joined_first;
+    end
+    race_closing_seen = closing;
+    race_joined_seen = joined_first;
+    require(restarted_last < joined_first, $sformatf("%s: a cell accepted %0d cycles before the close restarted the timer, though one accepted %0d cycles before it joined the flush",
+                                                   name, -restarted_last, -joined_first));
+    $display("%s: %0d sweeps joined the flush, %0d cancelled it, %0d came after it, %0d restarted the timer before the expiry; beat 0 %0d cycles after the first cell",
+             name, joined, cancelled, split, race_gaps.size() - joined - cancelled - split, closing);
+    require(joined > 0 && cancelled > 0 && split > 0, $sformatf("%s: the sweep never reached every side of the flush closing cycle", name));
+    race_gaps.delete();
+    race_outcomes.delete();
+    race_closings.delete();
+  endtask
+
+  task automatic test_flush();
     int timeout;
+    taken_list_t own;
     cycle_budget = 90000;
     start_up(32);
     ready_mode = READY_ALWAYS;
@@ -1479,13 +1758,21 @@ module cft_tb;
     end
     require(flush_length[3] == 100, $sformatf("flushed cell of context 3 holds %0d bytes, expected 100", flush_length[3]));
 
-    // a full segment followed by its remainder's flush
+    // a full segment followed by its remainder's flush, the closing cell alone for its latency
     send_cell(4, 1, 0, 54);
     send_cell(4, 0, 0, 54);
     send_cell(4, 0, 0, 54);
     send_cell(4, 0, 0, 54);
+    wait_sent();
+    wait_cycles(20);
+    taken.delete();
     send_cell(4, 0, 1, 54);
     wait_sent();
+    wait_quiet(4);
+    own = taken_of(4);
+    require(own.size() > 0 && !own[0].flushed, "the fifth cell of context 4 closed no full segment");
+    full_latency = int'(own[0].present - last_send_cycle);
+    require(full_latency <= LATENCY_LIMIT, $sformatf("full segment of context 4 on out_data %0d cycles after its closing cell", full_latency));
     flush_watch_timed[4] = 1;
     flush_watch[4] = last_send_cycle;
     while (flush_watch[4] >= 0) begin
@@ -1493,16 +1780,13 @@ module cft_tb;
     end
     require(flush_length[4] == 270 - SEGMENT_BYTES, $sformatf("flushed remainder of context 4 holds %0d bytes", flush_length[4]));
 
-    // expiry one cycle after a same-context cell, swept across the closing window
+    // a same-context cell swept across the expiry and the closing window
     timeout = 64;
     set_flush_timeout(timeout);
-    joined = 0;
-    split = 0;
     for (int offset = -3; offset <= FLUSH_WINDOW + 6; offset++) begin
-      flush_race(9 + (offset & 1), timeout, offset, joined, split);
+      flush_race(9 + (offset & 1), timeout, offset);
     end
-    $display("flush race: %0d sweeps joined the late cell to the segment, %0d flushed before it", joined, split);
-    require(joined > 0 && split > 0, "the sweep never reached both sides of the flush closing cycle");
+    judge_races("flush race", timeout);
 
     // a context queued twice before its first cell is read, with marks and starts
     set_flush_timeout(0);
@@ -1552,6 +1836,15 @@ module cft_tb;
       wait_sent();
       wait_quiet(20);
     end
+
+    // expiry against a cell that closes a full segment
+    timeout = 64;
+    set_flush_timeout(timeout);
+    model.wait_spread = ACCEPT_SLACK;
+    for (int offset = -3; offset <= 8; offset++) begin
+      flush_fill_race(11 + (offset & 1), timeout, offset);
+    end
+    judge_races("flush race against a filling cell", timeout);
 
     drain_all();
     require(model.flushed_cells >= 70, $sformatf("only %0d flushed cells", model.flushed_cells));
@@ -1614,11 +1907,30 @@ module cft_tb;
           end
         join
         require(value == ID_VALUE, "ID read across a core reset");
+      end else if (round == 0) begin
+        // a write that meets a core reset leaves the written or the reset value
+        fork
+          begin
+            reg_write_word(ADDR_FLUSH_TIMEOUT, 3000);
+          end
+          begin
+            wait (reg_req == 1);
+            wait_cycles($urandom_range(0, 24));
+            core_reset_pulse(6);
+          end
+        join
       end else begin
+        if (round == 3) begin
+          reg_write_word(ADDR_MAP_STAGE, $urandom());
+        end
         core_reset_pulse(4 + round);
       end
       traffic_on = 0;
       require(model.pending_total() == 0 && credits == 0, "model not cleared by the core reset");
+      if (round == 0) begin
+        reg_read_word(ADDR_FLUSH_TIMEOUT, value);
+        $display("FLUSH_TIMEOUT write across a core reset left %0d", value);
+      end
 
       // the map enable written in the first clk_reg cycle after the reset ends
       if (round == 3) begin
@@ -1626,6 +1938,7 @@ module cft_tb;
         reg_read_word(ADDR_FLUSH_TIMEOUT, value);
         reg_read_word(ADDR_CELLS_RECEIVED, value);
         reg_read_word(ADDR_CELLS_SENT, value);
+        reg_read_word(ADDR_MAP_STAGE, value);
         wait_cycles(100);
         require(credits == 0, "credits returned after a core reset before MAP_ENABLE");
       end
@@ -1705,6 +2018,7 @@ module cft_tb;
       require(value == 1500, $sformatf("FLUSH_TIMEOUT %0d after a register reset", value));
       require(cells_sent_total - sent_before >= cycle - cycles_before - 3, $sformatf("ingress slowed during a register reset: %0d cells in %0d cycles", cells_sent_total - sent_before, cycle - cycles_before));
       reg_read_word(ADDR_CONTROL, value);
+      reg_read_word(ADDR_MAP_STAGE, value);
       map_read(index, entry);
       require(entry == old_entry || (round % 3 == 0 && entry == new_entry), $sformatf("map entry %0d is 0x%016h after a write abandoned by a register reset, expected 0x%016h or 0x%016h", index, entry, old_entry, new_entry));
       model.write_map(index, entry);
@@ -1722,6 +2036,7 @@ module cft_tb;
     int flushes_before;
     int lost;
     cycle_budget = 80000;
+    tag_payload = 1;
     start_up(40);
     model.wait_spread = ACCEPT_SLACK;
     for (int number = 0; number < CONTEXTS; number++) begin
@@ -1772,19 +2087,36 @@ module cft_tb;
             $sformatf("%0d cycles lost to %0d map accesses and %0d flushes, each may take one", lost, map_accesses - accesses_before, model.flushes - flushes_before));
     require(flush_watch_hits >= 3, "too few flushes under full traffic");
 
-    // cells waiting in the input buffer use the entry in force when they were sent
+    // Cells waiting in the input buffer may use the old or the new entry,
+    // which sends them to another context. Each is a one-cell packet between
+    // closed packets, so that only its bytes show which entry it used.
     model.wait_spread = -1;
+    traffic_on = 0;
+    wait_sent();
+    for (int number = 0; number < 6; number++) begin
+      if (model.packet_open(number)) begin
+        send_cell(8'(number), 0, 1, $urandom_range(1, PAYLOAD_BYTES));
+      end
+      packet_left[number] = 0;
+    end
+    wait_sent();
+    single_packets = 1;
     use_destinations(0, 3);
     ready_mode = READY_LOW;
+    traffic_on = 1;
     wait_cycles(1200);
     require(credits == 0, "ingress not stalled");
     for (int destination = 0; destination < 3; destination++) begin
       map_write(destination, make_entry(1, 1, (destination + 3) % CONTEXTS, 16'($urandom()), $urandom()));
     end
+    single_packets = 0;
     use_destinations(0, 40);
     ready_mode = READY_ALWAYS;
     wait_cycles(2000);
     drain_all();
+    $display("slots: %0d cells met a map write, %0d kept the old context, %0d moved to the new one, %0d closed a segment, %0d with the new header",
+             model.met_cells, model.kept_cells, model.moved_cells, model.met_closings, model.new_headers);
+    require(model.kept_cells + model.moved_cells >= IN_CREDITS, $sformatf("only %0d cells in the input buffer met a map write that moves them", model.kept_cells + model.moved_cells));
     finish_run(400);
   endtask
 
@@ -1904,6 +2236,10 @@ module cft_tb;
     reg_resets = 0;
     credits = 0;
     credits_returned = 0;
+    initial_credits_left = IN_CREDITS;
+    single_packets = 0;
+    tag_payload = 0;
+    payload_tag = 0;
     map_enable_requested = 0;
     cells_sent_total = 0;
     last_send_cycle = 0;
@@ -1935,8 +2271,13 @@ module cft_tb;
     latency_samples = 0;
     flush_watch_timeout = 0;
     flush_watch_hits = 0;
+    full_latency = 0;
+    race_closing_seen = -1;
+    race_joined_seen = 1000;
     control_model = 0;
     timeout_model = FLUSH_TIMEOUT_RESET;
+    control_either = 0;
+    timeout_either = 0;
     stage_model = 0;
     stage_known = 0;
     reg_checks_on = 1;
@@ -1961,6 +2302,8 @@ module cft_tb;
     end
     for (int index = 0; index < 256; index++) begin
       map_busy[index] = 0;
+      write_window[index] = 0;
+      window_entry[index] = 0;
     end
     for (int counter = 0; counter < 6; counter++) begin
       for (int index = 0; index < HISTORY; index++) begin
