@@ -347,7 +347,9 @@ Flush timer
 A context's timer restarts whenever a cell for it is accepted. When a context
 has gone ``FLUSH_TIMEOUT`` cycles without an accepted cell and its open segment
 is not empty, its segment is closed as flushed within 64 cycles. This bound
-holds for a ``FLUSH_TIMEOUT`` of 64 or more, the range that is supported. A flush is
+holds for a ``FLUSH_TIMEOUT`` of 64 or more, the range that is supported, and
+while the ready queue has room. While ``out_ready`` is held low the queue
+fills, and the flush waits until it has room again. A flush is
 cancelled when a cell for the same context is accepted in the cycle before the
 flush would close it, since that cell restarts the timer. A ``FLUSH_TIMEOUT``
 of 0 turns flushing off.

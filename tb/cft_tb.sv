@@ -1571,10 +1571,10 @@ module cft_tb;
     return own;
   endfunction
 
-  // Cell A, then cell B a swept number of cycles after the timeout. One new
-  // cell before B's own timeout means that B joined the flush of A, one new
-  // cell after it that B restarted the timer, and two that the flush closed
-  // first.
+  // Cell A, then cell B a swept number of cycles after the timeout. A single
+  // flushed cell that leaves before B's own timeout has passed means that B
+  // joined the flush of A, a single one that leaves later that B restarted
+  // the timer, and two cells that the flush closed before B came.
   task automatic flush_race(int destination, int timeout, int offset);
     int number;
     longint first;
@@ -1667,12 +1667,15 @@ module cft_tb;
     end
   endtask
 
-  // The closing cycle is not seen at the ports. A flush of an idle context
-  // closes a fixed number of cycles after its cell's send, and its beat 0
-  // follows the close as that of a full segment follows the closing cell's
-  // send by full_latency. B is then accepted delta cycles from the close: at
-  // two or more before it B joins the segment (or restarted the timer before
-  // the expiry), at one before it B cancels the flush, and later it splits.
+  // The closing cycle is not visible at the ports. In an idle core the beat 0
+  // of a flushed cell leaves a fixed number of cycles (closing) after the send
+  // of its cell, and the close is taken to lead that beat 0 as the acceptance
+  // of a cell that closes a full segment leads its beat 0. So a cell sent
+  // full_latency cycles before that beat 0 is accepted in the closing cycle,
+  // and delta counts the acceptance of B from there. At two or more cycles
+  // before the close B is in the segment (joined, or restarted the timer
+  // before the expiry), at one it cancels the flush, and from the close on it
+  // is left out.
   task automatic judge_races(string name, int timeout);
     longint closing;
     int joined;
