@@ -5,8 +5,10 @@ The design was reviewed before any RTL was written, from the requirements and
 the design alone, by engineers who had no part in it. Each finding was shown
 with a concrete failing case. The design in this manual includes every fix.
 Findings that duplicated an earlier one are listed under it. The bench runs
-named below are self-checking against the reference model, and the layout
-items are checked in the first full pass of the flow.
+named below are self-checking against the reference model. The Murphi models of
+the pipeline and of the credit and reset messages are checked by ``make model``.
+The layout items are checked in the floorplan run, in placed timing at SS and in
+the power and IR run of the first full pass.
 
 .. list-table::
    :header-rows: 1
@@ -30,6 +32,7 @@ items are checked in the first full pass of the flow.
        chains, Flush timer and the lookup slot).
      - ``adversarial`` with both patterns and ``workload`` with random mixes,
        each printing ``FIGURE accepted_per_cycle``, held to at least 1.0.
+       The Murphi pipeline model (``make model``).
    * - O2
      - Withholding credits cannot stop a cell that finds no room in I3,
        because its credit and those of the cells ahead were granted earlier
@@ -37,19 +40,21 @@ items are checked in the first full pass of the flow.
        bytes. ``out_ready`` held low reaches the same case.
      - Serious
      - Admission at the input buffer's output reserves rows and queue entries
-       for the cell and every cell in I1 to I3, and the buffer absorbs the
-       rest while credits stop.
+       for the cell and the operations in I2 and I3, and the buffer absorbs
+       the rest while credits stop.
      - ``backpressure``, ``out_ready`` held low for thousands of cycles under
-       full traffic, with no loss and no credit overrun.
+       full traffic, with no loss and no credit overrun. The Murphi message
+       model (``make model``).
    * - O3, L2
      - A flush one slot behind a cell of the same context reads window 0 on
        the edge that writes the cell's bytes, so beat 0 and the CRC-32 carry
        stale data.
      - Serious
-     - The flush is cancelled in I3 when the forwarding select hits, and the
-       cell restarts the timer.
+     - The flush is cancelled in I3 when the operation one slot ahead is an
+       accepted cell of the same context, which restarts the timer.
      - ``flush``, a timer expiring one cycle after a cell of the same
-       context.
+       context and against a cell that closes a full segment. The Murphi
+       pipeline model (``make model``).
    * - O4
      - With only context numbers in the ready queue, a context queued twice
        before its first cell is read gets its first header from state that
@@ -57,7 +62,8 @@ items are checked in the first full pass of the flow.
        start.
      - Serious
      - Each queue entry carries its cell's header fields, captured in I3.
-     - ``adversarial``, a context queued twice, checked against the model.
+     - ``flush``, a context queued twice before its first cell is read,
+       checked against the model.
    * - O5
      - Window 3 is read on the edge that writes other bytes of the same lane
        word for the next segment (bytes 232 to 235 needed, 238 and 239
@@ -65,7 +71,8 @@ items are checked in the first full pass of the flow.
      - Minor
      - None needed. The read returns the old word, and the bytes it needs
        were written one edge earlier. The macro models follow this rule.
-     - ``adversarial``, one context at full rate.
+     - ``flush``, a segment that closes a few bytes into a lane word, and
+       ``adversarial`` with one context at full rate.
    * - L1
      - A core reset alone in mid-traffic leaves stale pointers and open
        packets in the context macro, credits with the link layer that the
@@ -77,8 +84,9 @@ items are checked in the first full pass of the flow.
        credits only after the sweep and after software sets ``MAP_ENABLE``,
        the link layer's credit count cleared by the same reset, and the east
        neighbour dropping a cell cut short.
-     - ``resets``, a core reset alone in mid-traffic, an access in the first
-       cycle after release, and power-up with a random map.
+     - ``reset_core`` (also with a second seed), a core reset alone in
+       mid-traffic, an access in the first cycle after release, and power-up
+       with a random map. The Murphi message model (``make model``).
    * - L3
      - When credits exceed the credit loop, withholding one credit never
        yields an idle slot under sustained traffic, so a map access (and
@@ -86,8 +94,8 @@ items are checked in the first full pass of the flow.
      - Serious
      - A map access or a flush takes a slot by holding the input buffer's
        output for one cycle.
-     - ``slots``, map accesses and flushes under full traffic, each completed
-       within its bound.
+     - ``slots`` (also with a second seed), map accesses and flushes under
+       full traffic, each completed within its bound.
    * - L4
      - ASAP7 scan flops have no reset pin, and the only flop with an
        asynchronous clear has no scan equivalent, so asynchronous resets
@@ -95,7 +103,8 @@ items are checked in the first full pass of the flow.
      - Serious
      - Every reset is synchronous, from one reset synchronizer per domain,
        whose two flops are the only non-scan flops.
-     - ``resets``, and the scan shift simulation through every chain.
+     - ``reset_core`` and ``reset_register``. A scan shift simulation through
+       every stitched chain, not yet run.
    * - L5
      - A header drop inside an open packet cannot name its destination, so no
        packet is marked, and one leaves 54 bytes short under a good CRC-32.
@@ -110,7 +119,7 @@ items are checked in the first full pass of the flow.
      - Serious
      - The grid is sized for the sum, and the staging macro clocks are gated
        by their enables.
-     - Sign-off power and IR run at SS in the first full pass.
+     - Power and IR run at SS in the first full pass, not yet run.
    * - B2
      - The north row with the map, the context macro and eight staging macros,
        each with its own channel, is 149.7 um wide against a core of 136 um.
@@ -137,4 +146,4 @@ items are checked in the first full pass of the flow.
      - Minor
      - The estimate is rebuilt unit by unit from the widths, and the first
        synthesis replaces it.
-     - First synthesis cell and area report.
+     - First synthesis cell and area report, in Design (Area).

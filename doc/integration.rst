@@ -11,10 +11,11 @@ lists them.
 Outline and supplies
 --------------------
 
-The block is a rectangle 1.3 times as tall as it is wide. Its estimated size is
-163 x 212 um to 168 x 218 um. The exact outline comes from the floorplan run
-and is given in the LEF view. Signals inside the block use M1 to M7. M8 and M9
-carry power, and the block's supply pins are its VDD and VSS straps on M9.
+The block is a rectangle 1.3 times as tall as it is wide. With ``CONTEXTS`` = 24
+its estimated size is 166 x 216 um (Design, Area). The exact outline comes from
+the floorplan run and is given in the LEF view. Signals inside the block use M1
+to M7. M8 and M9 carry power, and the block's supply pins are its VDD and VSS
+straps on M9.
 
 Pins
 ----
@@ -27,21 +28,21 @@ Pins
      - Pins in order
      - Layers
    * - West, north to south
-     - ``in_valid``, ``in_credit``, ``in_data[0]`` to ``in_data[511]``. The
-       pins lie between the south strip and the map and context macros, so
-       the north-west corner has none.
+     - ``in_valid``, ``in_credit``, ``in_data[0]`` to ``in_data[511]``, from
+       2 um below the top of the core down to the strip of south pins.
      - M4 and M6, alternating
    * - East, north to south
      - ``out_valid``, ``out_ready``, ``out_first``, ``out_data[0]`` to
-       ``out_data[511]``, between the two rows of staging macros.
+       ``out_data[511]``, between the two rows of staging macros, 2 um clear
+       of each.
      - M4 and M6, alternating
    * - South, west to east
      - ``reg_req``, ``reg_write``, ``reg_addr[0]`` to ``reg_addr[11]``,
        ``reg_wdata[0]`` to ``reg_wdata[31]``, ``reg_ack``, ``reg_rdata[0]``
-       to ``reg_rdata[31]``, then ``rst_reg_n``, ``clk_reg``, ``clk_core``
-       and ``rst_core_n`` at the middle of the edge, then ``scan_en``,
-       ``scan_in[0]`` to ``scan_in[16]``, ``scan_out[0]`` to
-       ``scan_out[16]``.
+       to ``reg_rdata[31]`` west of the middle, then ``rst_reg_n``,
+       ``clk_reg``, ``clk_core`` and ``rst_core_n`` within 4 um of the
+       middle, then ``scan_en``, ``scan_in[0]`` to ``scan_in[16]``,
+       ``scan_out[0]`` to ``scan_out[16]`` east of it.
      - M5 and M7, alternating
 
 Byte ``k`` of ``in_data`` and ``out_data`` is bits ``8k`` to ``8k+7``, so byte 0
@@ -102,8 +103,11 @@ an input right at the clock edge.
      - 2.25 ns
      - The same figure in each direction, on ``clk_reg``.
 
-Every port that switches is registered inside the block, and ``out_ready``
-feeds a single flop.
+Every port that switches is registered inside the block. ``out_ready`` feeds
+only the skid buffer's valid flops, the clock-gate enables of its two data
+registers and the flop of the sent-cell count, and ``in_valid`` feeds only the
+port register's valid flop and clock-gate enable and the flop of the
+received-cell count.
 
 Resets
 ------
@@ -117,9 +121,10 @@ After a core reset, the link layer's credit count must be cleared by the same
 reset and start at zero, and the east neighbour must drop a cell that the
 reset cut short. Software loads the map and then sets ``MAP_ENABLE``. The block
 returns its credits only after its context sweep (``CONTEXTS`` cycles) and
-once ``MAP_ENABLE`` is set. The map keeps its contents through a core reset
-and holds arbitrary values at power-up. A register reset alone changes no core
-state.
+once ``MAP_ENABLE`` is set. ``MAP_ENABLE`` gates only this first return, so
+clearing it later does not stop the credits. The map keeps its contents
+through a core reset and holds arbitrary values at power-up. A register reset
+alone changes no core state.
 
 Flow control and latency
 ------------------------
@@ -135,12 +140,17 @@ Flow control and latency
      - 4
      - The link layer's credit count after reset, returned one per cycle.
    * - Contexts (``CONTEXTS``)
-     - 32
-     - Design estimate, confirmed by the first synthesis (24 to 32 allowed).
+     - 24
+     - Set from the first synthesis (24 to 32 allowed). A map entry that
+       names context 24 or above is unmapped.
    * - Latency from ``in_data`` to beat 0 on ``out_data``
      - 13 cycles
-     - For the neighbours' buffers. It holds when the ready queue and the
-       egress are idle.
+     - Guaranteed, for the neighbours' buffers. It holds when the input
+       buffer, the ready queue and the egress are idle. The ``latency``
+       bench run measures 11 cycles.
+   * - Free rows in ``STATUS`` when idle
+     - 232
+     - 256 - ``CONTEXTS``, with every segment sent.
    * - Sustained input rate
      - 1 cell per cycle
      - With ``out_ready`` high, no register access and no flush.
@@ -214,13 +224,13 @@ Still to be filled
      - Source
    * - Outline and pin coordinates
      - Floorplan run
-   * - ``CONTEXTS`` and cell counts
-     - First synthesis
+   * - Placed cell count
+     - Placement run
    * - Clock insertion delay of ``clk_core`` and ``clk_reg``
      - Clock tree run, in the Liberty view
    * - Standard-cell and total power, measured IR drop
      - Sign-off power and IR run at SS
-   * - Measured worst latency and lowest rate
-     - ``latency`` and ``workload`` bench runs
+   * - Lowest rate at 24 contexts
+     - ``workload`` and ``adversarial`` bench runs
    * - Time from ``reg_req`` to ``reg_ack``
      - ``registers`` bench run

@@ -9,25 +9,26 @@ in the Interface chapter. This chapter describes how the block produces it, and
 derives the sizes and margins that the design rests on.
 
 A legacy cell enters through a credit-controlled input buffer. The header unit
-checks the HEC and the payload CRC-16 and looks up the legacy destination in
-the destination map, which gives the new destination, a header template and
-one of ``CONTEXTS`` contexts. The context pipeline appends the cell's valid
-payload bytes to its context's byte stream, and the ingress rotator writes them
-into the staging buffer at the context's write pointer.
+checks the HEC, the length and the payload CRC-16 and looks up the legacy
+destination in the destination map, which gives the new destination, a header
+template and one of ``CONTEXTS`` contexts. The context pipeline appends the
+cell's valid payload bytes to its context's byte stream, and the ingress rotator
+writes them into the staging buffer at the context's write pointer.
 
 The staging buffer is one pool of 256 rows of 64 bytes. Each context holds a
 chain of rows, linked in the order in which it writes them. When a context's
 open segment reaches 236 bytes, or its flush timer expires, the segment is
-closed and an entry with its header fields goes into the ready queue. The
-egress unit takes the oldest entry, reads the segment along its row chain,
-realigns it behind a 16-byte header, appends the CRC-32 and sends the new cell
-as four beats.
+closed and an entry with its header fields and the place of its first byte goes
+into the ready queue. The egress unit takes the oldest entry, reads the segment
+along its row chain, realigns it behind a 16-byte header, appends the CRC-32 and
+sends the new cell as four beats.
 
 The block accepts one legacy cell in every cycle for any mix of contexts. Two
 properties of the design make this possible. The write pointer of a context is
 updated in one cycle, so back-to-back cells of one context never stall, and the
 rows of the pool go to whichever contexts hold bytes, so a context that waits
-behind others for the egress never runs out of room.
+behind others for the egress never runs out of room. The block is built with
+``CONTEXTS`` = 24, the value that the first synthesis chose (see Area).
 
 Units
 -----
@@ -41,24 +42,25 @@ Units
      - Work
    * - Input buffer
      - ``cft_in_buffer``
-     - Port flops, ``IN_CREDITS`` entries of 513 bits that are bypassed when
-       empty, admission, credit return, the lookup slot.
+     - Port register and a queue of three entries behind it, bypassed when
+       empty, payload CRC-16, credit return.
    * - Header unit
      - ``cft_header``
-     - HEC and length check, payload CRC-16, field extraction, map lookup,
-       map accesses from the register port.
+     - Lookup slot, HEC and length check, payload check, map lookup, map
+       accesses from the register port.
    * - Context pipeline
      - ``cft_context``
      - Context read, forwarding, pointer and fill update, drop and bad-mark
-       decisions, write-back, fill levels, read pointers, flush timers.
+       decisions, write-back, per-context flops, flush timers and the flush
+       pick.
    * - Row pool
      - ``cft_row_pool``
-     - Free-row bitmap with a prefetched free row, next-row links for the
-       256 rows.
+     - Free-row bitmap with two prefetched rows, free-row count, next-row
+       links for the 256 rows.
    * - Ingress rotator
      - ``cft_write_rotator``
-     - Byte rotation of the payload by the write offset in two stages, byte
-       masks and row numbers for the eight lanes.
+     - Byte rotation of the payload by the write offset in one stage, byte
+       masks and row numbers for the eight lanes, lane registers.
    * - Staging buffer
      - ``cft_staging``
      - Sixteen staging macros behind ``cft_staging_ram``.
@@ -67,8 +69,8 @@ Units
      - Ready queue, oldest first.
    * - Egress unit
      - ``cft_egress``
-     - Window reads along the row chain, realigner, new header with CRC-16,
-       CRC-32 trailer, skid buffer.
+     - Window reads along the row chain, row release, realigner, new header
+       with CRC-16, CRC-32 trailer, skid buffer.
    * - Register port
      - ``cft_reg_port``
      - Handshake and its crossings, ``MAP_STAGE``, ``CONTROL``,
@@ -125,7 +127,8 @@ Pipeline
 
 The cycles below are counted from cycle 0, in which ``in_valid`` is high at the
 port, for a cell that meets an empty input buffer and completes a segment while
-the ready queue and the egress are idle.
+the ready queue and the egress are idle and no map access or flush takes its
+slot.
 
 .. list-table::
    :header-rows: 1
@@ -136,62 +139,89 @@ the ready queue and the egress are idle.
      - Work
    * - 0
      - Port
-     - The port flops capture the cell at the edge that ends the cycle.
+     - The port register, one of the input buffer's entries, captures the
+       cell at the edge that ends the cycle.
    * - 1
      - I1
-     - HEC and length check, header fields, map address at the map macro,
-       first half of the payload CRC-16. The cell leaves the input buffer and
+     - Payload CRC-16 from the port register, kept with the cell if it has to
+       wait. Lookup slot, granted to a map access, then to a flush, then to
+       the cell. Map address at the map macro. The cell leaves the buffer and
        sets the ``in_credit`` flop.
    * - 2
      - I2
-     - Map data (valid, enable, context, new destination, template), context
-       macro read address, second half of the CRC-16, compare of the context
-       with the cell one slot ahead.
+     - Map data (valid, enable, context, new destination, template). HEC and
+       length check, payload check, accept or drop. Context macro read
+       address, and the context's flops selected into registers. Compare of
+       the context with the operations one and two slots ahead.
    * - 3
      - I3
-     - Pointer loop, drop decision, fill update, test for a full segment,
-       write-back of the context word, row allocation, ready-queue entry.
+     - Pointer loop, with the context word from the macro or forwarded.
+       Carry into the prefetched row, fill update, test for a full segment
+       or a flush close, bad marks. Queue entry into the scheduler's input
+       register, cell into the rotator.
    * - 4
-     - I4 and S
-     - Rotator stage 1 (1, 2 and 4 bytes). The scheduler picks the oldest
-       entry, which bypasses the queue when it is empty.
+     - I4
+     - Write-back of the context word from the registered results, next-row
+       link written. Rotation of the payload by the write offset (0 to 63
+       bytes) in one stage, byte masks and lane rows. Queue head loaded from
+       the input register.
    * - 5
      - I5 and E0
-     - Rotator stage 2 (8, 16 and 32 bytes), lane masks and lane rows. Read
-       address of window 0 at the staging macros.
+     - Staging write at the edge that ends the cycle. The egress takes the
+       head, looks up the next-row link of the segment's first row, and forms
+       the new header with its CRC-16.
    * - 6
-     - I6 and E1
-     - Staging write at the edge that ends the cycle. Window 0 read data,
-       realign stage 1.
+     - E1
+     - Read addresses of beat 0 at the staging macros.
    * - 7
      - E2
-     - Realign stage 2, new header with its CRC-16.
+     - Read data, lane select between macros A and B, rotation by 1, 2 and 4
+       bytes.
    * - 8
      - E3
-     - Beat 0 into the output register.
+     - Rotation by 8, 16 and 32 bytes, bytes carried from the previous
+       window, header, zero fill.
    * - 9
+     - E4
+     - CRC-32 of the beat.
+   * - 10
+     - E5
+     - CRC-32 fold and trailer, beat into the output register.
+   * - 11
      - Port
      - Beat 0 on ``out_data``.
 
-Beat 0 therefore leaves 9 cycles after its cell was on ``in_data``, against the
-13 cycles of the Interface chapter (Rate and latency). The difference of 4
-cycles is kept for stages that timing may need in the CRC trees, the rotators
-and the realigner. The neighbours size their buffers on the 13 cycles, so the
-figure does not move when such a stage is added.
+Beat 0 therefore leaves 11 cycles after its cell was on ``in_data``, which the
+``latency`` bench run measures, against the 13 cycles of the Interface chapter
+(Rate and latency). The neighbours size their buffers on the 13 cycles, so the
+two spare cycles can take stages that timing may still need without moving that
+figure.
 
-A window is read only after the writes that fill it. The egress reads window
-``k`` at the edge that ends cycle ``5+k``, and window ``k`` holds segment bytes
-from ``64k-7`` at the lowest to ``64k+63``. The completing cell writes segment
-bytes 182 to 235 at the edge that ends cycle 6, because a segment holds fewer
-than 236 bytes before it. Window 1 reaches byte 127 and is read on the same
-edge, which is safe. Window 2 reaches byte 191 and is read one edge after the
-write. The cell one slot ahead writes bytes from 128 on at the edge that reads
-window 0, which reaches byte 63, and cells further ahead write earlier still. A
-later cell may write other bytes of a word on the edge that reads it. The read
+A beat reads the staging buffer only after the writes of the bytes it needs.
+Window ``b`` of a segment is read at the edge that ends cycle ``6+b`` at the
+earliest. It starts 16 bytes, the room for the header, before the first lane
+boundary at or after the segment's first byte, and 64 bytes further for each
+beat, so it holds segment bytes from ``64b-16`` at the lowest to ``64b+54`` at
+the highest. The closing cell writes segment bytes from 182 on at the edge that
+ends cycle 5, because the segment holds fewer than 236 bytes before it and the
+cell carries at most 54. A cell ``k`` slots ahead of it writes bytes from
+``182-54k`` on at the edge that ends cycle ``5-k``. The nearest case is the
+closing cell's write and window 2, which reaches byte 182 and is read three
+edges later. Every other write comes four or more edges before the first read
+of its bytes. A flushed segment's last cell is at least two slots ahead of the
+flush (see Flush timer and the lookup slot), so its write also comes three edges
+before window 0 is read. The write side may therefore take up to two more stages
+without a matching stage on the read side, and a stage added on the read side is
+always safe.
+
+A later cell may write other bytes of a word on the edge that reads it. The read
 returns the old word, whose bytes for this segment were written at an earlier
-edge, and the write mask leaves the other bytes alone. A stage added
-on the write side (I4 to I6) must therefore be matched by a stage on the read
-side, and a stage added on the read side is always safe.
+edge, and the write mask leaves the other bytes alone. The next-row links follow
+the same order. A cell that crosses a row end writes its link at the edge that
+ends its cycle 4, and the egress reads the first link of the segment in cycle 5
+of the closing cell and the later links in the following cycles. Bytes of a
+window beyond the segment's end may be read through a link that is not yet
+written, and the zero fill replaces them.
 
 Context pipeline and the pointer loop
 -------------------------------------
@@ -233,11 +263,11 @@ Each context has one word in the context macro and a set of flops.
      - Bytes in the open segment, 0 to 235.
    * - Read pointer
      - 14
-     - Row and offset of the first byte of the context's oldest segment that
-       the egress has not read.
+     - Row and offset of the first byte of the open segment, which the queue
+       entry takes when the segment closes.
    * - Flush timer
      - 12
-     - Cycles since the last accepted cell.
+     - Cycles since the last accepted cell, held at 4095.
    * - Open packet, bad
      - 2
      - Packet state from the Interface chapter (Contexts and new cells).
@@ -247,29 +277,32 @@ Each context has one word in the context macro and a set of flops.
 
 The fill level and the flags are flops because a header drop must mark every
 context with an open packet in one cycle, and because the flush logic watches
-every context at once.
+every context at once. The flops of the context named in I2 are selected into
+registers at the end of I2, so that I3 finds them in flops as it finds the
+context word at the macro's output.
 
-The loop that limits back-to-back cells lies in I3. The context macro is read
-at the edge that ends I2, and the word of a cell is written back at the edge
-that ends its I3. For two cells of one context in consecutive slots, the second
-cell's read and the first cell's write fall on the same edge, and the read
-returns the old word. I3 therefore selects between the macro's read data and
-the result of the cell one slot ahead, by a compare made in I2 and held in a
-flop. Only one cell back is ever needed, because a cell two slots ahead wrote
-one edge before the read. After the select, I3 adds the cell's length to the
-write offset (6 bits) and to the fill level (9 bits with the carry). When the
-offset passes 63, the write row becomes the prefetched free row. When the fill
-reaches 236, the segment is closed at exactly 236 bytes and the rest of the
-cell starts the next one.
+The loop that limits back-to-back cells closes in one cycle. The context macro
+is read at the edge that ends I2, and an operation's word is written back at the
+edge that ends the cycle after its I3, from registered results. An operation in
+I3 takes its word from the operation one slot ahead when that one named the same
+context, because its result is still in registers. Otherwise it takes the word
+from the operation two slots ahead, whose write-back falls on the edge of the
+read and is not seen, and otherwise from the macro. The compares that steer this
+select are made in I2 and held in flops.
 
-The loop runs from the context macro's read data to its write data. Both ends
-are macro pins clocked 40 ps early (see Clocks and timing budgets), so their offsets cancel, and
-the logic has 941 - 30 - 240 - 55 = 616 ps, or 616 / 1.05 = 587 ps after OCV,
-for a 2-input select, a 6-bit and a 9-bit add, and the row select.
+After the select, I3 compares the write offset with the room left in the row
+(64 - ``L``) to decide the carry into the prefetched row, adds ``L`` to the fill
+level and tests for a full segment. When the fill reaches 236, the segment is
+closed at exactly 236 bytes and the rest of the cell starts the next one. The
+new offset and row are formed in the next cycle from the registered base, step
+and choice, both for the write-back and for the select of the next operation.
+The loop is therefore one flop-to-flop stage (the registered result, a 6-bit
+add, the three-way select and back), and the paths from the macro's read data
+end in flops. Both fall under budgets in Clocks and timing budgets.
 
 A cell that fails a check in the Interface chapter (Cell checks and drops) is
-dropped in I3. It writes nothing to the context word, the staging buffer or the
-queue, and only sets bad marks in the flops.
+marked for dropping in I2. In I3 it writes nothing to the context word, the
+staging buffer or the queue, and only sets bad marks in the flops.
 
 Staging pool and row chains
 ---------------------------
@@ -285,20 +318,20 @@ before its first byte, in an earlier lane, because a lane is 8 bytes wide.
 Each lane is therefore written in at most one row per cell, in one of its two
 macros, with a byte mask.
 
-The egress reads a segment as four aligned windows. A window takes one word from
-each lane, from the current row for lanes at or after the segment's starting
-lane and from the next row for the earlier lanes. Each macro therefore sees at
-most one read and one write per cycle, which its 1R1W ports carry.
+The egress reads a segment as four windows. A window takes one word from each
+lane, from the current row for lanes at or after the window's starting lane and
+from the next row for the earlier lanes. Each macro therefore sees at most one
+read and one write per cycle, which its 1R1W ports carry.
 
-The row pool keeps a free bitmap and a next-row link for every row. It
-allocates with a find-first over the bitmap into a prefetched row register, and
-the find-first that refills the register leaves out the row being taken, so a
-cell may allocate in every cycle. A cell allocates at most one row, in I3,
-because 54 bytes never cross two row ends. The egress returns a row when its
-reads pass the row's end, at most one row per cycle. The prefetched row counts
-as free in ``STATUS``. Each context always owns the row that its next byte goes
-to. After the reset sweep context ``c`` owns row ``c``, which is why an idle
-block reports 256 - ``CONTEXTS`` free rows.
+The row pool keeps a free bitmap, a count of free rows and a next-row link for
+every row. A find-first over the bitmap keeps two rows prefetched, so that a
+cell finds a row in every cycle, and the prefetched rows count as free in the
+count and in ``STATUS``. A cell allocates at most one row, in I3, because 54
+bytes never cross two row ends, and its link is written in the next cycle. The
+egress frees rows one per beat when it issues the read that passes a row's end.
+Each context always owns the row that its next byte goes to. After the reset
+sweep context ``c`` owns row ``c``, which is why an idle block reports 256 -
+``CONTEXTS`` free rows, 232 at 24 contexts.
 
 While the egress is idle, every open segment holds fewer than 236 bytes. While
 the egress is busy with full cells, it removes 236 bytes in 4 cycles, 59 bytes
@@ -307,21 +340,37 @@ cannot grow over a cell time. A context's chain holds its bytes plus at most two
 part rows, the partly read row at its head and the partly written row at its
 tail. The pool therefore holds at most
 
-  ``CONTEXTS`` x 236 bytes + 2 x ``CONTEXTS`` rows,
+  ``CONTEXTS`` x 236 bytes + 2 x ``CONTEXTS`` rows.
 
-which at 32 contexts is 32 x 236 = 7,552 bytes, or 118 rows, plus 64 part rows,
-182 rows in all. That is 11,648 of the pool's 16,384 bytes (11.6 of 16.4 kB, 71%).
-At 24 contexts it is 89 + 48 = 137 rows. The 74 rows left at 32 contexts cover
-the rise within one cell time (at most 4 x 54 = 216 bytes, 4 rows), the
-prefetched row and the rows reserved by admission. The bound assumes full cells.
-Flushed cells carry fewer bytes, which the flush-timeout floor below covers.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - ``CONTEXTS``
+     - Bytes
+     - Rows held
+     - Rows left of 256
+   * - 24
+     - 5,664
+     - 89 + 48 = 137
+     - 119
+   * - 32
+     - 7,552
+     - 118 + 64 = 182
+     - 74
+
+The rows left cover the bytes that arrive between a segment's close and the
+release of its rows, at most 8 cycles or 432 bytes (7 rows), and the three rows
+that admission keeps in reserve. The bound assumes full cells. Flushed cells
+carry fewer bytes, which the flush-timeout floor below covers.
 
 Ready queue
 -----------
 
-The scheduler keeps a queue of 64 entries and serves them oldest first. Each
-entry is written in I3 when a segment closes, and carries everything that the
-new header needs, because the context has moved on by the time the cell leaves.
+The scheduler keeps the ready queue and serves it oldest first. An entry is
+formed in I3 when a segment closes. It carries everything that the new header
+and the reads need, because the context has moved on by the time the cell
+leaves.
 
 .. list-table::
    :header-rows: 1
@@ -332,7 +381,7 @@ new header needs, because the context has moved on by the time the cell leaves.
      - Meaning
    * - Context
      - 5
-     - Context number, also the index of the read pointer.
+     - Context number.
    * - Length
      - 8
      - Segment length, 1 to 236.
@@ -347,14 +396,34 @@ new header needs, because the context has moved on by the time the cell leaves.
      - Sequence number of this cell.
    * - New destination, template
      - 48
-     - Map fields of the context's last accepted cell.
+     - Map fields of the closing cell, or of the context's last accepted cell
+       for a flush.
+   * - Row, offset
+     - 14
+     - Place of the segment's first byte.
 
-An entry is 87 bits. The queue holds at most ``CONTEXTS`` full segments, since
-each holds 236 bytes and the pool holds at most ``CONTEXTS`` x 236 bytes of
-closed and open segments. Above the flush-timeout floor it also holds at most
-one flushed segment per context. That makes 2 x 32 = 64 entries. Admission
-holds cells back when the queue is short of room, so a deeper backlog costs rate
-but loses nothing.
+An entry is 101 bits. It enters an input register at the end of I3, which keeps
+the load on I3 to one register. In the next cycle it moves into the head
+register when no older entry waits, or else into a store of 39 entries. The
+egress reads the head register straight from flops. The input register, the
+store and the head together hold at most 40 entries, and admission counts all
+three.
+
+With ``out_ready`` high and no flush, every queued segment is full and holds 236
+bytes that the egress has not read. When the queue is empty, the open segments
+hold at most ``CONTEXTS`` x 235 bytes. Once it is not empty, the egress takes an
+entry every 4 cycles, in which at most 216 bytes arrive, less than one segment.
+The queue therefore never holds more segments than can be filled from the bytes
+held when it was last empty and those that arrive before the egress takes the
+first entry, at most 5 cycles or 270 bytes later. That is (24 x 235 + 270) / 236
+= 25 entries at 24 contexts and (32 x 235 + 270) / 236 = 33 at 32. With the
+three entries that admission reserves, at most 36 of the 40 are needed, so
+admission never waits for the queue at the sustained rate.
+
+Flushed segments are not bounded by bytes. When many contexts flush together the
+queue may reach its limit. Admission then holds cells and flushes until entries
+leave, which costs rate but loses nothing, and the Interface chapter states the
+rate only for windows without flushes.
 
 Flush timer and the lookup slot
 -------------------------------
@@ -362,74 +431,102 @@ Flush timer and the lookup slot
 Each context's timer counts the cycles since its last accepted cell. A map
 access from the register port and a flush each need a lookup slot, because the
 map and context macros have one read port each and every cell uses it. The
-input buffer makes a slot by holding its output for one cycle. A pending map
-access takes the next slot. Otherwise the lowest-numbered context whose timer
-has reached ``FLUSH_TIMEOUT`` and whose open segment is not empty takes it. The
-flush then passes I1 to I3 as a cell without bytes would, and closes the
-segment in I3.
+header unit grants the slot in I1 to a pending map access first, then to a
+flush, then to the cell at the head of the input buffer, which waits for the
+next slot. The flush pick registers, in every cycle, the lowest-numbered context
+whose timer has reached ``FLUSH_TIMEOUT``, whose open segment is not empty and
+that has no flush in flight. The flush then passes I2 and I3 as a cell without
+bytes would, and closes the segment in I3.
 
-A flush one slot behind a cell of the same context is cancelled in I3, when the
-forwarding select hits. Such a cell restarts the timer, and it writes its
-bytes on the edge that would read the flushed segment's window 0. A flush two
-or more slots behind reads one edge after the last write.
+A flush whose I3 directly follows an accepted cell of the same context is
+cancelled, because that cell has restarted the timer. A flush two or more slots
+behind such a cell was already in flight when the timer restarted and is not
+cancelled. It closes the segment with the cell's bytes in it, or, when the cell
+closed its segment full, the remainder that the cell left in the next segment.
+In both cases the segment's last cell is at least two slots ahead of the flush.
 
-The egress sends one cell in 4 cycles, whatever its length. In a window of
-``T`` cycles at most 54 ``T`` bytes arrive, which fill at most 54 ``T`` / 236
-full cells, and a context that flushes once in the window adds at most one cell
-more. The egress keeps up when 4 x (54 ``T`` / 236 + ``CONTEXTS``) <= ``T``, that
-is when
+The egress sends one cell in 4 cycles, whatever its length. In a window of ``T``
+cycles at most 54 ``T`` bytes arrive, which fill at most 54 ``T`` / 236 full
+cells, and a context that flushes once in the window adds at most one cell more.
+The egress keeps up when 4 x (54 ``T`` / 236 + ``CONTEXTS``) <= ``T``, that is
+when
 
   ``T`` >= ``CONTEXTS`` x 236 / (59 - 54) = 47.2 x ``CONTEXTS``.
 
-The floor is 1,511 cycles at 32 contexts and 1,133 at 24. The reset value of
-``FLUSH_TIMEOUT``, 2048, is 537 cycles (36%) above the floor at 32 contexts.
-Each flush also takes one ingress cycle, so with every context flushing once
-per timeout the ingress still takes 1 - 32 / 2048 = 98.4% of the cycles at the
-reset value. Below the floor the egress falls behind, the pool fills, and
-admission holds cells in the input buffer. No cell is lost.
+The floor is 1,133 cycles at 24 contexts and 1,511 at 32. The reset value of
+``FLUSH_TIMEOUT``, 2048, lies 915 cycles above the floor at 24 contexts and 537
+at 32. Each flush also takes one ingress cycle, so with every context flushing
+once per timeout the ingress still takes 1 - 24 / 2048 = 98.8% of the cycles at
+the reset value (98.4% at 32). Below the floor the egress falls behind, the pool
+fills, and admission holds cells in the input buffer. No cell is lost.
 
 A segment is closed within 64 cycles of its timer expiring, as the Interface
 chapter states. A context that has been flushed cannot expire again for
 ``FLUSH_TIMEOUT`` + 1 cycles, because it first needs a new cell. With a timeout
-of 64 or more, a waiting context is therefore passed by at most 31 other
-flushes and 2 map accesses, since one handshake takes at least six ``clk_reg``
-cycles (32 core cycles). The expiry is seen one cycle after it happens, and the
-flush closes the segment in I3 two cycles after its own slot, so the segment
-closes within 1 + 33 + 1 + 2 = 37 cycles. With a timeout below 64 the fixed
-priority can let low-numbered contexts pass a high-numbered one more often,
-and the bound is not guaranteed.
+of 64 or more, a waiting context is therefore passed by at most ``CONTEXTS`` - 1
+other flushes and 2 map accesses, since one handshake takes at least six
+``clk_reg`` cycles (32 core cycles). The expiry is seen one cycle after it
+happens, and the flush closes the segment in I3 two cycles after its own slot.
+The segment therefore closes within 1 + 25 + 1 + 2 = 29 cycles at 24 contexts,
+and 1 + 33 + 1 + 2 = 37 at 32. A flush needs the same room as a cell, so the
+bound holds while the ready queue and the pool have room. With a timeout below
+64 the fixed priority can let low-numbered contexts pass a high-numbered one
+more often, and the bound is not guaranteed.
 
 Admission and credits
 ---------------------
 
-A cell leaves the input buffer only when the pool has a free row for it and for
-every cell in I1 to I3 that has not yet allocated, and when the queue has room
-for every segment that these cells could close. Otherwise it waits, and credits
-stop. The rule holds also when ``out_ready`` stays low, because the cells in I1
-to I3 cannot stall and their rows and entries are reserved before they start.
+A cell leaves the input buffer only when it gets the lookup slot, the pool holds
+at least three free rows and the queue at least three free entries. Three cover
+the cell and the two operations in I2 and I3, each of which allocates at most
+one row and closes at most one segment. Otherwise the cell waits, and credits
+stop. The rule holds also when ``out_ready`` stays low, because the operations
+in I2 and I3 cannot stall and their rows and entries are reserved before they
+start.
+
+The input buffer holds ``IN_CREDITS`` = 4 cells, one in the port register and
+three in a queue behind it. A cell that finds the queue empty goes from the
+port register to the header unit directly. The port register keeps its cell
+while the queue is full, which happens only when every credit is out, so no
+cell can arrive then. The payload CRC-16 is formed once from the port register
+and kept with the cell, so that the select at the buffer's output stays out of
+the code tree. ``CELLS_RECEIVED`` counts a cell in the cycle after it was on
+``in_data``.
 
 The credit loop is three cycles long. A cell that leaves the buffer in cycle
 ``t`` sets the ``in_credit`` flop, which is high in ``t+1``. The link layer
-may use the credit in ``t+2``, the port flops capture that cell at the end of
-``t+2``, and it can leave the buffer in ``t+3``. Three credits therefore keep
-one cell per cycle flowing through an empty buffer. ``IN_CREDITS`` is 4, which
-leaves one cycle of the loop spare, so the admission decision may be registered
-once before it drives ``in_credit`` without any loss of rate. The buffer holds
-every cell sent against a credit, so stopping credits loses nothing.
+may use the credit in ``t+2``, the port register captures that cell at the end
+of ``t+2``, and it can leave the buffer in ``t+3``. Three credits therefore
+keep one cell per cycle flowing through an empty buffer, and the fourth is
+spare. The buffer holds every cell sent against a credit, so stopping credits
+loses nothing.
+
+After a core reset the buffer returns its four credits, one per cycle, once
+``READY`` and ``MAP_ENABLE`` are both set. ``MAP_ENABLE`` gates only this
+initial return. Once the credits are out, every cell taken returns one,
+whatever ``MAP_ENABLE`` is later set to.
 
 Egress
 ------
 
-The egress unit takes the oldest queue entry, reads its four windows from the
-context's read pointer along the row chain, and advances the read pointer by
-the segment length. The realigner shifts the windows into place behind the
-16-byte header with a carry register for the bytes that spill into the next
-beat. Beat 0 carries the header and payload bytes 0 to 47, and beat 3 carries
-payload bytes 176 to 235, the zero fill and the CRC-32. The header CRC-16 is
-formed in E2, and the CRC-32 state is updated once per beat and placed into
-beat 3 in E3. Beats enter a two-entry skid buffer, whose only use of
-``out_ready`` is a flop, so no path runs from ``out_ready`` to an output in
-the same cycle.
+The egress unit takes the head entry and reads its four windows from the row and
+offset in the entry along the row chain, one per cycle. It frees each row of the
+segment with the read that passes the row's end, one row per beat at most. The
+realigner rotates each window into place behind the 16-byte header in two
+stages, with a register that carries up to seven bytes into the next beat. Beat
+0 carries the header and payload bytes 0 to 47, and beat 3 carries payload bytes
+176 to 235, the zero fill and the CRC-32. The header CRC-16 is formed when the
+entry is taken. The CRC-32 of each beat is formed in a stage of its own, and the
+next stage folds it into the running state and places the trailer into beat 3.
+Beat 3 is coded with its last four bytes at zero, and the state is stepped back
+over them before the trailer is inverted.
+
+Beats leave through a two-entry skid buffer, the output register and one skid
+register. ``out_ready`` reaches only the clock-gate enables of these two
+registers, their two valid flops and the flop that pulses ``CELLS_SENT``. No
+path runs from ``out_ready`` to an output in the same cycle. While the skid
+register is full, every egress stage holds, and the staging macros keep their
+read data because their read clocks are stopped.
 
 Register port
 -------------
@@ -465,7 +562,7 @@ Clocks and timing budgets
    * - ``clk_reg``
      - 5 ns
      - 10 ns
-     - The register port's pin side, about 200 flops.
+     - The register port's pin side, about 130 flops.
 
 The two clocks are asynchronous. ``clk_core`` enters at the middle of the south
 edge. The macros' clock pins are taken from the tree at a point that arrives
@@ -482,13 +579,13 @@ transition above 230 ps at SS against the 75 ps clock limit, so the flow sizes
 every macro clock gate up to ICGx8DC, which gives about 35 ps. The clock tree
 keeps clock transitions within 60 ps at TT and 75 ps at every corner.
 
-At SS a scan flop (SDFHx1, RVT, 20 ps clock slew, 2.88 fF) has a
-clock-to-output of 98.7 ps, or 103.6 ps with the late derate of 1.05, and a
-setup of at most 41 ps for data and clock slews up to 20 ps. The LVT flop is about
-25 ps faster, which the budgets keep as margin. A macro gives read data 218 ps
-after its clock, 240 ps with its 10% derate, and needs a 50 ps setup, 55 ps
-derated. With 30 ps of setup uncertainty and the late derate of 1.05 on logic
-and wire, the budgets are these.
+At SS a scan flop (SDFHx1, RVT, 20 ps clock slew, 2.88 fF) has a clock-to-output
+of 98.7 ps, or 103.6 ps with the late derate of 1.05, and a setup of at most 41
+ps for data and clock slews up to 20 ps. The LVT flop is about 25 ps faster,
+which the budgets keep as margin. A macro gives read data 218 ps after its
+clock, 240 ps with its 10% derate, and needs a 50 ps setup, 55 ps derated. With
+30 ps of setup uncertainty and the late derate of 1.05 on logic and wire, the
+budgets are these.
 
 .. list-table::
    :header-rows: 1
@@ -520,7 +617,7 @@ and wire, the budgets are these.
    * - Port flop to ``in_credit``
      - (941 - 380 - 30 - 103) / 1.05
      - 408 ps
-   * - ``out_ready`` to skid flop
+   * - ``out_ready`` to the skid buffer's flops
      - (941 - 470 - 30 - 40) / 1.05
      - 382 ps
    * - Output register to egress output
@@ -532,6 +629,11 @@ and wire, the budgets are these.
    * - Port flop to register port output
      - (5000 - 2250 - 30 - 103) / 1.05
      - 2,492 ps
+
+The one macro-to-macro path is the map's read data, which steers the context
+macro's read address in I2. ``in_valid`` and ``out_ready`` also reach clock-gate
+enables beside their ports, where the gate's enable setup takes the place of the
+flop's.
 
 Port delays are taken from the mean arrival of the clock at the block's
 registers, so the insertion delay of the tree is not charged to the ports, but
@@ -550,14 +652,14 @@ logic for four cycles. Flops reset through that output therefore change on the
 third rising edge after the pin falls. These two flops are the only non-scan
 flops of their domain.
 
-A core reset clears the pipeline valids, the free bitmap, the queue, the
-context flops, the counters, ``CONTROL`` and ``FLUSH_TIMEOUT``, and holds
-``in_credit`` and ``out_valid`` low. After its release, the context pipeline
-writes every context word in turn (``CONTEXTS`` cycles), giving context ``c``
-row ``c``, offset 0, sequence 0 and no segment start, and marks those rows in
-use. It then sets ``READY``. Once ``READY`` and ``MAP_ENABLE`` are both set, the
-input buffer returns its ``IN_CREDITS`` credits, one per cycle. The map macro is
-not written by any reset.
+A core reset clears the pipeline valids, the free bitmap and free-row count, the
+queue, the context flops, the counters, ``CONTROL`` and ``FLUSH_TIMEOUT``, and
+holds ``in_credit`` and ``out_valid`` low. The flush timers are not reset. A
+timer matters only once its context's open segment holds bytes, and the cell
+that brings them restarts it. After the release, the context pipeline writes
+every context word in turn (``CONTEXTS`` cycles), giving context ``c`` row
+``c``, offset 0, sequence 0 and no segment start, and those rows are in use from
+the reset on. It then sets ``READY``. The map macro is not written by any reset.
 
 A register reset abandons the handshake in flight and clears the register
 port's ``clk_reg`` side. It changes no core state.
@@ -572,57 +674,92 @@ and one chain on ``clk_reg`` (``scan_in[16]``). ``scan_en`` selects the scan
 input of every flop and is the test enable of every clock gate, so the macro
 clocks run during shift and the macro contents are not kept. ``scan_en`` is
 held at 0 by case analysis in the functional mode. No chain ends on the first
-stage of a ``cft_sync``. With the flop count estimated below, a core chain
-holds about (18,900 - 200 - 4) / 16 = 1,170 flops and a load takes about
-11.7 us at 100 MHz. The stitched lengths are taken from the scan run.
+stage of a ``cft_sync``. With the flop count of the first synthesis at 24
+contexts, a core chain holds about (16,351 - 131 - 2) / 16 = 1,014 flops, and a
+load takes about 10.1 us at 100 MHz. The stitched lengths are taken from the
+scan run.
 
 Area
 ----
 
-The flop count follows from the widths above. The counts are the design's
-estimate, and the first synthesis replaces them.
+The first synthesis of the full RTL (Yosys, flat, slow-corner LVT cells, flops
+mapped to DFFHQNx1) gave the figures below. They are the first synthesis's
+figures, not final ones. The scan swap, placement and timing repair change
+them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 52 20
+   :widths: 40 30 30
+
+   * - Figure
+     - 24 contexts
+     - 32 contexts
+   * - Cells, macros included
+     - 74,535
+     - 77,253
+   * - Flops
+     - 16,351
+     - 17,023
+   * - Clock gates
+     - 372
+     - 380
+   * - Macros
+     - 18
+     - 18
+   * - Inverters and buffers
+     - 15,149
+     - 15,213
+   * - Standard-cell area
+     - 10,280 um2
+     - 10,783 um2
+
+Each unit was also synthesized alone at 32 contexts. The units do not add up
+exactly to the flat block, which is optimized across them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
    * - Unit
-     - Content
+     - Cells
      - Flops
-   * - Port flops and input buffer
-     - 5 x 513 (port flops and 4 entries)
-     - 2,565
-   * - Header unit, I1 to I3
-     - payload and header fields at three stage boundaries
-     - 1,450
-   * - Ingress rotator, I4 and I5
-     - 512 bits at each stage, lane masks and lane rows
-     - 1,200
-   * - Context flops
-     - 32 x 84
-     - 2,688
-   * - Row pool
-     - 256 x 8 links, 256-bit bitmap, prefetched row
-     - 2,312
-   * - Ready queue
-     - 64 x 87
-     - 5,568
    * - Egress unit
-     - carry and two realign stages of 512 bits, two skid entries of 514
-       bits, CRC state and control
-     - 2,700
-   * - Register port
-     - port flops, counters, registers, crossings
-     - 400
-   * - Total
-     -
-     - 18,900
+     - 20,925
+     - 2,887
+   * - Context pipeline
+     - 14,121
+     - 2,948
+   * - Scheduler
+     - 12,632
+     - 4,161
+   * - Ingress rotator
+     - 9,431
+     - 1,109
+   * - Row pool
+     - 9,397
+     - 2,331
+   * - Input buffer
+     - 7,343
+     - 2,109
+   * - Header unit
+     - 2,211
+     - 1,035
 
-The other cells are estimated at about 30,000. The largest groups are the two
-512-bit byte rotators (about 6,000 multiplexer cells), the CRC trees (6,000 to
-9,000 gates), the queue's 64-way read select (87 x 63 = 5,500), the 32-way
-selects of the context flops (84 x 31 = 2,600) and the 256-way link select
-(8 x 255 = 2,000).
+About 15,200 of the cells are inverters and buffers, largely because the flops
+map to DFFHQNx1, whose output is inverted. A context costs about (77,253 -
+74,535) / 8 = 340 cells, 84 of them flops. The specification's figure of about
+48,000 placed cells goes with an early estimate of about 9,000 flops, and every
+value of ``CONTEXTS`` from 24 to 32 lies far above it. Tap cells and the buffers
+that placement adds come on top. ``CONTEXTS`` is therefore 24, the value that
+comes nearest.
+
+At 24 contexts the block has 7,351 flops more than the early estimate. The
+ready queue accounts for 4,161 of them and the per-context destination and
+template registers for 24 x 48 = 1,152. Pipeline registers make up most of the
+rest, chiefly the payload registers of I2 and I3 (2 x 432 = 864) and the CRC-32
+and trailer stages of the egress (1,088). The later estimate rebuilt from the
+widths (Design review, B6) was 18,900 flops at 32 contexts with a queue of 64
+entries.
 
 .. list-table::
    :header-rows: 1
@@ -631,85 +768,84 @@ selects of the context flops (84 x 31 = 2,600) and the 256-way link select
    * - Item
      - Arithmetic
      - Area (um2)
-   * - Flops (SDFHx1 after scan, 0.3645 um2)
-     - 18,900 x 0.3645
-     - 6,900
-   * - Other cells, 0.09 to 0.12 um2 on average
-     - 30,000 x 0.09 to 30,000 x 0.12
-     - 2,700 to 3,600
+   * - Standard cells as synthesized
+     -
+     - 10,280
+   * - Standard cells after the scan swap (SDFHx1 0.3645 um2 for
+       DFFHQNx1 0.2916 um2)
+     - 10,280 + 16,351 x 0.0729
+     - 11,472
    * - Tap cells, every 25 um in each row
      -
-     - about 200
+     - about 100
    * - Macros
      - 702.2 + 102.1 + 16 x 280.9
      - 5,299
    * - Core at 46% utilization
-     - (6,900 + 2,700 + 200 + 5,299) / 0.46 to (6,900 + 3,600 + 200 + 5,299) / 0.46
-     - 32,800 to 34,800
+     - (10,280 + 100 + 5,299) / 0.46
+     - 34,085
 
-The average of the other cells lies between a NAND2xp5 (0.058 um2) and an
-XOR2xp5 or AO22x1 (0.131 um2). Utilization is taken over standard cells, taps
-and macros. The die is 1.3 times as tall as it is wide with a margin of 2.16 um
-around the core, so a core of 32,800 to 34,800 um2 gives a die of 163 x 212 um
-to 168 x 218 um, with a core of 159 x 207 um to 163 x 214 um. The block then
-holds about 55,000 placed cells, taps included.
+The flow sizes the core from the synthesized netlist, before the scan swap, at
+46% utilization over standard cells, taps and macros. The die is 1.3 times as
+tall as it is wide with a margin of 2.16 um around the core. At 24 contexts the
+estimated core is 161 x 211 um and the die 166 x 216 um. After the scan swap
+the utilization rises to about (11,472 + 100 + 5,299) / 34,085 = 49.5%. A
+floorplan run of a 32-context netlist gave a die of 168.0 x 218.4 um.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 33 33
 
    * - Figure
-     - Estimate
-     - First synthesis and floorplan
+     - Design estimate
+     - First synthesis
    * - ``CONTEXTS``
      - 32
-     - to be filled
+     - 24
    * - Flops
      - 18,900
-     - to be filled
-   * - Standard-cell area
+     - 16,351
+   * - Standard-cell area after the scan swap
      - 9,800 to 10,700 um2
-     - to be filled
+     - 11,472 um2
    * - Die
      - 163 x 212 um to 168 x 218 um
-     - to be filled
-
-``CONTEXTS`` may lie between 24 and 32 and changes the context flops, the
-context selects and the pool bound, but not the macros. The first synthesis
-decides it. The queue's destination and template fields (64 x 48 = 3,072
-flops) are the largest single item, should the area need to come down.
+     - 166 x 216 um, estimated
 
 Floorplan
 ---------
 
 The floorplan follows the data from west to east. The sixteen staging macros
 stand in two rows of eight, the A macros along the north edge and the B macros
-along the south edge, lane 0 at the west. Because every macro has its pins on
-one edge, each row is four mirrored pairs whose pins face each other across a
-pin channel of 10 um. The map macro and the context macro are stacked at the
-west end of the north row, 42.0 + 16.8 = 58.8 um tall, with their pins on one
-shared channel, and are set back 5 um from the west edge for the ingress pins.
-The north row is then
+along the south edge, lane 0 at the west and lane 7 flush with the east edge of
+the core. Because every macro has its pins on one edge, each row is four
+mirrored pairs whose pins face each other across a pin channel of 10 um. The
+map macro and the context macro are stacked at the west end of the north row,
+42.0 + 16.8 = 58.8 um tall, with their pins on one shared channel. The north row
+is then
 
   16.72 + 10 + 4 x (8.36 + 10 + 8.36) = 133.6 um
 
-wide, and the south row, four pairs or 106.88 um, is shifted east by the same
-16.72 + 10 = 26.72 um, so that the two macros of each lane share a column. The
-core must be at least 5 + 133.6 = 138.6 um wide, which the area estimate
-exceeds by about 20 um.
+wide. The south row holds the B macros directly under their lanes' A macros, so
+the two macros of each lane share a column. What is left west of the map stack
+is a setback for the ingress pins of at least 5 um, so the core must be at
+least 5 + 133.6 = 138.6 um wide. The estimated core of 161 um exceeds that by
+about 23 um. Standard-cell rows are cut for half a channel beside each macro, so
+that no cell lands in a pin channel.
 
-The band between the rows carries the datapath in the order of the pipeline:
-input buffer and header unit at the west, context pipeline and row pool, the
-ingress rotator, each lane's write and read registers beside its pin channel,
-then the realigner, the CRC trees and the output registers at the east. A strip
-of 10.8 um is kept between the south row and the south edge for the register
-port and the south pins. In a core 207 um tall the band is 207 - 2 x 33.6 - 10.8
-= 129 um high, and 104 um below the map stack. If the congestion map shows the
-pin channels or the middle of the band overflowing at global route, the
-alternative is a central column of macros with a rotator on either side.
+The band between the rows carries the datapath in the order of the pipeline,
+with the input buffer and header unit at the west, context pipeline and row
+pool, the ingress rotator, each lane's write and read registers beside its pin
+channel, then the realigner, the CRC trees and the output registers at the east.
+A strip of 10.8 um is kept between the south row and the south edge for the
+register port and the south pins. In a core about 211 um tall the band is 211 -
+2 x 33.6 - 10.8 = 133 um high, and 108 um below the map stack. If the congestion
+map shows the pin channels or the middle of the band overflowing at global
+route, the alternative is a central column of macros with a rotator on either
+side.
 
-The ingress pins run down the west edge between the south strip and the
-context macro, ``in_valid`` and ``in_credit`` at the north end, then
+The ingress pins run down the west edge from 2 um below the top of the core to
+the strip of south pins, ``in_valid`` and ``in_credit`` at the north end, then
 ``in_data`` from bit 0 downwards, alternating between M4 and M6. The egress pins
 run down the east edge between the two macro rows in the same order, starting
 with ``out_valid``, ``out_ready`` and ``out_first``. The south edge holds the
@@ -758,6 +894,5 @@ every cycle, the figures are these.
 The grid is sized for the 127.9 mW, 203 mA at 0.63 V, plus the standard cells.
 Under full traffic the clock gates let about 8 read and 8 write clocks of the
 32 staging clock pins run in each cycle, at most, so the activity-based figure
-is lower.
-The standard-cell power and the measured drop come from the sign-off power and
-IR run at SS with the activity of the sustained workload.
+is lower. The standard-cell power and the measured drop come from the sign-off
+power and IR run at SS with the activity of the sustained workload.
