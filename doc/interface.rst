@@ -233,8 +233,8 @@ changes no context state other than the bad mark.
 Contexts and new cells
 ----------------------
 
-Each of the ``CONTEXTS`` contexts (32 unless the integration notes state
-otherwise) keeps a byte stream. An accepted cell appends its ``L`` valid
+Each of the ``CONTEXTS`` contexts (24 in this design, see the integration
+notes) keeps a byte stream. An accepted cell appends its ``L`` valid
 payload bytes to its context's stream. The stream is cut into new cells, each
 holding a *segment* of 1 to 236 consecutive stream bytes. A segment is closed
 in one of two ways.

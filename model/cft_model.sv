@@ -1,6 +1,7 @@
 package cft_model_pkg;
 
-  localparam int CONTEXTS = 32;
+  // the default of the design's CONTEXTS parameter, which the bench leaves as it is
+  localparam int CONTEXTS = 24;
   localparam int IN_CREDITS = 4;
   localparam int PAYLOAD_BYTES = 54;
   localparam int SEGMENT_BYTES = 236;

@@ -1,5 +1,5 @@
 module cft #(
-  parameter CONTEXTS = 32
+  parameter CONTEXTS = 24
 ) (
   input clk_core,
   input rst_core_n,

@@ -1292,7 +1292,7 @@ module cft_tb;
         end
         default: begin
           pattern.delete();
-          use_destinations(0, 32);
+          use_destinations(0, CONTEXTS);
           length_mode = LENGTH_MOSTLY_FULL;
         end
       endcase
@@ -1325,7 +1325,7 @@ module cft_tb;
     real rate;
     real worst;
     cycle_budget = 60000;
-    start_up(32);
+    start_up(CONTEXTS);
     set_flush_timeout(0);
     ready_mode = READY_ALWAYS;
     length_mode = LENGTH_FULL;
@@ -1406,7 +1406,7 @@ module cft_tb;
 
   task automatic test_latency();
     cycle_budget = 40000;
-    start_up(32);
+    start_up(CONTEXTS);
     set_flush_timeout(0);
     ready_mode = READY_ALWAYS;
     latency_worst = 0;
@@ -1437,7 +1437,11 @@ module cft_tb;
 
   task automatic test_errors();
     bit [511:0] legacy;
+    bit [31:0] value;
     int bad_before;
+    int map_drops_before;
+    int sequence_before[$];
+    int open_contexts[$];
     cycle_budget = 60000;
     start_up(32);
     set_flush_timeout(300);
@@ -1510,6 +1514,45 @@ module cft_tb;
     bad_before = model.bad_cells;
     require(bad_before >= 3, $sformatf("only %0d bad new cells after the header error with three open packets", bad_before));
 
+    // Entries that name context 24 or 31 are unmapped, even when disabled or
+    // met with a bad payload. Packets stay open in the contexts that a
+    // truncated context number would reach, and their next full segments
+    // must carry no bad mark.
+    map_write(203, make_entry(1, 1, CONTEXTS, 16'hAAAA, 32'hBBBB_CCCC));
+    map_write(204, make_entry(1, 1, 31, 16'hDDDD, 32'hEEEE_FFFF));
+    map_write(205, make_entry(1, 0, CONTEXTS, 16'h1234, 32'h5678_9ABC));
+    error_destinations.push_back(203);
+    error_destinations.push_back(204);
+    open_contexts = '{0, 8, 15, 16, 23};
+    foreach (open_contexts[index]) begin
+      sequence_before.push_back(int'(model.streams[open_contexts[index]].sequence_number));
+      send_cell(8'(open_contexts[index]), 1, 0, 54);
+    end
+    map_drops_before = model.dropped_map;
+    send_cell(203, 1, 0, 54);
+    send_cell(204, 0, 1, 30);
+    send_cell(204, 1, 1, 12);
+    send_cell(205, 0, 0, 54);
+    send_queue.push_back(corrupt_cell(make_cell(203, 0, 0, 54), 2));
+    send_queue.push_back(corrupt_cell(make_cell(204, 1, 0, 54), 2));
+    wait_sent();
+    require(model.dropped_map == map_drops_before + 6, "error setup: unmapped contexts 24 and 31");
+    for (int round = 0; round < 4; round++) begin
+      foreach (open_contexts[index]) begin
+        send_cell(8'(open_contexts[index]), 0, round == 3, 54);
+      end
+    end
+    wait_sent();
+    wait_quiet(20);
+    foreach (open_contexts[index]) begin
+      require(int'(model.streams[open_contexts[index]].sequence_number) == sequence_before[index] + 1,
+              $sformatf("context %0d closed no full segment after the unmapped cells", open_contexts[index]));
+    end
+    reg_read_word(ADDR_DROP_MAP, value);
+    require(value == model.dropped_map, $sformatf("DROP_MAP %0d after cells for contexts 24 and 31, expected %0d", value, model.dropped_map));
+    reg_read_word(ADDR_DROP_PAYLOAD, value);
+    require(value == model.dropped_payload, $sformatf("DROP_PAYLOAD %0d after cells for contexts 24 and 31, expected %0d", value, model.dropped_payload));
+
     // random mix with errors and protocol faults
     use_destinations(0, 32);
     length_mode = LENGTH_RANDOM;
@@ -1528,11 +1571,36 @@ module cft_tb;
     finish_run(300);
   endtask
 
+  // Rows are taken lowest first, so from a core reset with out_ready low the
+  // pool fills in row order. Every context first holds 235 bytes, then closes
+  // two segments in turn, which needs more rows than the pool has.
+  task automatic fill_pool();
+    bit [31:0] value;
+    ready_mode = READY_LOW;
+    for (int round = 0; round < 3; round++) begin
+      for (int number = 0; number < CONTEXTS; number++) begin
+        for (int index = 0; index < 4; index++) begin
+          send_cell(8'(number), 1, 1, PAYLOAD_BYTES);
+        end
+        send_cell(8'(number), 1, 1, (round == 0) ? 19 : 20);
+      end
+    end
+    wait_cycles(600);
+    require(credits == 0, "pool fill: the ingress did not stall");
+    reg_read_word(ADDR_STATUS, value);
+    $display("pool fill: %0d free rows with the ingress stalled", value[24:16]);
+    require(value[24:16] <= 6, $sformatf("pool fill: %0d free rows left, so the last rows were never taken", value[24:16]));
+    ready_mode = READY_ALWAYS;
+    wait_sent();
+    wait_quiet(20);
+  endtask
+
   task automatic test_backpressure();
     int stalled;
     longint sent_before;
     cycle_budget = 60000;
     start_up(40);
+    fill_pool();
     length_mode = LENGTH_MOSTLY_FULL;
     traffic_on = 1;
 
@@ -1795,29 +1863,29 @@ module cft_tb;
     set_flush_timeout(0);
     model.wait_spread = -1;
     ready_mode = READY_LOW;
-    send_cell(20, 1, 0, 54);
-    send_cell(21, 1, 1, 54);
-    send_cell(20, 0, 0, 54);
-    send_cell(20, 0, 1, 54);
-    send_cell(20, 1, 0, 54);
-    send_queue.push_back(corrupt_cell(make_cell(20, 0, 0, 54), 2));
-    send_cell(20, 0, 1, 54);
-    send_cell(20, 1, 1, 17);
-    send_cell(20, 0, 1, 54);
-    send_cell(20, 1, 0, 54);
-    send_cell(20, 0, 0, 54);
-    send_cell(20, 0, 1, 54);
+    send_cell(16, 1, 0, 54);
+    send_cell(17, 1, 1, 54);
+    send_cell(16, 0, 0, 54);
+    send_cell(16, 0, 1, 54);
+    send_cell(16, 1, 0, 54);
+    send_queue.push_back(corrupt_cell(make_cell(16, 0, 0, 54), 2));
+    send_cell(16, 0, 1, 54);
+    send_cell(16, 1, 1, 17);
+    send_cell(16, 0, 1, 54);
+    send_cell(16, 1, 0, 54);
+    send_cell(16, 0, 0, 54);
+    send_cell(16, 0, 1, 54);
     wait_sent();
     wait_cycles(40);
     ready_mode = READY_ALWAYS;
     wait_quiet(20);
     for (int round = 0; round < 6; round++) begin
-      send_cell(22, 1, 0, 54);
-      send_cell(23, 1, 0, 54);
-      send_cell(24, 1, 0, 54);
+      send_cell(18, 1, 0, 54);
+      send_cell(19, 1, 0, 54);
+      send_cell(20, 1, 0, 54);
     end
     for (int round = 0; round < 10; round++) begin
-      send_cell(25, (round % 3) == 0, (round % 3) == 2, 54);
+      send_cell(21, (round % 3) == 0, (round % 3) == 2, 54);
     end
     wait_sent();
     wait_quiet(20);
@@ -1826,7 +1894,7 @@ module cft_tb;
     for (int shift = 0; shift < 8; shift++) begin
       int number;
       int fill;
-      number = 26 + (shift % 4);
+      number = 5 + (shift % 4);
       fill = SEGMENT_BYTES - model.pending_bytes(number);
       while (fill > PAYLOAD_BYTES - 8) begin
         send_cell(8'(number), 0, 0, PAYLOAD_BYTES);
@@ -1945,16 +2013,24 @@ module cft_tb;
         wait_cycles(100);
         require(credits == 0, "credits returned after a core reset before MAP_ENABLE");
       end
+      // in odd rounds the link layer spends each initial credit as it returns
       credits_seen = credits_returned;
+      traffic_on = round % 2;
       reg_write_word(ADDR_CONTROL, 1);
-      wait_credits(IN_CREDITS, 200);
-      wait_cycles(20);
-      require(credits_returned - credits_seen == IN_CREDITS, $sformatf("%0d credits returned after the core reset, expected %0d", credits_returned - credits_seen, IN_CREDITS));
+      if (!traffic_on) begin
+        wait_credits(IN_CREDITS, 200);
+        wait_cycles(20);
+        require(credits_returned - credits_seen == IN_CREDITS, $sformatf("%0d credits returned after the core reset, expected %0d", credits_returned - credits_seen, IN_CREDITS));
+      end
       traffic_on = 1;
       map_read($urandom_range(0, 39), entry);
       sequence_seen = model.cells_sent;
       wait_cycles(1200);
       require(model.cells_sent > sequence_seen, "no new cell after the core reset");
+      if (round % 2 == 1) begin
+        traffic_on = 0;
+        wait_credits(IN_CREDITS, 4000);
+      end
     end
 
     drain_all();
@@ -2038,6 +2114,7 @@ module cft_tb;
     int accesses_before;
     int flushes_before;
     int lost;
+    int quiet;
     cycle_budget = 80000;
     tag_payload = 1;
     start_up(40);
@@ -2048,10 +2125,11 @@ module cft_tb;
     set_flush_timeout(400);
     length_mode = LENGTH_RANDOM;
     ready_mode = READY_ALWAYS;
-    // context 31 is kept out of the mix and flushed under full traffic
+    // the last context is kept out of the mix and flushed under full traffic
+    quiet = CONTEXTS - 1;
     mix_destinations.delete();
     for (int destination = 0; destination < 40; destination++) begin
-      if (destination % CONTEXTS != 31) begin
+      if (destination % CONTEXTS != quiet) begin
         mix_destinations.push_back(destination);
       end
     end
@@ -2066,7 +2144,7 @@ module cft_tb;
       bit [63:0] entry;
       bit [63:0] read_back;
       destination = $urandom_range(0, 39);
-      if (destination % CONTEXTS == 31) begin
+      if (destination % CONTEXTS == quiet) begin
         destination = 0;
       end
       // same context, new destination and template, under traffic
@@ -2075,11 +2153,11 @@ module cft_tb;
       map_read(destination, read_back);
       require(read_back == entry, "map read after write under traffic");
       if (round % 4 == 0) begin
-        send_queue.push_back(make_cell(31, 1, 0, $urandom_range(1, 54)));
+        send_queue.push_back(make_cell(8'(quiet), 1, 0, $urandom_range(1, 54)));
         wait_sent();
         flush_watch_timeout = 400;
-        flush_watch_timed[31] = 0;
-        flush_watch[31] = last_send_cycle;
+        flush_watch_timed[quiet] = 0;
+        flush_watch[quiet] = last_send_cycle;
       end
     end
     wait_cycles(600);
