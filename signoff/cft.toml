@@ -2,6 +2,50 @@ include = "signoff/cft.limits.toml"
 design = "design.json"
 patience = 3
 
+# Budgets for ports and modes that the specification's limits leave open.
+# Functional ports in shift keep their functional budgets; scan ports in func
+# are idle and take the egress budget, the tightest of the chip's neighbours.
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.25]
+output_ns = [0.0, 2.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6
+
+# clock and reset pins are driven like every other pin
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_R"
+
 [files]
 synth = "build/cft/synth.v"
 odb = "build/cft/final.odb"

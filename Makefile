@@ -1,0 +1,128 @@
+BUILD ?= build/cft
+RTL ?= $(sort $(wildcard rtl/*.v))
+THREADS ?= 8
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+export BUILD RTL THREADS
+export TMPDIR := /tmp
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+OPENROAD := openroad -no_splash -exit -threads $(THREADS)
+
+.PHONY: all synth floorplan pdn scan place stitch dplace ir ci signoff-ci ci-flow check-floorplan check-floorplan-case early FORCE
+all: dplace ir
+
+# run-time copies of the kit's slow-corner Liberty, uncompressed for ABC
+$(BUILD)/lib/.done:
+	mkdir -p $(BUILD)/lib
+	for file in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*; do \
+	  name=$$(basename $$file .gz); \
+	  case $$file in *.gz) zcat $$file > $(BUILD)/lib/$$name ;; *) cp $$file $(BUILD)/lib/$$name ;; esac; \
+	done
+	touch $@
+
+# Each stage runs when the hash of its inputs changes, not their time stamps, so that a fresh
+# checkout of unchanged sources reuses the databases in the build folder. A stage's inputs are its
+# files, its section of flow/settings.tcl and the previous stage's hash.
+define stage_hash
+	@mkdir -p $(@D)
+	@{ echo $(BUILD) $(RTL); sha256sum $(1); sed -n '1,/^$$/p; /^# $(2)$$/,/^$$/p' flow/settings.tcl; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@echo "== $(1)"
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports; start=$$(date +%s); \
+	$(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/$(1).time
+endef
+
+FLOW_COMMON := flow/load.tcl flow/rc.tcl flow/read_constraints.tcl flow/check_macros.tcl flow/fanout_trees.tcl
+SDC := $(wildcard constraints/*.sdc)
+
+$(BUILD)/stamps/synth.hash: FORCE
+	$(call stage_hash,flow/synth.tcl $(RTL),synthesis)
+$(BUILD)/synth.v: $(BUILD)/stamps/synth.hash $(BUILD)/lib/.done
+	$(call run_stage,synth,yosys -c flow/synth.tcl)
+
+$(BUILD)/stamps/floorplan.hash: FORCE $(BUILD)/synth.v
+	$(call stage_hash,$(BUILD)/stamps/synth.hash flow/floorplan.tcl $(FLOW_COMMON),floorplan)
+$(BUILD)/1_floorplan.odb: $(BUILD)/stamps/floorplan.hash
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(BUILD)/stamps/pdn.hash: FORCE $(BUILD)/1_floorplan.odb
+	$(call stage_hash,$(BUILD)/stamps/floorplan.hash flow/pdn.tcl $(FLOW_COMMON),power grid)
+$(BUILD)/2_pdn.odb: $(BUILD)/stamps/pdn.hash
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(BUILD)/stamps/scan.hash: FORCE $(BUILD)/2_pdn.odb
+	$(call stage_hash,$(BUILD)/stamps/pdn.hash flow/scan.tcl $(FLOW_COMMON),scan)
+$(BUILD)/3_scan.odb: $(BUILD)/stamps/scan.hash
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+$(BUILD)/stamps/place.hash: FORCE $(BUILD)/3_scan.odb
+	$(call stage_hash,$(BUILD)/stamps/scan.hash flow/place.tcl $(FLOW_COMMON) $(SDC),placement)
+$(BUILD)/4_gpl.odb: $(BUILD)/stamps/place.hash
+	$(call run_stage,place,$(OPENROAD) flow/place.tcl)
+
+$(BUILD)/stamps/stitch.hash: FORCE $(BUILD)/4_gpl.odb
+	$(call stage_hash,$(BUILD)/stamps/place.hash flow/stitch.tcl $(FLOW_COMMON),scan)
+$(BUILD)/5_stitch.odb: $(BUILD)/stamps/stitch.hash
+	$(call run_stage,stitch,$(OPENROAD) flow/stitch.tcl)
+
+$(BUILD)/stamps/dplace.hash: FORCE $(BUILD)/5_stitch.odb
+	$(call stage_hash,$(BUILD)/stamps/stitch.hash flow/dplace.tcl $(FLOW_COMMON) $(SDC),placement)
+$(BUILD)/6_dpl.odb: $(BUILD)/stamps/dplace.hash
+	$(call run_stage,dplace,$(OPENROAD) flow/dplace.tcl)
+
+synth: $(BUILD)/synth.v
+floorplan: $(BUILD)/1_floorplan.odb
+pdn: $(BUILD)/2_pdn.odb
+scan: $(BUILD)/3_scan.odb
+place: $(BUILD)/4_gpl.odb
+stitch: $(BUILD)/5_stitch.odb
+dplace: $(BUILD)/6_dpl.odb
+
+# static drop estimate on the placed design
+$(BUILD)/reports/ir_summary.txt: $(BUILD)/6_dpl.odb flow/ir.tcl flow/settings.tcl
+	$(call run_stage,ir,$(OPENROAD) flow/ir.tcl)
+ir: $(BUILD)/reports/ir_summary.txt
+
+FORCE:
+
+# CI: sign-off's lock, design and bench checks, then the flow through global placement, whose
+# stages stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
+# an unconnected supply pin, then the floorplan check and the early sign-off run
+ci: signoff-ci ci-flow check-floorplan check-floorplan-case early
+ci-flow: place
+
+signoff-ci:
+	signoff run signoff/cft.toml --only lock,design,bench,mutants,goals -j $(THREADS) --out build/signoff/ci
+
+CHECK_DB ?= $(BUILD)/4_gpl.odb
+check-floorplan: $(CHECK_DB)
+	FLOORPLAN_DB=$(BUILD)/1_floorplan.odb DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# the floorplan check must fail on a floorplan with an ingress pin on the east edge
+check-floorplan-case: $(BUILD)/1_floorplan.odb
+	mkdir -p $(BUILD)/cases
+	DB=$(BUILD)/1_floorplan.odb BAD_DB=$(BUILD)/cases/ingress_pin_on_east_edge.odb \
+	  $(OPENROAD) tests/cases/ingress_pin_on_east_edge.tcl > $(BUILD)/cases/ingress_pin_on_east_edge.log 2>&1
+	if FLOORPLAN_DB=$(BUILD)/1_floorplan.odb DB=$(BUILD)/cases/ingress_pin_on_east_edge.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/cases/check.log 2>&1; then \
+	  echo "floorplan check passed a floorplan with an ingress pin on the east edge"; exit 1; fi
+	grep "FAIL: ingress pins west" $(BUILD)/cases/check.log
+
+EARLY_DB ?= $(BUILD)/4_gpl.odb
+early: $(EARLY_DB)
+	signoff run signoff/cft.toml --early $(EARLY_DB)
+
+ifneq ($(wildcard tb/bench.mk),)
+include tb/bench.mk
+endif
+ifneq ($(wildcard protocol/model.mk),)
+include protocol/model.mk
+endif

@@ -1,0 +1,5 @@
+set outside [at_mean_arrival clk_core]
+set_output_delay {*}$outside -max 470 [get_ports {out_valid out_first out_data[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {out_valid out_first out_data[*]}]
+set_input_delay {*}$outside -max 470 [get_ports out_ready]
+set_input_delay {*}$outside -min 0 [get_ports out_ready]

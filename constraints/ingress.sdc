@@ -1,0 +1,5 @@
+set outside [at_mean_arrival clk_core]
+set_input_delay {*}$outside -max 380 [get_ports {in_valid in_data[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {in_valid in_data[*]}]
+set_output_delay {*}$outside -max 380 [get_ports in_credit]
+set_output_delay {*}$outside -min 0 [get_ports in_credit]

@@ -1,0 +1,5 @@
+set outside [at_mean_arrival clk_reg]
+set_input_delay {*}$outside -max 2250 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$outside -max 2250 [get_ports {reg_ack reg_rdata[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {reg_ack reg_rdata[*]}]

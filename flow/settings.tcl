@@ -1,0 +1,82 @@
+# run environment and libraries
+set build_folder [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build/cft"}]
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
+set platform_folder $::env(FLOW_HOME)/platforms/asap7
+set library_folder $build_folder/lib
+set top_module cft
+set corner SS
+set flavors {L R SL}
+set macro_masters {fakeram_256x64 fakeregfile_32x46 fakeregfile_128x64}
+set tech_lef $platform_folder/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set liberty_files {}
+foreach flavor $flavors {
+  lappend cell_lefs $platform_folder/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    lappend liberty_files {*}[glob $library_folder/asap7sc7p5t_${group}_${flavor}VT_${corner}_nldm_*.lib]
+  }
+}
+set macro_lefs {}
+set macro_liberty_files {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_folder/lef/$master.lef
+  lappend macro_liberty_files $platform_folder/lib/NLDM/$master.lib
+}
+
+# synthesis
+set synthesis_flavor L
+set clock_period_ps 941
+set synthesis_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
+
+# floorplan
+set target_utilization 0.46
+set utilization_tolerance 0.01
+set aspect_ratio 1.3
+set core_margin 2.16
+set site asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 1.0
+set pin_channel 10.0
+set min_west_setback 5.0
+set south_strip 10.8
+set staging_name_pattern {^staging\.lane\[(\d+)\]\.ram_([ab])\.ram$}
+set map_name_pattern {^header\.map\.ram$}
+set context_name_pattern {^context_pipeline\.ram\.ram$}
+set west_layers {M4 M6}
+set east_layers {M4 M6}
+set south_layers {M5 M7}
+
+# power grid
+set rail_pitch 0.54
+set core_strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set core_strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set core_strap_m7 {width 0.544 spacing 0.16 pitch 5.4 offset 2.0}
+set core_strap_m8 {width 1.6 spacing 0.4 pitch 10.8 offset 4.0}
+set core_strap_m9 {width 1.6 spacing 0.4 pitch 10.8 offset 4.0}
+set macro_strap_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
+set macro_strap_m7 {width 0.544 spacing 0.16 pitch 2.16 offset 0.3}
+set macro_grid_halo 1.0
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set macro_power_mw {fakeregfile_128x64 7.35 fakeregfile_32x46 6.35 fakeram_256x64 4.0}
+set cell_activity 0.2
+set supply_voltage 0.63
+set max_ir_drop 0.03
+
+# scan
+set core_chain_count 16
+set register_chain 16
+set scan_masters {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set reset_ports {rst_core_n rst_reg_n}
+
+# placement
+set min_routing_layer M2
+set max_routing_layer M7
+set placement_density 0.60
+set fanout_tree_threshold 500
+set fanout_tree_size 32
+set placement_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R}
+set max_slvt_share 0.25
+set slew_margin 20
+set cap_margin 20
