@@ -12,7 +12,7 @@ SHELL := /bin/bash
 
 OPENROAD := openroad -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn scan place stitch dplace ir ci signoff-ci ci-flow check-floorplan check-floorplan-case early FORCE
+.PHONY: all synth floorplan pdn scan place stitch dplace ir picture ci signoff-ci ci-flow check-floorplan check-floorplan-case early FORCE
 all: dplace ir
 
 # run-time copies of the kit's slow-corner Liberty, uncompressed for ABC
@@ -126,3 +126,8 @@ endif
 ifneq ($(wildcard protocol/model.mk),)
 include protocol/model.mk
 endif
+
+# placed layout picture for the README
+picture: $(BUILD)/6_dpl.odb
+	DB=$(BUILD)/6_dpl.odb RECTS=$(BUILD)/reports/placed.rects $(OPENROAD) scripts/layout_rects.tcl > $(BUILD)/logs/picture.log 2>&1
+	RECTS=$(BUILD)/reports/placed.rects PNG=runs/cft_placed.png python3 scripts/layout_picture.py
