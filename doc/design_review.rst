@@ -2,8 +2,7 @@ Design review
 =============
 
 The design was reviewed before any RTL was written, from the requirements and
-the design alone, by engineers who had no part in it. Each finding was shown
-with a concrete failing case. The design in this manual includes every fix.
+the design alone. Each finding was shown with a concrete failing case. The design in this manual includes every fix.
 Findings that duplicated an earlier one are listed under it. The bench runs
 named below are self-checking against the reference model. The Murphi models of
 the pipeline and of the credit and reset messages are checked by ``make model``.

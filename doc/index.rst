@@ -14,3 +14,4 @@ block with a core clock of 1.0625 GHz and a register port on its own clock.
    interface
    integration
    design_review
+   protocol_models

@@ -336,7 +336,9 @@ back-to-back cells leave in consecutive cycles.
 The link layer may send one cell for each credit that it holds. A credit
 returned by ``in_credit`` high in cycle ``t`` may be used from cycle ``t+1``.
 The CFT returns one credit for each cell that it takes from its input buffer,
-whether the cell is later accepted or dropped. ``IN_CREDITS`` is 4, and the
+whether the cell is later accepted or dropped. The initial credits and these
+returns are counted together and sent one per cycle, so ``in_credit`` can stay
+high for more than ``IN_CREDITS`` cycles after ``MAP_ENABLE`` is set. ``IN_CREDITS`` is 4, and the
 input buffer holds that many cells, so a cell sent against a credit is never
 lost. When the staging pool or the ready queue has no room, cells wait in the
 buffer and credits stop until room returns.
@@ -348,7 +350,7 @@ A context's timer restarts whenever a cell for it is accepted. When a context
 has gone ``FLUSH_TIMEOUT`` cycles without an accepted cell and its open segment
 is not empty, its segment is closed as flushed within 64 cycles. This bound
 holds for a ``FLUSH_TIMEOUT`` of 64 or more, the range that is supported, and
-while the ready queue has room. While ``out_ready`` is held low the queue
+while the ready queue and the staging pool have room. While ``out_ready`` is held low the queue
 fills, and the flush waits until it has room again. A flush is
 cancelled when a cell for the same context is accepted in the cycle before the
 flush would close it, since that cell restarts the timer. A ``FLUSH_TIMEOUT``
@@ -477,8 +479,9 @@ Where requests meet
        If such a cell closes a full segment, the flush closes the segment
        that holds its remaining bytes. No byte is lost or sent twice.
    * - A beat read against the write of the same staging word
-     - Not visible: every byte of a segment is written before the segment
-       closes for reading.
+     - Not visible: every byte that a beat carries is written at least one
+       edge before the beat's read, and a read on the edge of a write to the
+       same word returns the old word.
    * - ``MAP_STAGE`` written by two masters
      - There is one master. A high-word write always uses the last value
        written to ``MAP_STAGE``.

@@ -1,0 +1,424 @@
+Protocol models
+===============
+
+Two Murphi models check the protocols of the CFT before and beside the RTL. The
+message model covers the credits between the link layer and the input buffer,
+admission, the output handshake with its skid buffer and the core reset. The
+pipeline model follows the context pipeline of the Design chapter cycle by
+cycle, with the context macro and its forwarding, the row pool, the flush, the
+ready queue and the window reads of the egress against the staging writes.
+Both are small, at the sizes where requests first collide, and both cover every
+interleaving of their inputs at those sizes.
+
+``make model`` builds each model with rumur (Debian package ``rumur``, version
+2025.02.02), compiles the generated C with ``cc -O2 -mcx16``, runs it with two
+threads and a limit of 300 seconds, and fails when a model reports an error or
+a deadlock or does not finish. It does not run in CI. The build folder is
+``build/model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``protocol/cft_messages.m``
+     - Message model.
+   * - ``protocol/cft_pipeline.m``
+     - Pipeline model.
+   * - ``protocol/model.mk``
+     - The ``model`` target, included by the top Makefile.
+
+Both models are synchronous. One rule fires per clock edge, and its parameters
+are the inputs of that cycle, so every sequence of inputs is explored. Fields
+that are not in use are undefined, which keeps the state count down and makes a
+read of a stale value an error. Rumur's check for states without progress is
+on in both models.
+
+Message model
+-------------
+
+The model contains the link layer with its credit count, the input buffer (the
+port register and three entries behind it), the lookup slot in I1, the
+operations in I2 and I3, a pool and an open segment of one context, the ready
+queue, the egress with one stage register, the two-entry skid buffer and the
+east neighbor. The core reset, the reset sweep, ``READY``, ``MAP_ENABLE`` and
+the initial return of credits are modeled as in Design (Admission and credits,
+Resets).
+
+In each cycle the inputs choose whether the link layer sends a cell, the level
+of ``out_ready``, whether a map access or a flush takes the lookup slot, a step
+of the reset and a write of ``MAP_ENABLE``. The link layer and the core may
+enter and leave reset up to one cycle apart, in either order.
+
+A cell carries no data. Two marked cells, sent once each after a reset and in
+order, stand for any pair of cells, and every other cell is unmarked. A new cell
+carries the cells of its segment on beat 0, and every beat carries its index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Design
+     - Model
+   * - ``IN_CREDITS``
+     - 4
+     - 4
+   * - Lookup stages after the slot
+     - I2, I3
+     - I2, I3
+   * - Contexts
+     - 32
+     - 1
+   * - Pool
+     - 256 rows
+     - 4 cells
+   * - Cells in a full new cell
+     - 5 or more
+     - 2
+   * - Ready queue
+     - 40 entries
+     - 2 entries
+   * - Beats per new cell
+     - 4
+     - 4
+   * - Skid buffer
+     - 2 entries
+     - 2 entries
+   * - Reset sweep
+     - ``CONTEXTS`` cycles
+     - 2 cycles
+
+A message that a state does not expect is an error. The model reports a credit
+returned to a link layer that holds all its credits, a cell sent to a full
+input buffer or before any credit was returned, a beat out of order or a new
+cell started inside another at the east neighbor, a beat withdrawn or changed
+before it was taken, and an overflow of the pool, the ready queue or the skid
+buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Check
+   * - No credit overrun
+     - While both sides run, the credits at the link layer, the credits owed,
+       the ``in_credit`` flop, the port register and the buffer entries add up
+       to ``IN_CREDITS`` once the credits are returned, and to 0 before.
+   * - Credits after reset
+     - No credit is owed, sent or held by a running link layer before
+       ``READY`` and ``MAP_ENABLE`` have both been set since the last core
+       reset.
+   * - No lost or duplicated cell
+     - A marked cell is held in exactly one place from its send until the east
+       neighbor receives the last beat of its new cell, unless a core reset
+       clears it. It is received once.
+   * - Order
+     - The second marked cell is never received before the first.
+   * - Output rate
+     - With ``out_ready`` high, a beat waiting behind the one taken is offered
+       in the next cycle.
+   * - No deadlock
+     - In every cycle with idle inputs (no cell sent, ``out_ready`` high, no
+       reset asserted, ``MAP_ENABLE`` written and a flush once the cells ahead
+       have passed I3), a weighted count of outstanding work falls. Every step
+       of a credit, cell, flush, queue entry and beat lowers it, so every state
+       drains, and a drained block holds all its credits at the link layer.
+
+The model leaves out data, drops, the register port beyond ``MAP_ENABLE``, a
+second context and the timing of the staging buffer, which the pipeline model
+covers. A write that clears ``MAP_ENABLE`` is not modeled, since it has no
+effect on the credits.
+
+Pipeline model
+--------------
+
+The model follows the pipeline table of the Design chapter. The lookup slot in
+I1 grants a flush before a cell that passes admission. I2 reads the context
+macro and the context flops at the edge that ends it. I3 runs the pointer loop
+with the word of the operation one or two slots ahead, allocates from the
+prefetched rows, updates the fill level, closes a full or flushed segment into
+the queue's input register and cancels a flush directly behind an accepted
+cell of its context. I4 writes back the context word and the next-row link, and
+I5 writes the staging bytes. The egress takes the head in E0 and reads one
+window per cycle from E1 on, following the row chain and returning each row
+with the read that passes its end. A read returns the staging word as it was
+before the edge, so a write on the same edge is not seen.
+
+In each cycle the inputs choose whether a cell arrives and for which context
+and length, whether a context's timer expires, whether the output holds the
+egress back from taking the head, and which free row refills the prefetched
+pair. Any timer may expire in any cycle once its open segment holds a byte,
+which covers every ``FLUSH_TIMEOUT``. Any free row may be prefetched, which
+covers find-first, and the rows are a symmetric set, so rumur reduces states
+that differ only in row numbers.
+
+The sizes are scaled so that the relations that decide the order of reads and
+writes hold as in the design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Quantity
+     - Design
+     - Model
+   * - Contexts
+     - 32
+     - 2
+   * - Staging rows
+     - 256
+     - 5
+   * - Row
+     - 64 bytes, 8 lanes of 8 bytes
+     - 2 bytes, 1 lane of 2 bytes
+   * - Header bytes ahead of the payload
+     - 16
+     - 1
+   * - Cell payload
+     - 1 to 54 bytes
+     - 1 to 2 bytes
+   * - Full segment
+     - 236 bytes
+     - 6 bytes
+   * - Windows per new cell
+     - 4
+     - 4
+   * - Ready queue
+     - 40 entries
+     - 2 entries
+   * - Prefetched rows
+     - 2
+     - 2
+   * - Stages I1 to I5, E0 to E4
+     - as in Design
+     - as in Design
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Relation kept
+     - Design
+     - Model
+   * - A cell crosses at most one row end
+     - 54 <= 64
+     - 2 <= 2
+   * - Header and segment fit four windows
+     - 16 + 236 <= 256
+     - 1 + 6 <= 8
+   * - First byte of the closing cell lies in window 2 or later
+     - byte 182
+     - byte 4
+   * - Smallest margin between a write and the read of its byte
+     - 3 edges
+     - 3 edges
+   * - A write can share a word with a byte being read
+     - 8-byte words
+     - 2-byte words
+
+Two relations are not kept. The scaled egress sends 6 bytes in 4 cycles
+against up to 2 arriving per cycle, so unlike the design it falls behind and
+the pool fills without help from ``out_ready``. A window never spans two rows,
+because a row is one word, but the edge at which each byte is read follows the
+design's formula for the window of a byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Property
+     - Check
+   * - Row ownership
+     - An allocation takes a prefetched row that is free, a staging write goes
+       to a row of the writing context, the egress reads and returns only rows
+       of the segment's context, and a returned row holds no unread byte.
+   * - Data
+     - In checker state, every staged byte carries the number (modulo 2) of
+       the segment it belongs to, from its write until its read. A read needs
+       the byte present and of its segment, and a write needs its place empty.
+       Every byte a segment needs is therefore written before it is read, read
+       once, and not overwritten before.
+   * - Order and header fields
+     - The segments of a context leave with consecutive sequence numbers, and
+       the sequence in the queue entry matches the bytes read for it.
+   * - Pool and queue bound
+     - An allocation always finds a prefetched row, the ready queue never
+       overflows, a full segment has exactly 6 bytes, and the egress finds the
+       first next-row link written when it takes the head.
+   * - No deadlock
+     - In every cycle with no new cell, the output running and the lowest
+       context that can expire doing so, a weighted count of outstanding work
+       falls. A drained block holds one row for each context and no unread
+       byte.
+
+The model leaves out the header check and drops, the map and its accesses
+(which take the slot as an idle cycle does), the packet start, bad and
+open-packet fields, the new destination and template (carried in the queue
+entry like the sequence), the realigner and the CRC codes, the skid buffer
+(represented by the hold at E0), and resets.
+
+What had to be decided
+----------------------
+
+These points are not fixed by the Interface and Design chapters, or follow from
+them only by an argument, and both models and the RTL take them as stated here.
+
+* ``in_credit`` is driven from a count of credits owed. The initial return adds
+  ``IN_CREDITS`` to the count and every cell that leaves the buffer adds one,
+  and the flop takes one from the count per cycle. A cell sent against the
+  first credit after ``MAP_ENABLE`` leaves the buffer while the initial return
+  is still running, so a design that ORs the two pulses into the flop loses a
+  credit.
+* ``MAP_ENABLE`` gates only the initial return of credits after a core reset.
+* While the link layer and the core enter or leave reset a cycle apart, a cell
+  sent to a core in reset and a credit returned to a link layer in reset are
+  lost, and the reset of the other side clears their count.
+* The egress stage register moves into the skid buffer when the skid buffer
+  holds at most one beat, decided from its registered count. ``out_ready``
+  only decides whether the head beat is taken, and the egress stages stall as
+  one unit.
+* A flush takes the lookup slot only when the ready queue has room for it and
+  every operation in I2 and I3, as a cell does. It needs no free row.
+* A context's flush timer restarts when a cell for it is accepted and not when
+  its flush takes the slot. No flush is granted while another flush of the
+  same context is in flight, and a flush that reaches I3 with an empty segment
+  does nothing.
+* A flush is cancelled only by an accepted cell of its context in the slot
+  directly ahead. A dropped cell there does not cancel it.
+* The fill level is forwarded from the operation one slot ahead, like the
+  context word, because the context flops are selected into registers at the
+  end of I2 and the update of the operation ahead falls on that edge. The word
+  is forwarded from one or two slots ahead.
+* A context allocates its next row when its write offset reaches the row end
+  exactly, so it always owns the row its next byte goes to, and a segment that
+  ends at a row end is followed by a link that is already written.
+* The staged bytes of a closing cell beyond the segment end belong to the next
+  segment, and the queue entry carries the sequence of the closed segment.
+* The prefetched rows stay set in the free bitmap until one is taken. The pair
+  is refilled from the bitmap as it was before the edge, so a row returned on
+  an edge can be prefetched from the next one.
+
+Checks seen to fail
+-------------------
+
+Each check was seen to fail on a scratch copy of its model with one known
+fault, built under ``build/model``. The fault is not in the models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 42 16
+
+   * - Fault
+     - Report
+     - Trace (cycles)
+   * - ``in_credit`` as the OR of the initial return and the buffer pop
+     - credit count not conserved
+     - 7
+   * - Initial credits on ``READY`` alone
+     - credit before ``READY`` and ``MAP_ENABLE``
+     - 4
+   * - Port register not cleared by a core reset
+     - credit count not conserved
+     - 7
+   * - Admission without the cells in I2 and I3
+     - cell allocates from a full pool
+     - 16
+   * - Queue room checked for neither cells nor flushes
+     - segment closed into a full queue
+     - 26
+   * - Stage register moves only into an empty skid buffer
+     - idle output cycle with a beat waiting
+     - 15
+   * - Stage register moves into a full skid buffer
+     - skid buffer overflow
+     - 15
+   * - Skid buffer pops without ``out_ready``
+     - beat withdrawn before it was taken
+     - 14
+   * - Flush never closes a segment
+     - no progress in an idle cycle
+     - 13
+   * - Forwarding from one slot ahead only
+     - staging write over an unread byte
+     - 8
+   * - Fill level not forwarded
+     - no progress in an idle cycle
+     - 12
+   * - Flush granted without queue room
+     - ready queue overflow
+     - 11
+   * - Header sequence taken from the context word at E0
+     - byte read belongs to another segment
+     - 13
+   * - Prefetched pair not advanced after a take
+     - prefetched row is owned
+     - 6
+   * - Admission without the cells in flight (rows)
+     - allocation finds no prefetched row
+     - 9
+   * - Flush only of segments of 2 bytes or more
+     - no progress in a cycle without new cells
+     - 6
+   * - Row returned one window early
+     - row returned with unread bytes
+     - 9
+   * - Three more stages on the write side
+     - byte read before it was written
+     - 10
+
+With the queue room removed only for flushes, the message model finds no
+overflow, because at its sizes the cells' own queue check and the pool already
+bound the queue. The pipeline model, with two contexts, finds it in 11 cycles.
+
+What the models found
+---------------------
+
+The credit count owed is needed, as stated above. With the OR of the two
+pulses, a link layer that sends in the first cycle it may after ``MAP_ENABLE``
+ends with three credits instead of four.
+
+The order of reads and writes has the margin that the Design chapter claims.
+With one or two more stages on the write side and none on the read side, the
+pipeline model finds no error (2,822,820 and 4,752,364 states). With three, a
+window is read on the edge that writes one of its bytes.
+
+The flush cancel is not needed for the order of reads and writes. Without it,
+the pipeline model finds no error (1,638,100 states), because a cell one slot
+ahead of the flush writes its bytes two edges before window 0 is read. The
+cancel remains for the timer rule of the Interface chapter, and a bench run has
+to check it by its effect at the ports.
+
+A cell of the same context may write the word that holds a segment's last byte
+on the edge that reads it. The pipeline model shows it 11 cycles after the reset sweep,
+with a 3-byte flushed segment and a cell two slots after the flush, and the
+model of the staging macro that returns the old word keeps the data right.
+
+A first next-row link written one edge later than I4 is still in time for E0
+(no error in 1,658,532 states).
+
+Results
+-------
+
+Measured with ``make model`` on the development machine, two threads each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Model
+     - States
+     - Rules fired
+     - Run time
+   * - Message model
+     - 1,185,027
+     - 19,383,302
+     - 89 s
+   * - Pipeline model
+     - 1,658,532
+     - 15,464,820
+     - 123 s
+
+The whole target, with generation and compilation, took 3 minutes 38 seconds.
