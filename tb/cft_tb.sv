@@ -192,6 +192,13 @@ module cft_tb;
   longint race_closing_seen;
   longint race_joined_seen;
 
+  // credit return probe: pulses and sends after MAP_ENABLE, the sends held until a swept cycle after the first pulse
+  bit credit_probe_on;
+  longint credit_probe_first;
+  int credit_probe_offset;
+  longint credit_probe_pulses[$];
+  longint credit_probe_sends[$];
+
   // counter history, indexed by counter and cycle
   localparam int COUNT_RECEIVED = 0;
   localparam int COUNT_HEADER = 1;
@@ -344,6 +351,12 @@ module cft_tb;
     end
     credits++;
     credits_returned++;
+    if (credit_probe_on) begin
+      if (credit_probe_first < 0) begin
+        credit_probe_first = cycle;
+      end
+      credit_probe_pulses.push_back(cycle);
+    end
     if (credits > IN_CREDITS) begin
       fail($sformatf("credit overrun: the link layer holds %0d credits, IN_CREDITS is %0d", credits, IN_CREDITS));
     end
@@ -366,7 +379,7 @@ module cft_tb;
 
     have_cell = 0;
     if (core_low_edges == 0 && credits > 0) begin
-      if (send_queue.size() > 0) begin
+      if (send_queue.size() > 0 && !credit_probe_holds()) begin
         data = send_queue.pop_front();
         have_cell = 1;
       end else if (traffic_on) begin
@@ -390,6 +403,9 @@ module cft_tb;
     end
 
     credits--;
+    if (credit_probe_on) begin
+      credit_probe_sends.push_back(cycle);
+    end
     in_valid <= 1;
     in_data <= data;
     cells_sent_total++;
@@ -406,6 +422,10 @@ module cft_tb;
       meet_map_write(outstanding_items.size() - 1, window_entry[data[7:0]]);
     end
   endtask
+
+  function automatic bit credit_probe_holds();
+    return credit_probe_on && (credit_probe_first < 0 || cycle < credit_probe_first + credit_probe_offset - 1);
+  endfunction
 
   // a cell not yet credited back may use the entry being written
   task automatic meet_map_write(int position, bit [63:0] entry);
@@ -1595,6 +1615,64 @@ module cft_tb;
     wait_quiet(20);
   endtask
 
+  // With out_ready low, 1-byte cells for every context are flushed with the
+  // shortest timeout until the ready queue or the pool is full and credits
+  // stop, and timers keep expiring while flushes wait for room.
+  task automatic flush_full_queue();
+    bit [31:0] value;
+    int waited;
+    int stalled;
+    int unsigned flushes_before;
+    int unsigned cells_before;
+    ready_mode = READY_ALWAYS;
+    traffic_on = 0;
+    wait_sent();
+    set_flush_timeout(64);
+    waited = 0;
+    while (model.pending_total() > 0 || beat_count != 0) begin
+      @(posedge clk_core);
+      waited++;
+      require(waited < 20000, "flush against a full queue: the bytes before it never left");
+    end
+    wait_cycles(20);
+    flushes_before = model.flushes;
+    cells_before = model.cells_sent;
+
+    ready_mode = READY_LOW;
+    stalled = 0;
+    for (int round = 0; round < 8; round++) begin
+      for (int number = 0; number < CONTEXTS; number++) begin
+        send_cell(8'(number), 1, 1, 1);
+      end
+      for (int wait_index = 0; wait_index < 200; wait_index++) begin
+        @(posedge clk_core);
+        if (credits == 0) begin
+          stalled++;
+        end
+      end
+    end
+    wait_cycles(400);
+    reg_read_word(ADDR_STATUS, value);
+    $display("flush against a full queue: %0d cells still to send, ingress stalled %0d cycles, %0d free rows, %0d flushed cells taken with out_ready low",
+             send_queue.size(), stalled, value[24:16], model.flushes - flushes_before);
+    require(credits == 0 && send_queue.size() > 0, "flush against a full queue: credits did not stop with out_ready low");
+
+    ready_mode = READY_ALWAYS;
+    wait_sent();
+    waited = 0;
+    while (model.pending_total() > 0 || beat_count != 0) begin
+      @(posedge clk_core);
+      waited++;
+      require(waited < 20000, "flush against a full queue: flushed bytes never left");
+    end
+    require(model.flushes - flushes_before >= 2 * CONTEXTS, $sformatf("flush against a full queue: only %0d flushed cells", model.flushes - flushes_before));
+    require(model.cells_sent - cells_before == model.flushes - flushes_before, "flush against a full queue: a full segment closed");
+    wait_cycles(20);
+    reg_read_word(ADDR_FLUSHES, value);
+    require(value == model.flushes, $sformatf("flush against a full queue: FLUSHES %0d, %0d flushed cells taken", value, model.flushes));
+    $display("flush against a full queue: %0d flushed cells taken, FLUSHES %0d", model.flushes - flushes_before, value);
+  endtask
+
   task automatic test_backpressure();
     int stalled;
     longint sent_before;
@@ -1625,6 +1703,7 @@ module cft_tb;
     length_mode = LENGTH_RANDOM;
     ready_mode = READY_BURSTS;
     wait_cycles(3000);
+    flush_full_queue();
     drain_all();
     finish_run(300);
   endtask
@@ -1804,6 +1883,157 @@ module cft_tb;
     race_closings.delete();
   endtask
 
+  task automatic wait_context_idle(int number);
+    int waited;
+    waited = 0;
+    while (model.pending_bytes(number) > 0 || beat_count != 0 || out_idle_cycles < 10 || send_queue.size() > 0) begin
+      @(posedge clk_core);
+      waited++;
+      require(waited < 4000, $sformatf("context %0d never went idle", number));
+    end
+  endtask
+
+  // beat 0 of the flushed cell of a lone cell, in cycles after its send
+  task automatic lone_flush(int destination, int length, output int delay);
+    int number;
+    longint sent;
+    taken_list_t own;
+    number = destination % CONTEXTS;
+    wait_context_idle(number);
+    taken.delete();
+    send_cell(8'(destination), 1, 1, length);
+    wait_sent();
+    sent = last_send_cycle;
+    wait_context_idle(number);
+    own = taken_of(number);
+    require(own.size() == 1 && own[0].flushed && own[0].length == length, $sformatf("lone flush of context %0d: expected one flushed cell of %0d bytes", number, length));
+    delay = int'(own[0].present - sent);
+  endtask
+
+  // Cell A is flushed, and cell B of the same context comes a given number of
+  // slots after the close. A's last lane word is shared with B's first bytes,
+  // so B may write it while the egress reads it. Returns the slots measured.
+  task automatic flush_word_race(int destination, int length, int target, output int slots);
+    int number;
+    longint first;
+    taken_list_t own;
+    number = destination % CONTEXTS;
+    wait_context_idle(number);
+    taken.delete();
+    send_cell(8'(destination), 1, 1, length);
+    wait_sent();
+    first = last_send_cycle;
+    wait_cycles(target - 1);
+    send_cell(8'(destination), 1, 1, 20);
+    wait_sent();
+    wait_context_idle(number);
+    own = taken_of(number);
+    require(own.size() == 2 && own[0].flushed && own[0].length == length && own[1].flushed && own[1].length == 20,
+            $sformatf("flush and a cell after it: context %0d did not send the %0d-byte flushed cell and then the 20-byte one", number, length));
+    slots = int'(last_send_cycle - (own[0].present - full_latency));
+  endtask
+
+  // A segment closes full at exactly 236 bytes, then 1-byte cells of the
+  // same context write the word of its last bytes while beat 3 is read.
+  task automatic full_close_word(int destination, int ones);
+    int number;
+    taken_list_t own;
+    number = destination % CONTEXTS;
+    wait_context_idle(number);
+    taken.delete();
+    for (int index = 0; index < 4; index++) begin
+      send_cell(8'(destination), index == 0, 0, PAYLOAD_BYTES);
+    end
+    send_cell(8'(destination), 0, 1, SEGMENT_BYTES - 4 * PAYLOAD_BYTES);
+    for (int index = 0; index < ones; index++) begin
+      send_cell(8'(destination), 1, 1, 1);
+    end
+    for (int index = 0; index < 12; index++) begin
+      send_cell(8'((index % 3 == 0) ? destination : 13 + index % 4), 1, 1, PAYLOAD_BYTES - index);
+    end
+    wait_sent();
+    wait_quiet(4);
+    own = taken_of(number);
+    require(own.size() > 0 && !own[0].flushed && own[0].length == SEGMENT_BYTES, $sformatf("full close at 236 bytes: context %0d sent no full segment first", number));
+  endtask
+
+  // A cell dropped for its payload CRC-16 in a swept slot around the one
+  // directly ahead of a flush. The flush is not cancelled: the segment closes
+  // within the closing window, as late at most as one slot taken, and without
+  // the dropped bytes. Returns the slots of the drop ahead of the close.
+  task automatic flush_drop_race(int destination, int length, int target, int delay, output int slots);
+    int number;
+    longint first;
+    int late;
+    taken_list_t own;
+    number = destination % CONTEXTS;
+    wait_context_idle(number);
+    taken.delete();
+    send_cell(8'(destination), 1, 1, length);
+    wait_sent();
+    first = last_send_cycle;
+    wait_cycles(target - 1);
+    send_queue.push_back(corrupt_cell(make_cell(8'(destination), 1, 1, PAYLOAD_BYTES), 2));
+    wait_sent();
+    wait_context_idle(number);
+    own = taken_of(number);
+    require(own.size() == 1 && own[0].flushed && own[0].length == length,
+            $sformatf("payload drop ahead of a flush: context %0d did not send one flushed cell of %0d bytes", number, length));
+    late = int'(own[0].present - first) - delay;
+    require(own[0].present - full_latency - first - 64 <= FLUSH_WINDOW, "payload drop ahead of a flush: the flush closed outside the closing window");
+    require(late <= 1, $sformatf("payload drop ahead of a flush: the flushed cell left %0d cycles later than that of a lone cell", late));
+    slots = int'((own[0].present - late - full_latency) - last_send_cycle);
+  endtask
+
+  task automatic flush_word_cases();
+    int delay;
+    int slots;
+    bit covered[8];
+    int drop_seen;
+
+    // same-word write after a flush, 1 to 5 slots after the close
+    foreach (covered[index]) begin
+      covered[index] = 0;
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int step = 0; step <= 6; step++) begin
+        int destination;
+        int length;
+        destination = 13 + (step + round) % 4;
+        length = 3 + 5 * step + 11 * round;
+        if (length % 8 == 0) begin
+          length++;
+        end
+        lone_flush(destination, length, delay);
+        flush_word_race(destination, length, delay - full_latency + step, slots);
+        if (slots >= 0 && slots < 8) begin
+          covered[slots] = 1;
+        end
+      end
+    end
+    for (int k = 1; k <= 5; k++) begin
+      require(covered[k], $sformatf("flush and a cell after it: no cell came %0d slots after the close", k));
+    end
+
+    // same-word write after a full close
+    for (int ones = 1; ones <= 4; ones++) begin
+      full_close_word(17 + ones % 2, ones);
+    end
+    wait_quiet(4);
+
+    // payload drop directly ahead of the flush
+    drop_seen = 0;
+    for (int step = -3; step <= 0; step++) begin
+      lone_flush(19, 9 - step, delay);
+      flush_drop_race(19, 9 - step, delay - full_latency + step, delay, slots);
+      if (slots == 1) begin
+        drop_seen++;
+      end
+    end
+    require(drop_seen > 0, "payload drop ahead of a flush: no drop in the slot directly ahead of the close");
+    $display("flush word cases: cells 1 to 5 slots after a flush close, 1 to 4 cells after a full close, %0d payload drops directly ahead of a flush", drop_seen);
+  endtask
+
   task automatic test_flush();
     int timeout;
     taken_list_t own;
@@ -1916,6 +2146,7 @@ module cft_tb;
       flush_fill_race(11 + (offset & 1), timeout, offset);
     end
     judge_races("flush race against a filling cell", timeout);
+    flush_word_cases();
 
     drain_all();
     require(model.flushed_cells >= 70, $sformatf("only %0d flushed cells", model.flushed_cells));
@@ -1929,6 +2160,75 @@ module cft_tb;
     repeat (low_cycles) @(posedge clk_core);
     #(period_ns * 0.61);
     rst_core_n = 1;
+  endtask
+
+  // The link layer sends from a swept cycle after the first initial credit,
+  // while the initial return still runs. With the sends known and the
+  // send-to-credit latency of an idle buffer measured, every credit owed in a
+  // cycle must be on in_credit then, and none may be lost.
+  task automatic credit_return_sweep();
+    for (int offset = 1; offset <= 3; offset++) begin
+      int cells;
+      int pulses;
+      int latency;
+      int owed;
+      int pulse_index;
+      longint last_pulse;
+      traffic_on = 0;
+      core_reset_pulse(4);
+      wait_ready_status();
+      cells = 5 + offset;
+      credit_probe_pulses.delete();
+      credit_probe_sends.delete();
+      credit_probe_first = -1;
+      credit_probe_offset = offset;
+      credit_probe_on = 1;
+      for (int index = 0; index < cells; index++) begin
+        send_cell(8'((index * 7 + offset) % 40), 1, 1, random_length());
+      end
+      reg_write_word(ADDR_CONTROL, 1);
+      wait_sent();
+      wait_credits(IN_CREDITS, 400);
+      wait_cycles(30);
+      pulses = credit_probe_pulses.size();
+      require(credit_probe_sends.size() == cells, "credit return sweep: not every cell was sent");
+      require(credit_probe_sends[0] == credit_probe_first + offset - 1, $sformatf("credit return sweep: first cell sent %0d cycles after the first credit, expected %0d",
+                                                                                 credit_probe_sends[0] - credit_probe_first + 1, offset));
+
+      // latency of a lone cell from its send to its credit
+      send_cell(8'(offset), 1, 1, 7);
+      wait_sent();
+      wait_credits(IN_CREDITS, 400);
+      wait_cycles(10);
+      require(credit_probe_pulses.size() == pulses + 1, "credit return sweep: the lone cell did not return one credit");
+      latency = int'(credit_probe_pulses[pulses] - credit_probe_sends[cells]);
+      credit_probe_on = 0;
+
+      require(pulses == IN_CREDITS + cells, $sformatf("credit return sweep, first send %0d cycles after the first credit: %0d in_credit pulses, expected %0d",
+                                                      offset, pulses, IN_CREDITS + cells));
+      last_pulse = credit_probe_pulses[pulses - 1];
+      pulse_index = 0;
+      for (longint at = credit_probe_first; at <= last_pulse + latency; at++) begin
+        bit pulse;
+        owed = IN_CREDITS - pulse_index;
+        for (int index = 0; index < cells; index++) begin
+          if (credit_probe_sends[index] + latency <= at) begin
+            owed++;
+          end
+        end
+        pulse = (pulse_index < pulses && credit_probe_pulses[pulse_index] == at);
+        if (owed > 0 && !pulse) begin
+          fail($sformatf("credit return sweep, first send %0d cycles after the first credit: in_credit low %0d cycles after the first credit with %0d credits owed (send-to-credit latency %0d)",
+                         offset, at - credit_probe_first, owed, latency));
+        end
+        if (pulse) begin
+          pulse_index++;
+        end
+      end
+      require(credits == IN_CREDITS, $sformatf("credit return sweep: the link layer ends with %0d credits", credits));
+      $display("credit return sweep: first send %0d cycles after the first credit, %0d cells, %0d pulses in %0d cycles, send-to-credit latency %0d",
+               offset, cells, pulses, last_pulse - credit_probe_first + 1, latency);
+    end
   endtask
 
   task automatic test_reset_core();
@@ -2033,8 +2333,9 @@ module cft_tb;
       end
     end
 
+    credit_return_sweep();
     drain_all();
-    require(core_resets == 5, "core reset count");
+    require(core_resets == 8, "core reset count");
     finish_run(200);
   endtask
 

@@ -43,8 +43,9 @@ scan flops and clock gates, on ideal clocks and placement parasitics.
 
 ## Status
 
-Closed: the specification (`doc/`), the reference model and the
-self-checking testbench, the full RTL, the constraints for both modes, and the
+Closed: the specification (`doc/`), the Murphi models of the messages and
+the pipeline (`make model`), the reference model and the self-checking
+testbench, the full RTL, the constraints for both modes, and the
 flow through synthesis, floorplan, power grid, scan swap, global placement,
 chain stitching (16 chains on `clk_core`, one on `clk_reg`) and detailed
 placement, with placed timing met at SS.
@@ -54,8 +55,8 @@ timing in the flow, routing, GDS, the full `signoff` run with its pending
 list, the scan shift and four-state simulations, the B0 ECO, and the
 transition misses on the staging macros' write-mask pins. The placed cell
 count is far above the planned 48,000 (runs/first_synthesis.rst explains
-why). The Murphi models check the plan's pipeline, not the RTL as built
-(`doc/protocol_models.rst`).
+why). The Murphi models run at reduced sizes and leave out what
+`doc/protocol_models.rst` lists, the pipeline model's drain rate among them.
 
 ## Use
 
