@@ -12,13 +12,13 @@ SHELL := /bin/bash
 
 OPENROAD := openroad -no_splash -exit -threads $(THREADS)
 
-.PHONY: all synth floorplan pdn scan place stitch dplace ir picture ci signoff-ci ci-flow check-floorplan check-floorplan-case early FORCE
+.PHONY: all signoff synth floorplan pdn scan place stitch dplace cts grt droute finish ir picture ci signoff-ci ci-flow check-floorplan check-floorplan-case early FORCE
 all: dplace ir
 
-# run-time copies of the kit's slow-corner Liberty, uncompressed for ABC
+# run-time copies of the kit's slow and fast Liberty, uncompressed for ABC
 $(BUILD)/lib/.done:
 	mkdir -p $(BUILD)/lib
-	for file in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*; do \
+	for file in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[SF][SF]_nldm_*.lib*; do \
 	  name=$$(basename $$file .gz); \
 	  case $$file in *.gz) zcat $$file > $(BUILD)/lib/$$name ;; *) cp $$file $(BUILD)/lib/$$name ;; esac; \
 	done
@@ -78,6 +78,26 @@ $(BUILD)/stamps/dplace.hash: FORCE $(BUILD)/5_stitch.odb
 $(BUILD)/6_dpl.odb: $(BUILD)/stamps/dplace.hash
 	$(call run_stage,dplace,$(OPENROAD) flow/dplace.tcl)
 
+$(BUILD)/stamps/cts.hash: FORCE $(BUILD)/6_dpl.odb
+	$(call stage_hash,$(BUILD)/stamps/dplace.hash flow/cts.tcl flow/repair_hold.tcl $(FLOW_COMMON) $(SDC),clock tree)
+$(BUILD)/7_cts.odb: $(BUILD)/stamps/cts.hash
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+
+$(BUILD)/stamps/grt.hash: FORCE $(BUILD)/7_cts.odb
+	$(call stage_hash,$(BUILD)/stamps/cts.hash flow/grt.tcl flow/repair_hold.tcl $(FLOW_COMMON) $(SDC),global route)
+$(BUILD)/8_grt.odb: $(BUILD)/stamps/grt.hash
+	$(call run_stage,grt,$(OPENROAD) flow/grt.tcl)
+
+$(BUILD)/stamps/droute.hash: FORCE $(BUILD)/8_grt.odb
+	$(call stage_hash,$(BUILD)/stamps/grt.hash flow/droute.tcl $(FLOW_COMMON),detailed route)
+$(BUILD)/9_route.odb: $(BUILD)/stamps/droute.hash
+	$(call run_stage,droute,$(OPENROAD) flow/droute.tcl)
+
+$(BUILD)/stamps/finish.hash: FORCE $(BUILD)/9_route.odb
+	$(call stage_hash,$(BUILD)/stamps/droute.hash flow/finish.tcl $(FLOW_COMMON),detailed route)
+$(BUILD)/final.odb: $(BUILD)/stamps/finish.hash
+	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
+
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/1_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
@@ -85,6 +105,10 @@ scan: $(BUILD)/3_scan.odb
 place: $(BUILD)/4_gpl.odb
 stitch: $(BUILD)/5_stitch.odb
 dplace: $(BUILD)/6_dpl.odb
+cts: $(BUILD)/7_cts.odb
+grt: $(BUILD)/8_grt.odb
+droute: $(BUILD)/9_route.odb
+finish: $(BUILD)/final.odb
 
 # static drop estimate on the placed design
 $(BUILD)/reports/ir_summary.txt: $(BUILD)/6_dpl.odb flow/ir.tcl flow/settings.tcl
@@ -93,14 +117,15 @@ ir: $(BUILD)/reports/ir_summary.txt
 
 FORCE:
 
-# CI: sign-off's lock, design and bench checks, then the flow through global placement, whose
-# stages stop on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or
-# an unconnected supply pin, then the floorplan check and the early sign-off run
-ci: signoff-ci ci-flow check-floorplan check-floorplan-case early
+# CI: sign-off's lock, design, bench, coverage and mutant checks, then the flow through global
+# placement, whose stages stop on an unconstrained endpoint, a constraint that matches nothing, an
+# illegal macro or an unconnected supply pin, then the floorplan check, the early sign-off run and
+# the four-state reset simulation, each check with its failing case
+ci: signoff-ci ci-flow check-floorplan check-floorplan-case early reset-x reset-x-case
 ci-flow: place
 
 signoff-ci:
-	signoff run signoff/cft.toml --only lock,design,bench,mutants,goals -j $(THREADS) --out build/signoff/ci
+	signoff run signoff/cft.toml --only lock,design,bench,coverage,mutants,goals -j $(THREADS) --out build/signoff/ci
 
 CHECK_DB ?= $(BUILD)/4_gpl.odb
 check-floorplan: $(CHECK_DB)
@@ -120,6 +145,20 @@ EARLY_DB ?= $(BUILD)/4_gpl.odb
 early: $(EARLY_DB)
 	signoff run signoff/cft.toml --early $(EARLY_DB)
 
+include flow/views.mk
+include tb/sims.mk
+include scripts/targets.mk
+
+# Everything from a clean checkout: the flow to GDS and the hand-off views, the full sign-off run,
+# then the project's own checks of what sign-off does not measure. Every part runs, and the target
+# fails if any of them failed.
+SIGNOFF_ARGS ?=
+signoff: $(BUILD)/final.odb gds views
+	status=0; \
+	signoff run signoff/cft.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	for target in scan-shift reset-x check-targets clock-report; do $(MAKE) $$target || status=1; done; \
+	exit $$status
+
 ifneq ($(wildcard tb/bench.mk),)
 include tb/bench.mk
 endif
@@ -127,7 +166,9 @@ ifneq ($(wildcard protocol/model.mk),)
 include protocol/model.mk
 endif
 
-# placed layout picture for the README
-picture: $(BUILD)/6_dpl.odb
-	DB=$(BUILD)/6_dpl.odb RECTS=$(BUILD)/reports/placed.rects $(OPENROAD) scripts/layout_rects.tcl > $(BUILD)/logs/picture.log 2>&1
-	RECTS=$(BUILD)/reports/placed.rects PNG=runs/cft_placed.png python3 scripts/layout_picture.py
+# layout picture for the README, of the final database unless PICTURE_DB names another
+PICTURE_DB ?= $(BUILD)/final.odb
+PICTURE ?= runs/cft_routed.png
+picture: $(PICTURE_DB)
+	DB=$(PICTURE_DB) RECTS=$(BUILD)/reports/layout.rects $(OPENROAD) scripts/layout_rects.tcl > $(BUILD)/logs/picture.log 2>&1
+	RECTS=$(BUILD)/reports/layout.rects PNG=$(PICTURE) python3 scripts/layout_picture.py

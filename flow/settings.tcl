@@ -80,3 +80,20 @@ set placement_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL*
 set max_slvt_share 0.25
 set slew_margin 20
 set cap_margin 20
+
+# clock tree
+set timing_corners {SS FF}
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 40
+set hold_margin 5
+
+# global route
+set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}
+set congestion_iterations 100
+
+# detailed route
+set last_route_iteration 64
+set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -15,6 +15,8 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[string match FILLER* $name]} {
+    continue
   } elseif {[string match TAP* $name]} {
     set kind tap
   } elseif {[string match *DFF* $name] || [string match SDF* $name]} {

@@ -1,0 +1,31 @@
+VIEW_DB ?= $(BUILD)/final.odb
+VIEW_FOLDER ?= $(BUILD)/views
+GDS_FILE ?= $(BUILD)/final.gds
+VIEW_CORNERS := SS FF
+VIEW_INPUTS := flow/views.tcl flow/settings.tcl flow/load.tcl flow/rc.tcl flow/read_constraints.tcl $(wildcard constraints/*.sdc)
+PYTHON_EXE ?= python3
+
+.PHONY: gds views
+
+# layout, netlists, abstract and constraints
+$(VIEW_FOLDER)/cft.def $(VIEW_FOLDER)/cft.v $(VIEW_FOLDER)/cft_power.v $(VIEW_FOLDER)/cft.lef $(VIEW_FOLDER)/cft_func.sdc &: $(VIEW_DB) $(VIEW_INPUTS)
+	$(call run_stage,views,DB=$(VIEW_DB) VIEWS=$(VIEW_FOLDER) $(OPENROAD) flow/views.tcl)
+
+# timing model and parasitics, one corner per session
+$(VIEW_FOLDER)/cft_%.lib $(VIEW_FOLDER)/cft_%.spef: $(VIEW_DB) $(VIEW_INPUTS)
+	$(call run_stage,views_$*,DB=$(VIEW_DB) VIEWS=$(VIEW_FOLDER) CORNER=$* $(OPENROAD) flow/views.tcl)
+
+views: $(addprefix $(VIEW_FOLDER)/,cft.v cft_power.v cft.lef cft_func.sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW_FOLDER)/cft_$(corner).lib $(VIEW_FOLDER)/cft_$(corner).spef)
+
+# The stream takes the technology's, cells' and macros' LEF and the cells' GDS of every flavor in
+# the settings. The platform has no GDS for the fake macros, so they stay empty.
+flow_setting = $(shell echo 'source flow/settings.tcl; puts [set $(1)]' | tclsh)
+$(GDS_FILE): $(VIEW_FOLDER)/cft.def scripts/gds_merge.py flow/settings.tcl
+	$(call run_stage,gds,$(PYTHON_EXE) scripts/gds_merge.py --def $< --top cft \
+	  --technology $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(call flow_setting,tech_lef) $(call flow_setting,cell_lefs) $(call flow_setting,macro_lefs) \
+	  --gds $(foreach flavor,$(call flow_setting,flavors),$(PLATFORM)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds) \
+	  --allow-empty 'fake.*' --out $@)
+
+gds: $(GDS_FILE)
