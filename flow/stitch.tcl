@@ -138,6 +138,10 @@ foreach {chain members} $chains {
       odb::dbInst_destroy [$iterm getInst]
     }
     odb::dbNet_destroy $tie
+  } elseif {$tie ne "NULL"} {
+    # The tie-low net feeds other pins too. It keeps them under a name of its own, since a netlist
+    # would otherwise short the port to the tie cell through the shared name.
+    $tie rename [string map {[ _ ] {}} [$tie getName]]_tie
   }
   $output connect $previous
   puts "chain $chain: [llength $members] flops, ends on [[lindex $members end] getName]"

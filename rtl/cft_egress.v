@@ -400,13 +400,16 @@ module cft_egress (
 
   cft_clock_gate out_gate (
     .clock(clock),
-    .enable(out_load & (skid_valid | push)),
+    .enable(reset | out_load & (skid_valid | push)),
     .test_enable(test_enable),
     .gated_clock(out_clock)
   );
 
   always @(posedge out_clock) begin
-    out_first <= skid_valid ? skid_first : trailer_first;
+    if (reset)
+      out_first <= 1'b0;
+    else
+      out_first <= skid_valid ? skid_first : trailer_first;
     out_data <= skid_valid ? skid_data : beat_out;
   end
 

@@ -51,11 +51,15 @@ module cft_row_pool #(
   reg slot1_valid;
   wire refill = found & ~(slot0_valid & slot1_valid);
 
+  // The returned row is decoded only when one is returned, so that an unknown row number in
+  // simulation does not spread to the whole map.
+  wire [255:0] returned_bit = free_valid ? (256'd1 << free_row) : 256'd0;
+
   always @(posedge clock) begin
     if (reset)
       free_map <= RESET_MAP;
     else
-      free_map <= (free_map & ~(first_free_bit & {256{refill}})) | ({255'd0, free_valid} << free_row);
+      free_map <= (free_map & ~(first_free_bit & {256{refill}})) | returned_bit;
   end
 
   // consume arrives late in the cycle, so it only steers the last multiplexer
