@@ -574,10 +574,19 @@ early clock, each of about 2,500 macro input pins would need a hold delay.
 Each staging macro's read and write clocks are gated by its read and write
 enables, and the map and context macros are gated the same way. Clock gates
 also enable the per-context flop banks, the queue entries and the pipeline
-stages. A macro clock pin loads 25 fF. An ICGx1 driving that load has a
-transition above 230 ps at SS against the 75 ps clock limit, so the flow sizes
-every macro clock gate up to ICGx8DC, which gives about 35 ps. The clock tree
-keeps clock transitions within 60 ps at TT and 75 ps at every corner.
+stages. A macro clock pin loads 25 to 31 fF. The RTL instantiates ICGx1, which
+drives that load with a transition of up to 500 ps at SS against the 75 ps
+clock limit, so the flow swaps every macro clock gate for ICGx8DC and every
+other gate for ICGx2 before it builds the tree. The clock tree is to keep
+clock transitions within 60 ps at TT and 75 ps at every corner.
+
+The tree is built by the flow's clock-tree synthesis from the placed flops,
+clock gates and macros, with its wires estimated on M5. The macros are not
+hung on the register tree by hand. In the first full pass they arrived 23 ps
+(SS), 46 ps (FF) and 38 ps (TT) before the flops that launch into them, on
+average over the 35 macro clock pins, with the least lead 5 ps at SS. The
+scan chains are ordered again once the tree is built, as the Scan section
+describes.
 
 At SS a scan flop (SDFHx1, RVT, 20 ps clock slew, 2.88 fF) has a clock-to-output
 of 98.7 ps, or 103.6 ps with the late derate of 1.05, and a setup of at most 41
@@ -640,6 +649,9 @@ registers, so the insertion delay of the tree is not charged to the ports, but
 the skew of a port register from that mean is. Every port that switches is
 registered at the port, and every minimum port delay is 0.
 
+The block is flat, with no hardened partition, so its timing is the flat
+timing of one netlist and no timing across levels of a hierarchy is needed.
+
 Resets
 ------
 
@@ -670,7 +682,12 @@ Scan
 After the floorplan, every flop except the four reset-synchronizer flops is
 replaced by its SDFH equivalent. After global placement the flops are stitched
 by location into 16 chains on ``clk_core`` (``scan_in[0]`` to ``scan_in[15]``)
-and one chain on ``clk_reg`` (``scan_in[16]``). ``scan_en`` selects the scan
+and one chain on ``clk_reg`` (``scan_in[16]``). Once the clock tree is built,
+each chain keeps its flops but takes them in a new order: the flops of one
+leaf net of the tree in a row, and the leaves by arrival, latest first, in
+bands of 15 ps. A shift path then runs between flops that share their clock
+path, or from a later clock to an earlier one, which cuts the hold buffers on
+shift paths. ``scan_en`` selects the scan
 input of every flop and is the test enable of every clock gate, so the macro
 clocks run during shift and the macro contents are not kept. ``scan_en`` is
 held at 0 by case analysis in the functional mode. No chain ends on the first

@@ -10,6 +10,20 @@ set_dont_use $placement_dont_use
 set block [ord::get_db_block]
 set report_folder $build_folder/reports
 
+# Clock gates by load. A macro clock pin takes 25 to 31 fF, which the smallest gate drives with a
+# transition of about 500 ps at SS.
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set master $clock_gate_master
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set master $macro_clock_gate_master
+    }
+  }
+  $inst swapMaster [$db findMaster $master]
+}
+
 # The platform estimates clock wires at 51 ohm/um, while the trunks run on M5 at 19.
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
@@ -24,6 +38,9 @@ estimate_parasitics -placement
 report_clock_skew > $report_folder/clock_skew_cts.rpt
 report_clock_latency -clock clk_core >> $report_folder/clock_skew_cts.rpt
 detailed_placement
+estimate_parasitics -placement
+set restitch_strip_dbu [expr {int($restitch_strip * [$block getDbUnitsPerMicron])}]
+source flow/restitch.tcl
 
 # Electrical and setup repair at the slow corner, then hold at the fast one.
 estimate_parasitics -placement

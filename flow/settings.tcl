@@ -86,8 +86,12 @@ set timing_corners {SS FF}
 set clock_wire_layer M5
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_cluster_size 20
-set clock_cluster_diameter 40
+set clock_cluster_size 12
+set clock_cluster_diameter 30
+set clock_gate_master ICGx2_ASAP7_75t_L
+set macro_clock_gate_master ICGx8DC_ASAP7_75t_L
+set restitch_band_ps 15
+set restitch_strip 5.4
 set hold_margin 5
 
 # global route

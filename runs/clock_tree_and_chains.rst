@@ -1,0 +1,67 @@
+Clock gates and chain order after the tree
+==========================================
+
+The first full pass built the tree with the stock clock-gate size and the
+chains stitched by location before the tree. Two faults showed in its clock
+report and its hold repair.
+
+Every macro clock pin hangs on an ``ICGx1_ASAP7_75t_R`` gate of its own. That
+gate drives the macro's 25 to 31 fF clock pin with a transition of up to
+500 ps at SS, against the 75 ps clock limit::
+
+   staging.lane[5].ram_a.read_clock_gate.gate/GCLK  100.00  501.70 -401.70 (VIOLATED)
+
+Hold repair at FF inserted 12,827 buffers after the tree and 3,767 more after
+global routing. Of the 16,594 hold buffers in the routed database, 6,427 drive
+a scan input and 8,149 drive another hold buffer, so almost all of them delay
+shift paths. The chains were stitched by location before the tree existed, so
+neighbouring flops in a chain often sit on different branches of the tree,
+whose arrivals differ and whose derates are not removed by reconvergence
+pessimism removal past the branch point::
+
+   context_pipeline.slot[20].template_kept_reg[25]/QN -> context_pipeline.slot[22].template_kept_reg[25]/SI
+      -30.8  clock reconvergence pessimism     -4.6  slack (VIOLATED)
+
+The fixes below were judged at the clock-tree stage, on the placed database of
+the RTL as frozen after the first pass, which differs from the first pass's
+RTL only in the reset of ``out_first`` and the decode of returned rows. The
+first row of the table is the first pass itself.
+
+* every clock gate that drives a macro clock pin is swapped to
+  ``ICGx8DC_ASAP7_75t_L``, and the other gates to ``ICGx2_ASAP7_75t_L``, before
+  the tree is built;
+* the tree clusters at most 12 sinks within 30 um;
+* after the tree, each chain is ordered again (``flow/restitch.tcl``). The
+  flops of one leaf net stay together, because they share their whole clock
+  path, and the leaves follow each other by arrival band, latest first, then
+  by location. Each chain keeps its flops and its last flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-tree stage
+     - Hold endpoints at FF before repair
+     - Hold buffers
+     - Worst macro clock slew at SS (ps)
+   * - First pass: ``ICGx1`` gates, 20 sinks within 40 um, chains by location
+     - 7,172
+     - 12,827
+     - 385 (clock report, global-route estimate)
+   * - Gates sized, 12 sinks within 30 um
+     - 7,138
+     - 10,701
+     - 77.9
+   * - Same, chains ordered by arrival band only
+     - 5,552
+     - 7,640
+     - 77.9
+   * - Same, chains ordered by leaf net, then by arrival band
+     - 2,450
+     - 4,106
+     - 77.9
+
+Setup after the tree stayed at +5.2 ps at SS in every variant. These are
+clock-tree figures on placement parasitics. The routed figures of the next
+pass replace them. Not yet done: 14 macro clock pins still see 75 to 78 ps at
+SS, and the two ``clk_reg`` reset-synchronizer flops see 134 ps, on the long,
+sparse ``clk_reg`` tree.
