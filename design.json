@@ -66,9 +66,9 @@
       "+test=flush",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_register",
-      "+test=slots",
+      "+test=slots +seeds=2",
       "+test=registers",
-      "+test=slots +seed=2",
+      "+test=review",
       "+test=reset_core +seed=3 +verilator+rand+reset+2 +verilator+seed+9"
     ]
   },

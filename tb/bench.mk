@@ -2,13 +2,15 @@ BENCH_DIR := build/bench
 BENCH_FILES = $(sort $(wildcard rtl/*.v)) $(sort $(wildcard tb/macros/*.v)) $(sort $(wildcard tb/cells/*.v)) \
 	$(sort $(wildcard model/*.sv)) $(sort $(wildcard tb/*.sv))
 BENCH_PERIOD_NS := 0.941
+# The runs of design.json, then flush_rate, which the current design fails.
+# design.json leaves it out, since every run there must pass.
 BENCH_RUNS := workload adversarial latency errors backpressure flush reset_core reset_register slots registers \
-	slots_seed2 reset_core_seed3
+	review reset_core_seed3 flush_rate
 
 # plusargs of each run, +test=NAME unless given here
 # power-up with random flop and memory contents, so that the map holds arbitrary entries
 BENCH_ARGS_reset_core := +test=reset_core +verilator+rand+reset+2 +verilator+seed+7
-BENCH_ARGS_slots_seed2 := +test=slots +seed=2
+BENCH_ARGS_slots := +test=slots +seeds=2
 BENCH_ARGS_reset_core_seed3 := +test=reset_core +seed=3 +verilator+rand+reset+2 +verilator+seed+9
 
 BENCH_VERILATOR := verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \

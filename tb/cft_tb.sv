@@ -27,7 +27,8 @@ module cft_tb;
     READY_ALWAYS,
     READY_RANDOM,
     READY_LOW,
-    READY_BURSTS
+    READY_BURSTS,
+    READY_PATTERN
   } ready_mode_t;
 
   typedef enum int {
@@ -49,7 +50,8 @@ module cft_tb;
     LENGTH_RANDOM,
     LENGTH_FULL,
     LENGTH_MOSTLY_FULL,
-    LENGTH_SHORT
+    LENGTH_SHORT,
+    LENGTH_FIXED
   } length_mode_t;
 
   // ports
@@ -102,6 +104,8 @@ module cft_tb;
   int seed;
   real period_ns;
   longint cycle_budget;
+  longint part_start_cycle;
+  realtime part_start_ns;
   bit failed;
   bit finished;
 
@@ -127,11 +131,13 @@ module cft_tb;
   int pattern[$];
   int pattern_position;
   length_mode_t length_mode;
+  int fixed_length;
   int error_percent;
   int protocol_percent;
   int error_destinations[$];
   int packet_left[CONTEXTS];
   bit single_packets;
+  bit sparse_on;
   bit tag_payload;
   bit [7:0] payload_tag;
   bit map_busy[256];
@@ -159,6 +165,8 @@ module cft_tb;
   int ready_percent;
   int burst_left;
   bit burst_level;
+  bit ready_pattern[$];
+  int ready_position;
   int beat_count;
   new_cell_t assembled;
   bit hold_pending;
@@ -170,6 +178,18 @@ module cft_tb;
   longint beat0_taken;
   longint flushed_beat0_taken;
   longint out_idle_cycles;
+
+  // new cells kept for directed checks
+  bit keep_cells;
+  new_cell_t kept[$];
+
+  // egress watch: cycles with out_ready high while full segments wait, and beats held by out_ready low
+  bit egress_watch_on;
+  bit egress_watch_strict;
+  int egress_watch_backlog;
+  longint egress_watch_ready;
+  longint egress_watch_taken;
+  longint egress_watch_stalls[4];
 
   // latency probe
   longint probe_index;
@@ -283,7 +303,7 @@ module cft_tb;
   // core edge: monitors first, then the drivers for the next cycle
   always @(posedge clk_core) begin
     cycle = cycle + 1;
-    if (cycle > cycle_budget) begin
+    if (cycle - part_start_cycle > cycle_budget) begin
       fail($sformatf("cycle budget of %0d core cycles exceeded", cycle_budget));
     end
     track_core_reset();
@@ -445,6 +465,7 @@ module cft_tb;
       LENGTH_FULL: return PAYLOAD_BYTES;
       LENGTH_MOSTLY_FULL: return ($urandom_range(0, 3) == 0) ? $urandom_range(1, PAYLOAD_BYTES) : PAYLOAD_BYTES;
       LENGTH_SHORT: return $urandom_range(1, 12);
+      LENGTH_FIXED: return fixed_length;
       default: return $urandom_range(1, PAYLOAD_BYTES);
     endcase
   endfunction
@@ -551,6 +572,10 @@ module cft_tb;
       READY_ALWAYS: level = 1;
       READY_LOW: level = 0;
       READY_RANDOM: level = ($urandom_range(0, 99) < ready_percent);
+      READY_PATTERN: begin
+        level = ready_pattern[ready_position % ready_pattern.size()];
+        ready_position++;
+      end
       default: begin
         if (burst_left == 0) begin
           burst_level = !burst_level;
@@ -581,6 +606,10 @@ module cft_tb;
         fail("out_valid high while rst_core_n is low");
       end
       return;
+    end
+
+    if (egress_watch_on) begin
+      watch_egress(valid, ready);
     end
 
     if (hold_pending) begin
@@ -635,6 +664,33 @@ module cft_tb;
     end
   endtask
 
+  function automatic int full_segments_waiting();
+    int total;
+    total = 0;
+    for (int number = 0; number < CONTEXTS; number++) begin
+      total += model.pending_bytes(number) / SEGMENT_BYTES;
+    end
+    return total;
+  endfunction
+
+  // Idle cycles between beats are allowed, except while out_ready is held
+  // high and full segments wait (strict).
+  task automatic watch_egress(bit valid, bit ready);
+    if (full_segments_waiting() < egress_watch_backlog) begin
+      return;
+    end
+    if (ready) begin
+      egress_watch_ready++;
+      if (valid) begin
+        egress_watch_taken++;
+      end else if (egress_watch_strict) begin
+        fail($sformatf("out_ready held high and out_valid low while %0d full segments wait", full_segments_waiting()));
+      end
+    end else if (valid) begin
+      egress_watch_stalls[beat_count]++;
+    end
+  endtask
+
   task automatic check_new_cell(longint present);
     string message;
     int number;
@@ -648,6 +704,9 @@ module cft_tb;
       fail(message);
     end
     cells_checked++;
+    if (keep_cells) begin
+      kept.push_back(assembled);
+    end
     closing_cycle = model.last_closing_cycle;
     taken.push_back('{number, present, flushed, int'(assembled[8])});
     if (taken.size() > 64) begin
@@ -1232,10 +1291,7 @@ module cft_tb;
     $display("summary: %0d legacy cells sent (%0d accepted, %0d header, %0d unmapped, %0d disabled, %0d payload drops), %0d new cells checked (%0d full, %0d flushed, %0d bad, %0d with a start), %0d register accesses, worst reg_ack %0d clk_reg cycles",
              cells_sent_total, fates[FATE_ACCEPTED], fates[FATE_HEADER], fates[FATE_UNMAPPED], fates[FATE_DISABLED], fates[FATE_PAYLOAD],
              cells_checked, model.full_cells, model.flushed_cells, model.bad_cells, model.started_cells, reg_accesses, reg_ack_worst);
-    $display("FIGURE cycles %0d", cycle);
-    $display("BENCH PASS");
     finished = 1;
-    $finish;
   endtask
 
   task automatic send_cell(bit [7:0] destination, bit sop, bit eop, int length);
@@ -2602,13 +2658,399 @@ module cft_tb;
     finish_run(20);
   endtask
 
+  // Full cells for every context pile up behind out_ready held low. Then
+  // out_ready follows fixed patterns, which take it low on every beat
+  // position of a cell, while the backlog lasts.
+  task automatic test_ready_toggle();
+    int periods[$];
+    cycle_budget = 30000;
+    start_up(CONTEXTS);
+    set_flush_timeout(0);
+    length_mode = LENGTH_FULL;
+    ready_mode = READY_LOW;
+    traffic_on = 1;
+    wait_cycles(600);
+    require(credits == 0, "ready toggle: the ingress did not stall with out_ready low");
+    $display("ready toggle: %0d full segments wait with the ingress stalled", full_segments_waiting());
+    require(full_segments_waiting() >= 30, $sformatf("ready toggle: only %0d full segments wait", full_segments_waiting()));
+
+    egress_watch_backlog = 8;
+    egress_watch_on = 1;
+
+    // low one cycle in every two, three, five and seven
+    periods = '{2, 3, 5, 7};
+    foreach (periods[index]) begin
+      ready_pattern.delete();
+      for (int position = 0; position < periods[index] - 1; position++) begin
+        ready_pattern.push_back(1);
+      end
+      ready_pattern.push_back(0);
+      ready_position = 0;
+      ready_mode = READY_PATTERN;
+      wait_cycles(210);
+    end
+
+    // high one cycle in three, then random, then held high
+    ready_pattern = '{0, 0, 1};
+    ready_position = 0;
+    wait_cycles(210);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    wait_cycles(300);
+    $display("ready toggle: %0d cycles with out_ready high and a backlog, %0d beats taken; beats held by out_ready low at beat 0 to 3: %0d %0d %0d %0d",
+             egress_watch_ready, egress_watch_taken, egress_watch_stalls[0], egress_watch_stalls[1], egress_watch_stalls[2], egress_watch_stalls[3]);
+    require(egress_watch_ready >= 600, $sformatf("ready toggle: only %0d cycles with out_ready high and a backlog", egress_watch_ready));
+    for (int beat = 0; beat < 4; beat++) begin
+      require(egress_watch_stalls[beat] > 0, $sformatf("ready toggle: out_ready never low while beat %0d was shown", beat));
+    end
+    $display("FIGURE ready_idle_cycles %0d", egress_watch_ready - egress_watch_taken);
+
+    // held high: a beat in every cycle after the first 16
+    ready_mode = READY_ALWAYS;
+    wait_cycles(16);
+    egress_watch_ready = 0;
+    egress_watch_taken = 0;
+    egress_watch_strict = 1;
+    wait_cycles(200);
+    egress_watch_strict = 0;
+    egress_watch_on = 0;
+    require(egress_watch_ready >= 200, $sformatf("ready toggle: the backlog ran out after %0d cycles with out_ready held high", egress_watch_ready));
+    $display("ready toggle: %0d beats in %0d cycles with out_ready held high", egress_watch_taken, egress_watch_ready);
+    drain_all();
+    finish_run(300);
+  endtask
+
+  // With out_ready held low, each round sends one 54-byte cell to every
+  // context and waits for FLUSH_TIMEOUT at its reset value and the closing
+  // window, so that each round closes one flushed segment per context.
+  task automatic test_flush_stall();
+    bit [31:0] value;
+    int stalled;
+    int rounds;
+    cycle_budget = 30000;
+    start_up(CONTEXTS);
+    reg_read_word(ADDR_FLUSH_TIMEOUT, value);
+    require(value == FLUSH_TIMEOUT_RESET, $sformatf("flush stall: FLUSH_TIMEOUT %0d, expected the reset value", value));
+    ready_mode = READY_LOW;
+    stalled = 0;
+    rounds = 5;
+    for (int round = 0; round < rounds; round++) begin
+      for (int number = 0; number < CONTEXTS; number++) begin
+        send_cell(8'(number), 1, 1, PAYLOAD_BYTES);
+      end
+      for (int wait_index = 0; wait_index < FLUSH_TIMEOUT_RESET + FLUSH_WINDOW + 40; wait_index++) begin
+        @(posedge clk_core);
+        if (credits == 0 && send_queue.size() > 0) begin
+          stalled++;
+        end
+      end
+      reg_read_word(ADDR_STATUS, value);
+      $display("flush stall round %0d: %0d cells sent, %0d still to send, %0d free rows", round, cells_sent_total, send_queue.size(), value[24:16]);
+    end
+    require(stalled > 0 && send_queue.size() > 0, "flush stall: credits never stopped with out_ready low");
+    require(cells_sent_total >= 2 * CONTEXTS, $sformatf("flush stall: only %0d cells sent before the ingress stalled", cells_sent_total));
+
+    ready_mode = READY_ALWAYS;
+    drain_all();
+    require(model.full_cells == 0, "flush stall: a full segment closed");
+    require(model.flushed_cells >= 2 * CONTEXTS, $sformatf("flush stall: only %0d flushed cells", model.flushed_cells));
+    $display("flush stall: %0d cells sent, %0d flushed cells taken, ingress stalled %0d cycles", cells_sent_total, model.flushed_cells, stalled);
+    finish_run(rounds * CONTEXTS / 2);
+  endtask
+
+  // A three-cell packet of context 3 whose first cell is dropped, after an
+  // optional closed packet in the same segment. Kinds: 0 HEC, 1 payload
+  // CRC-16, 2 disabled entry, 3 nothing dropped.
+  task automatic lost_first(int kind, int prefix);
+    bit [511:0] first;
+    bit [7:0] length;
+    bit [7:0] start;
+    bit bad;
+    string name;
+    new_cell_t new_cell;
+    wait_context_idle(3);
+    kept.delete();
+    keep_cells = 1;
+    if (prefix > 0) begin
+      send_cell(3, 1, 1, prefix);
+    end
+    case (kind)
+      0: begin
+        name = "dropped by the HEC";
+        first = make_cell(3, 1, 0, PAYLOAD_BYTES);
+        first[8*7] = !first[8*7];
+      end
+      1: begin
+        name = "dropped by the payload CRC-16";
+        first = make_cell(3, 1, 0, PAYLOAD_BYTES);
+        first[8*20 + 3] = !first[8*20 + 3];
+      end
+      2: begin
+        name = "dropped by a disabled entry";
+        first = make_cell(200, 1, 0, PAYLOAD_BYTES);
+      end
+      default: begin
+        name = "accepted";
+        first = make_cell(3, 1, 0, PAYLOAD_BYTES);
+      end
+    endcase
+    send_queue.push_back(first);
+    send_cell(3, 0, 0, PAYLOAD_BYTES);
+    send_cell(3, 0, 1, PAYLOAD_BYTES);
+    wait_sent();
+    wait_context_idle(3);
+    keep_cells = 0;
+
+    require(kept.size() == 1, $sformatf("packet of context 3, first cell %s: %0d new cells, expected one", name, kept.size()));
+    new_cell = kept[0];
+    length = 8'(prefix + ((kind == 3) ? 3 : 2) * PAYLOAD_BYTES);
+    start = (prefix > 0 || kind == 3) ? 8'd0 : 8'd255;
+    bad = (kind != 3);
+    require(new_cell[11][4:0] == 3 && new_cell[10][1] && new_cell[8] == length,
+            $sformatf("packet of context 3, first cell %s: new cell of context %0d, flushed %0d, length %0d, expected a flushed cell of context 3 with %0d bytes", name, new_cell[11][4:0], new_cell[10][1], new_cell[8], length));
+    require(new_cell[10][0] == bad, $sformatf("packet of context 3, first cell %s, %0d bytes ahead: bad flag %0d, expected %0d", name, prefix, new_cell[10][0], bad));
+    require(new_cell[9] == start, $sformatf("packet of context 3, first cell %s, %0d bytes ahead: start %0d, expected %0d", name, prefix, new_cell[9], start));
+    $display("packet of context 3, first cell %s, %0d bytes ahead: flushed cell of %0d bytes, bad %0d, start %0d", name, prefix, new_cell[8], new_cell[10][0], new_cell[9]);
+  endtask
+
+  task automatic test_lost_first();
+    bit [31:0] value;
+    cycle_budget = 30000;
+    start_up(CONTEXTS);
+    set_flush_timeout(200);
+    map_write(200, make_entry(1, 0, 3, 16'h3333, 32'h3333_3333));
+    ready_mode = READY_ALWAYS;
+    for (int kind = 0; kind < 4; kind++) begin
+      lost_first(kind, 0);
+      lost_first(kind, 30);
+    end
+    reg_read_word(ADDR_DROP_HEADER, value);
+    require(value == 2, $sformatf("DROP_HEADER %0d, expected 2", value));
+    reg_read_word(ADDR_DROP_PAYLOAD, value);
+    require(value == 2, $sformatf("DROP_PAYLOAD %0d, expected 2", value));
+    reg_read_word(ADDR_DROP_MAP, value);
+    require(value == 2, $sformatf("DROP_MAP %0d, expected 2", value));
+    drain_all();
+    finish_run(8);
+  endtask
+
+  // Entry 7 names context 3. Bytes accepted under its first contents are
+  // closed into a new cell after the entry is rewritten or disabled.
+  task automatic test_map_retarget();
+    bit [63:0] entry_a;
+    bit [63:0] entry_b;
+    bit [63:0] entry_off;
+    bit [511:0] cells_a[$];
+    bit [7:0] bytes_a[$];
+    new_cell_t new_cell;
+    int matching;
+    cycle_budget = 30000;
+    start_up(CONTEXTS);
+    set_flush_timeout(0);
+    ready_mode = READY_ALWAYS;
+    entry_a = make_entry(1, 1, 3, 16'h0A0A, 32'hA0A0_A0A0);
+    entry_b = make_entry(1, 1, 3, 16'h0B0B, 32'hB0B0_B0B0);
+    entry_off = make_entry(1, 0, 3, 16'h0C0C, 32'hC0C0_C0C0);
+
+    // rewritten: 100 bytes under A with the packet open, then 162 under B
+    map_write(7, entry_a);
+    cells_a.push_back(make_cell(7, 1, 0, PAYLOAD_BYTES));
+    cells_a.push_back(make_cell(7, 0, 0, 100 - PAYLOAD_BYTES));
+    foreach (cells_a[index]) begin
+      send_queue.push_back(cells_a[index]);
+      for (int position = 0; position < int'(cells_a[index][8*2 +: 6]); position++) begin
+        bytes_a.push_back(cells_a[index][8*(8 + position) +: 8]);
+      end
+    end
+    wait_sent();
+    wait_credits(IN_CREDITS, 100);
+    map_write(7, entry_b);
+    kept.delete();
+    keep_cells = 1;
+    send_cell(7, 0, 0, PAYLOAD_BYTES);
+    send_cell(7, 0, 0, PAYLOAD_BYTES);
+    send_cell(7, 0, 1, PAYLOAD_BYTES);
+    wait_sent();
+    wait_quiet(20);
+    require(kept.size() == 1 && !kept[0][10][1] && kept[0][8] == SEGMENT_BYTES, "rewritten entry: context 3 closed no full segment");
+    new_cell = kept[0];
+    matching = 0;
+    foreach (bytes_a[index]) begin
+      matching += (new_cell[16 + index] == bytes_a[index]);
+    end
+    require(matching == 100, $sformatf("rewritten entry: only %0d of the 100 bytes accepted under the first entry lead the full segment", matching));
+    require({new_cell[0], new_cell[1]} == entry_b[15:0] && {new_cell[2], new_cell[3], new_cell[4], new_cell[5]} == entry_b[47:16],
+            $sformatf("rewritten entry: new destination 0x%02h%02h, expected 0x%04h from the closing cell's entry", new_cell[0], new_cell[1], entry_b[15:0]));
+    $display("rewritten entry: full segment sent to new destination 0x%04h, its first %0d bytes accepted under new destination 0x%04h", entry_b[15:0], matching, entry_a[15:0]);
+    $display("FIGURE bytes_under_replaced_entry %0d", matching);
+    set_flush_timeout(100);
+    wait_context_idle(3);
+    require(kept.size() == 2 && kept[1][10][1] && kept[1][8] == 262 - SEGMENT_BYTES && {kept[1][0], kept[1][1]} == entry_b[15:0],
+            "rewritten entry: the remainder was not flushed to the new destination");
+
+    // Disabled with the packet closed, the flush sends the bytes under A. With
+    // the packet open, one more cell is dropped, and they leave marked bad.
+    for (int open_packet = 0; open_packet < 2; open_packet++) begin
+      set_flush_timeout(1000);
+      map_write(7, entry_a);
+      kept.delete();
+      send_cell(7, 1, 0, PAYLOAD_BYTES);
+      send_cell(7, 0, !open_packet, 100 - PAYLOAD_BYTES);
+      wait_sent();
+      wait_credits(IN_CREDITS, 100);
+      map_write(7, entry_off);
+      if (open_packet) begin
+        send_cell(7, 0, 1, PAYLOAD_BYTES);
+        wait_sent();
+      end
+      wait_context_idle(3);
+      require(kept.size() == 1, $sformatf("disabled entry: %0d new cells of context 3, expected one", kept.size()));
+      new_cell = kept[0];
+      require(new_cell[10][1] && new_cell[8] == 100, $sformatf("disabled entry: flushed %0d, length %0d, expected a flushed cell of 100 bytes", new_cell[10][1], new_cell[8]));
+      require({new_cell[0], new_cell[1]} == entry_a[15:0] && {new_cell[2], new_cell[3], new_cell[4], new_cell[5]} == entry_a[47:16],
+              $sformatf("disabled entry: new destination 0x%02h%02h, expected 0x%04h of the last accepted cell", new_cell[0], new_cell[1], entry_a[15:0]));
+      require(new_cell[10][0] == open_packet, $sformatf("disabled entry, packet open %0d: bad flag %0d", open_packet, new_cell[10][0]));
+      $display("disabled entry, packet open %0d: 100 bytes flushed to new destination 0x%04h, bad %0d", open_packet, entry_a[15:0], new_cell[10][0]);
+    end
+    keep_cells = 0;
+    drain_all();
+    finish_run(4);
+  endtask
+
+  // one cell for each other context in turn, spaced
+  task automatic sparse_cells(int spacing);
+    while (sparse_on) begin
+      for (int number = 1; number < CONTEXTS && sparse_on; number++) begin
+        send_cell(8'(number), 1, 1, 20);
+        wait_cycles(spacing);
+      end
+    end
+  endtask
+
+  // The link layer offers a cell in every cycle. Context 0 takes every slot
+  // but one in each spacing, and the other contexts take those in turn, so
+  // that each of them gets one cell a period and is flushed once a period.
+  task automatic test_flush_rate();
+    real rate;
+    int spacing;
+    int period;
+    int flushes_before;
+    int lost;
+    cycle_budget = 30000;
+    start_up(CONTEXTS);
+    ready_mode = READY_ALWAYS;
+    length_mode = LENGTH_FULL;
+    use_destinations(0, 1);
+    spacing = (FLUSH_TIMEOUT_RESET + 100) / (CONTEXTS - 1);
+    period = spacing * (CONTEXTS - 1);
+
+    // flushing off: the same mix at one cell per cycle
+    set_flush_timeout(0);
+    traffic_on = 1;
+    sparse_on = 1;
+    fork
+      sparse_cells(spacing);
+    join_none
+    wait_cycles(300);
+    open_window();
+    wait_cycles(period);
+    close_window(rate);
+    $display("rate with flushing off: %0d cells in %0d cycles, %0.4f", window_sent, window_cycles, rate);
+    require(window_sent == window_cycles, $sformatf("flushing off: accepted %0d cells in %0d cycles", window_sent, window_cycles));
+    require(model.flushed_cells == 0, "flushed cell with flushing off");
+
+    // FLUSH_TIMEOUT at its reset value, measured after a period of warm-up
+    set_flush_timeout(FLUSH_TIMEOUT_RESET);
+    wait_cycles(period);
+    flushes_before = model.flushes;
+    open_window();
+    wait_cycles(3 * period);
+    close_window(rate);
+    lost = int'(window_cycles - window_sent);
+    $display("rate with flushes: %0d cells in %0d cycles, %0d flushed cells taken, %0d cycles without a cell", window_sent, window_cycles, model.flushes - flushes_before, lost);
+    $display("FIGURE accepted_per_cycle %0.4f", rate);
+    require(model.flushes - flushes_before >= 3 * (CONTEXTS - 1) - 2, $sformatf("only %0d flushes in three periods", model.flushes - flushes_before));
+    // a flush whose slot falls inside the window may be taken after it closes
+    require(lost <= model.flushes - flushes_before + 2, $sformatf("%0d cycles lost to %0d flushes, each may take one", lost, model.flushes - flushes_before));
+    require(window_sent == window_cycles, $sformatf("accepted %0d cells in %0d cycles (%0.4f) with %0d flushes, against one cell per cycle for any context mix",
+                                                    window_sent, window_cycles, rate, model.flushes - flushes_before));
+    sparse_on = 0;
+    drain_all();
+    finish_run(100);
+  endtask
+
+  // One context receives one-cell packets in every cycle, so that a new
+  // cell holds several packet starts. Only the first is in its header.
+  task automatic test_short_packets();
+    real rate;
+    int lengths[$];
+    int most_starts;
+    cycle_budget = 30000;
+    start_up(CONTEXTS);
+    set_flush_timeout(0);
+    ready_mode = READY_ALWAYS;
+    single_packets = 1;
+    length_mode = LENGTH_FIXED;
+    pattern = '{5};
+    most_starts = 0;
+    lengths = '{40, 1, 13, 54};
+    foreach (lengths[index]) begin
+      int base;
+      int checked;
+      fixed_length = lengths[index];
+      wait_quiet(20);
+      base = model.pending_bytes(5);
+      kept.delete();
+      keep_cells = 1;
+      pattern_position = 0;
+      traffic_on = 1;
+      open_window();
+      wait_cycles(1500);
+      close_window(rate);
+      traffic_on = 0;
+      wait_quiet(20);
+      keep_cells = 0;
+      $display("packets of %0d bytes: %0d cells in %0d cycles, %0d new cells", fixed_length, window_sent, window_cycles, kept.size());
+      require(window_sent == window_cycles, $sformatf("packets of %0d bytes: accepted %0d cells in %0d cycles, the specification requires one per cycle", fixed_length, window_sent, window_cycles));
+
+      // the segment that holds bytes from before the phase is not judged
+      checked = 0;
+      foreach (kept[position]) begin
+        int first_byte;
+        int expected;
+        int starts;
+        first_byte = SEGMENT_BYTES * position - base;
+        require(kept[position][11][4:0] == 5 && !kept[position][10][1] && kept[position][8] == SEGMENT_BYTES,
+                $sformatf("packets of %0d bytes: new cell %0d is not a full segment of context 5", fixed_length, position));
+        if (first_byte < 0) begin
+          continue;
+        end
+        expected = (fixed_length - first_byte % fixed_length) % fixed_length;
+        starts = (SEGMENT_BYTES - expected + fixed_length - 1) / fixed_length;
+        most_starts = (starts > most_starts) ? starts : most_starts;
+        require(kept[position][9] == expected, $sformatf("packets of %0d bytes: new cell %0d has start %0d, expected %0d", fixed_length, position, kept[position][9], expected));
+        require(kept[position][10][0] == 0, $sformatf("packets of %0d bytes: new cell %0d marked bad", fixed_length, position));
+        checked++;
+      end
+      require(checked >= 5, $sformatf("packets of %0d bytes: only %0d new cells judged", fixed_length, checked));
+    end
+    $display("FIGURE accepted_per_cycle %0.4f", rate);
+    $display("FIGURE packet_starts_per_cell %0d", most_starts);
+    single_packets = 0;
+    length_mode = LENGTH_RANDOM;
+    drain_all();
+    finish_run(20);
+  endtask
+
   // start
 
-  initial begin
-    string message;
-    failed = 0;
+  // Bench state and a fresh model, at time 0 and before each part of a
+  // combined run. The parts start idle, so only the power-up sequence of the
+  // part itself touches the ports.
+  task automatic clear_bench();
     finished = 0;
-    cycle = 0;
+    part_start_cycle = cycle;
+    part_start_ns = $realtime;
     cycle_budget = 1000;
     core_low_edges = 0;
     core_release_cycle = 0;
@@ -2638,6 +3080,18 @@ module cft_tb;
     ready_percent = 50;
     burst_left = 0;
     burst_level = 0;
+    ready_position = 0;
+    fixed_length = PAYLOAD_BYTES;
+    keep_cells = 0;
+    egress_watch_on = 0;
+    egress_watch_strict = 0;
+    egress_watch_backlog = 0;
+    egress_watch_ready = 0;
+    egress_watch_taken = 0;
+    for (int beat = 0; beat < 4; beat++) begin
+      egress_watch_stalls[beat] = 0;
+    end
+    sparse_on = 0;
     beat_count = 0;
     hold_pending = 0;
     held_data = 0;
@@ -2693,6 +3147,77 @@ module cft_tb;
       end
     end
 
+    send_queue.delete();
+    mix_destinations.delete();
+    pattern.delete();
+    error_destinations.delete();
+    outstanding_items.delete();
+    outstanding_destinations.delete();
+    outstanding_fates.delete();
+    ready_pattern.delete();
+    kept.delete();
+    taken.delete();
+    race_gaps.delete();
+    race_outcomes.delete();
+    race_closings.delete();
+    credit_probe_on = 0;
+    credit_probe_first = -1;
+    credit_probe_offset = 0;
+    credit_probe_pulses.delete();
+    credit_probe_sends.delete();
+    model = new();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "adversarial": test_adversarial();
+      "latency": test_latency();
+      "errors": test_errors();
+      "backpressure": test_backpressure();
+      "flush": test_flush();
+      "reset_core": test_reset_core();
+      "reset_register": test_reset_register();
+      "slots": test_slots();
+      "registers": test_registers();
+      "ready_toggle": test_ready_toggle();
+      "flush_stall": test_flush_stall();
+      "lost_first": test_lost_first();
+      "map_retarget": test_map_retarget();
+      "flush_rate": test_flush_rate();
+      "short_packets": test_short_packets();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Each part starts from the bench's power-up sequence with cleared bench
+  // state, a new model and the random stream reseeded, as a run of its own.
+  task automatic run_part(string name, int part_seed, bit first_part);
+    if (!first_part) begin
+      @(negedge clk_core);
+      clear_bench();
+    end
+    test_name = name;
+    seed = part_seed;
+    void'($urandom(seed));
+    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+    run_test(name);
+    if (!finished) begin
+      fail("test returned without a verdict");
+    end
+    $display("part %s, seed %0d: passed in %0d cycles", test_name, seed, cycle - part_start_cycle);
+  endtask
+
+  initial begin
+    string message;
+    string run_name;
+    string parts[$];
+    int first_seed;
+    int seeds;
+    failed = 0;
+    cycle = 0;
+    clear_bench();
+
     rst_core_n = 0;
     rst_reg_n = 0;
     in_valid = 0;
@@ -2705,37 +3230,39 @@ module cft_tb;
     scan_en = 0;
     scan_in = 0;
 
-    model = new();
     message = crc_self_test();
     if (message != "") begin
       fail(message);
     end
 
-    if (!$value$plusargs("test=%s", test_name)) begin
-      test_name = "workload";
+    if (!$value$plusargs("test=%s", run_name)) begin
+      run_name = "workload";
     end
-    if (!$value$plusargs("seed=%d", seed)) begin
-      seed = 1;
+    test_name = run_name;
+    if (!$value$plusargs("seed=%d", first_seed)) begin
+      first_seed = 1;
     end
-    void'($urandom(seed));
-    $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
+    if (!$value$plusargs("seeds=%d", seeds)) begin
+      seeds = 1;
+    end
+    if (seeds < 1) begin
+      fail($sformatf("+seeds=%0d, at least one seed is needed", seeds));
+    end
 
-    case (test_name)
-      "workload": test_workload();
-      "adversarial": test_adversarial();
-      "latency": test_latency();
-      "errors": test_errors();
-      "backpressure": test_backpressure();
-      "flush": test_flush();
-      "reset_core": test_reset_core();
-      "reset_register": test_reset_register();
-      "slots": test_slots();
-      "registers": test_registers();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
-    if (!finished) begin
-      fail("test returned without a verdict");
+    // review runs the short directed tests one after another in one simulation
+    if (run_name == "review") begin
+      parts = '{"ready_toggle", "flush_stall", "lost_first", "map_retarget", "short_packets"};
+    end else begin
+      parts.push_back(run_name);
     end
+    foreach (parts[index]) begin
+      for (int offset = 0; offset < seeds; offset++) begin
+        run_part(parts[index], first_seed + offset, index == 0 && offset == 0);
+      end
+    end
+    $display("FIGURE cycles %0d", cycle);
+    $display("BENCH PASS");
+    $finish;
   end
 
   // watchdog in simulated time, in case the core clock stops
@@ -2743,7 +3270,7 @@ module cft_tb;
     #1;
     #(real'(cycle_budget) * period_ns * 1.2 + 2000.0);
     forever begin
-      if (real'($time) > real'(cycle_budget) * period_ns * 1.2 + 2000.0) begin
+      if (real'($realtime - part_start_ns) > real'(cycle_budget) * period_ns * 1.2 + 2000.0) begin
         fail("watchdog: simulated time beyond the cycle budget");
       end
       #1000;
