@@ -102,8 +102,8 @@ the power and IR run of the first full pass.
      - Serious
      - Every reset is synchronous, from one reset synchronizer per domain,
        whose two flops are the only non-scan flops.
-     - ``reset_core`` and ``reset_register``. A scan shift simulation through
-       every stitched chain, not yet run.
+     - ``reset_core`` and ``reset_register``. The scan shift simulation
+       (``make scan-shift``) through all 17 stitched chains.
    * - L5
      - A header drop inside an open packet cannot name its destination, so no
        packet is marked, and one leaves 54 bytes short under a good CRC-32.
@@ -118,7 +118,9 @@ the power and IR run of the first full pass.
      - Serious
      - The grid is sized for the sum, and the staging macro clocks are gated
        by their enables.
-     - Power and IR run at SS in the first full pass, not yet run.
+     - Sign-off power and IR at SS on the routed database, not yet run. The
+       flow's estimate on the placed database, with the macros drawing 7.35,
+       6.35 and 4.0 mW, gave 2.46% on VDD and 2.48% on VSS.
    * - B2
      - The north row with the map, the context macro and eight staging macros,
        each with its own channel, is 149.7 um wide against a core of 136 um.
@@ -126,7 +128,9 @@ the power and IR run of the first full pass.
      - The context macro is stacked under the map with one shared channel, so
        the row is 133.6 um wide, and the south row is shifted to keep each
        lane's macros in one column.
-     - Floorplan run.
+     - Floorplan run of the first full pass: the north row spans 133.7 um,
+       from x = 30.1 um to the core's east edge at 163.7 um, in a core
+       161.6 um wide, and each lane's two macros share one column.
    * - B4
      - The logic budget of 880 ps left out the scan flop's clock-to-output of
        103 ps and setup of 40 ps.

@@ -59,9 +59,46 @@ first row of the table is the first pass itself.
      - 2,450
      - 4,106
      - 77.9
+   * - ``flow/cts.tcl`` of 556e01d, run as the clock-tree stage
+     - 2,660
+     - 4,531
+     - not read
 
-Setup after the tree stayed at +5.2 ps at SS in every variant. These are
+Setup after the tree stayed at +5.2 ps at SS in the trial variants, which ran
+from a scratch script, and was +7.6 ps in the committed stage, whose hold
+slack at FF was +2.7 ps after the last legalization. These are
 clock-tree figures on placement parasitics. The routed figures of the next
 pass replace them. Not yet done: 14 macro clock pins still see 75 to 78 ps at
 SS, and the two ``clk_reg`` reset-synchronizer flops see 134 ps, on the long,
 sparse ``clk_reg`` tree.
+
+The same flow was then taken through global route (``flow/grt.tcl`` of
+556e01d). It routed without overflow, with 984,165 um of wire, and its
+repair added 1,575 hold buffers, against 3,767 in the first pass, so the
+database holds 6,106 hold buffers against 16,594. Setup ended at -26.2 ps on
+the path that already failed in the first pass, ``out_ready`` into the enable
+of the skid buffer's clock gate. The gate's clock arrives at 223 ps, against a
+mean of 419 ps at the flops below it, because the gate feeds a subtree of 513
+flops, and the port budget counts from the mean. Hold read -23.8 ps after the
+last legalization, although repair had reached +5.0 ps; that loss has not been
+traced yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - Hold buffers in total
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Overflow
+   * - First pass (1950adf)
+     - 16,594
+     - -14.8
+     - -4.6
+     - 0
+   * - Gates sized, chains ordered after the tree (556e01d)
+     - 6,106
+     - -26.2
+     - -23.8
+     - 0
+

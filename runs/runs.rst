@@ -2,9 +2,11 @@ Runs
 ====
 
 Each row is a run that decided something. Slack is setup slack at SS in
-``func`` with 5% OCV, 30 ps uncertainty, scan flops and clock gates, on ideal
-clocks and placement parasitics. Hold, overflow and DRC need a clock tree and
-routing, which no run has reached yet.
+``func`` with 5% OCV, 30 ps uncertainty, scan flops and clock gates; hold is
+hold slack at FF with 5 ps uncertainty. Up to detailed placement the clocks are
+ideal and the parasitics are estimated from placement; from the clock tree on
+the clocks are propagated, and at global route the parasitics are estimated
+from the routes.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +56,39 @@ routing, which no run has reached yet.
      - n/a
      - n/a
      - n/a
+   * - `First full pass, clock tree <first_full_pass.rst>`_
+     - fa42baf RTL, 1950adf flow
+     - clock tree, hold repaired
+     - +9.0
+     - 0
+     - -17.1
+     - n/a
+     - n/a
+     - 14,012 with taps (19,311 with macros)
+   * - `First full pass, global route <first_full_pass.rst>`_
+     - fa42baf RTL, 1950adf flow
+     - global route, repaired
+     - -14.8
+     - -14.8
+     - -4.6
+     - 0
+     - not run
+     - 14,303 with taps (19,602 with macros)
+   * - `Gates sized, chains ordered after the tree <clock_tree_and_chains.rst>`_
+     - 9d513f1 RTL, 556e01d flow
+     - clock tree, hold repaired
+     - +7.6
+     - 0
+     - +2.7
+     - n/a
+     - n/a
+     - 13,502 with taps (18,801 with macros)
+   * - `Gates sized, chains ordered after the tree, global route <clock_tree_and_chains.rst>`_
+     - 9d513f1 RTL, 556e01d flow
+     - global route, repaired
+     - -26.2
+     - -26.2
+     - -23.8
+     - 0
+     - not run
+     - 13,656 with taps (18,955 with macros)
