@@ -150,3 +150,80 @@ the power and IR run of the first full pass.
      - The estimate is rebuilt unit by unit from the widths, and the first
        synthesis replaces it.
      - First synthesis cell and area report, in Design (Area).
+
+A second review of the plan and the requirements, without running anything,
+gave the cases below. Each has a directed bench run, and all but ``flush_rate``
+are run together as ``+test=review``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With ``out_ready`` reaching only a skid flop, the output register
+       learns of a refused beat one cycle late, so a beat is lost or sent
+       twice, or the egress halves its rate.
+     - Serious
+     - Already handled. ``out_ready`` steers ``out_valid``, the skid flag and
+       the enables of the skid and output registers' clock gates in the same
+       cycle. Its path into those enables misses setup at global route, since
+       the gates sit near the root of the tree while the port budget counts
+       from the mean arrival; this stands in ``signoff/pending``.
+     - ``ready_toggle``: ``out_ready`` low in patterns of 2, 3, 5 and 7
+       cycles, at random and held high, with every beat checked for loss or
+       repeat and a beat in every cycle while it is high.
+   * - S2
+     - Flushed cells of one byte each fill a queue sized for full cells while
+       the egress is stalled, and an entry is lost.
+     - Serious
+     - Already handled. A flush needs the same queue room as a cell, and
+       credits stop when the queue is full.
+     - ``flush_stall``: five rounds of one cell per context with
+       ``out_ready`` low, each flushed.
+   * - S3
+     - A packet whose first cell is dropped by the header or payload check
+       outside an open packet is delivered without its first cell and
+       without a bad mark.
+     - Serious
+     - Already handled. An accepted cell without SOP while no packet is open
+       marks its context bad.
+     - ``lost_first``: the first cell lost by header, payload and disabled
+       entry, each with and without bytes ahead.
+   * - S4
+     - A map entry rewritten to a new destination while its context holds
+       bytes sends those bytes under the new header, and a disabled entry
+       leaves its flush undefined.
+     - Serious
+     - Partly settled. The specification gives the header of a segment from
+       the last accepted cell's entry, and a flush uses the stored fields, so
+       a disabled entry's bytes leave under the old header. A rewrite under
+       an open segment still sends its bytes to the new destination. The
+       rule for software or the hardware that closes the segment on a change
+       is still to be chosen.
+     - ``map_retarget``: rewrite and disable under an open segment, with
+       ``FIGURE bytes_under_replaced_entry``.
+   * - S5
+     - A flush takes a lookup slot, so a mix that flushes 23 contexts once a
+       timeout accepts 0.989 cells per cycle, and the rate runs that leave
+       flushes out of their window do not see it.
+     - Serious
+     - Open. The flush must read its context word from flops rather than
+       from the context macro, so that it takes no slot. Until then the
+       requirement of one cell per cycle for any mix is missed.
+     - ``flush_rate``, which fails at 0.9892 and is listed in
+       ``signoff/pending``.
+   * - S6
+     - Short packets give several packet boundaries in one new cell, which a
+       16-byte header cannot list, or halve the rate if each boundary closes
+       a cell.
+     - Minor
+     - Already handled. A new cell closes only at 236 bytes or by a flush,
+       its header marks the first packet start, and later starts follow
+       from the packets' own length fields.
+     - ``short_packets``: one-cell packets of 1, 13, 40 and 54 bytes on one
+       context at full rate, with the start field checked in every cell.

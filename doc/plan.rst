@@ -584,9 +584,10 @@ The tree is built by the flow's clock-tree synthesis from the placed flops,
 clock gates and macros, with its wires estimated on M5. The macros are not
 hung on the register tree by hand. In the first full pass they arrived 23 ps
 (SS), 46 ps (FF) and 38 ps (TT) before the flops that launch into them, on
-average over the 35 macro clock pins, with the least lead 5 ps at SS. The
-scan chains are ordered again once the tree is built, as the Scan section
-describes.
+average over the 35 macro clock pins, with the least lead 5 ps at SS. With
+the sized gates of the current flow they arrive level with those flops (1 ps
+at SS at global route), so the planned lead is not met yet. The scan chains
+are ordered again once the tree is built, as the Scan section describes.
 
 At SS a scan flop (SDFHx1, RVT, 20 ps clock slew, 2.88 fF) has a clock-to-output
 of 98.7 ps, or 103.6 ps with the late derate of 1.05, and a setup of at most 41

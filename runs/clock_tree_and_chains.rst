@@ -102,3 +102,39 @@ traced yet.
      - -23.8
      - 0
 
+The clock report (``scripts/clock_report.tcl``) on the two global-routed
+databases, at SS on the global-route estimate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at SS
+     - First pass (1950adf)
+     - Later flow (556e01d)
+   * - Mean latency of the ``clk_core`` registers (ps)
+     - 467
+     - 385
+   * - Skew of the ``clk_core`` registers (ps)
+     - 105
+     - 91
+   * - Skew of the 1,026 port registers (ps)
+     - 69
+     - 56
+   * - Worst clock-pin slew of the registers (ps)
+     - 112
+     - 61
+   * - Worst macro clock-pin slew (ps)
+     - 385
+     - 98
+   * - Worst ``clk_reg`` clock-pin slew (ps)
+     - 85
+     - 98
+   * - Mean macro lead over the launching flops (ps)
+     - 23
+     - 1
+
+The sized gates put the macro clock pins level with the flops that launch into
+them, so the macros lost the lead that the plan wants, and the macro clock
+pins and the ``clk_reg`` tree are still above 75 ps. Both stand in
+``signoff/pending``.
+
