@@ -524,7 +524,11 @@ over them before the trailer is inverted.
 Beats leave through a two-entry skid buffer, the output register and one skid
 register. ``out_ready`` reaches only the clock-gate enables of these two
 registers, their two valid flops and the flop that pulses ``CELLS_SENT``. No
-path runs from ``out_ready`` to an output in the same cycle. While the skid
+path runs from ``out_ready`` to an output in the same cycle. Each register is
+gated in eight slices of 64 bits, one clock gate each. A single gate over 513
+flops sat about 200 ps up the clock tree from them, which the enable's path
+from ``out_ready`` could not afford, since the port budget counts from the
+flops' mean arrival. While the skid
 register is full, every egress stage holds, and the staging macros keep their
 read data because their read clocks are stopped.
 

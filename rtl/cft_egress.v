@@ -34,7 +34,7 @@ module cft_egress (
   output reg out_valid,
   input out_ready,
   output reg out_first,
-  output reg [511:0] out_data,
+  output [511:0] out_data,
 
   output reg count_sent
 );
@@ -369,10 +369,11 @@ module cft_egress (
 
   // skid buffer: out_ready reaches only these registers
   reg skid_first;
-  reg [511:0] skid_data;
-  wire skid_clock;
-  wire out_clock;
+  wire [7:0] skid_clocks;
+  wire [7:0] out_clocks;
   wire out_load = out_ready | ~out_valid;
+  wire skid_load = push & ~out_load;
+  wire out_enable = reset | out_load & (skid_valid | push);
 
   always @(posedge clock) begin
     if (reset) begin
@@ -386,31 +387,50 @@ module cft_egress (
     end
   end
 
-  cft_clock_gate skid_gate (
-    .clock(clock),
-    .enable(push & ~out_load),
-    .test_enable(test_enable),
-    .gated_clock(skid_clock)
-  );
+  // One clock gate for each 64-bit slice of the skid and output registers. A gate over all 513
+  // flops of a register sits so far up the clock tree that out_ready, which steers its enable,
+  // missed setup.
+  genvar slice;
+  generate
+    for (slice = 0; slice < 8; slice = slice + 1) begin : beat_slice
+      reg [63:0] skid_part;
+      reg [63:0] out_part;
 
-  always @(posedge skid_clock) begin
+      cft_clock_gate skid_gate (
+        .clock(clock),
+        .enable(skid_load),
+        .test_enable(test_enable),
+        .gated_clock(skid_clocks[slice])
+      );
+
+      cft_clock_gate out_gate (
+        .clock(clock),
+        .enable(out_enable),
+        .test_enable(test_enable),
+        .gated_clock(out_clocks[slice])
+      );
+
+      always @(posedge skid_clocks[slice]) begin
+        skid_part <= beat_out[64 * slice +: 64];
+      end
+
+      always @(posedge out_clocks[slice]) begin
+        out_part <= skid_valid ? skid_part : beat_out[64 * slice +: 64];
+      end
+
+      assign out_data[64 * slice +: 64] = out_part;
+    end
+  endgenerate
+
+  always @(posedge skid_clocks[0]) begin
     skid_first <= trailer_first;
-    skid_data <= beat_out;
   end
 
-  cft_clock_gate out_gate (
-    .clock(clock),
-    .enable(reset | out_load & (skid_valid | push)),
-    .test_enable(test_enable),
-    .gated_clock(out_clock)
-  );
-
-  always @(posedge out_clock) begin
+  always @(posedge out_clocks[0]) begin
     if (reset)
       out_first <= 1'b0;
     else
       out_first <= skid_valid ? skid_first : trailer_first;
-    out_data <= skid_valid ? skid_data : beat_out;
   end
 
 endmodule
