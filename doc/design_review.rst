@@ -7,7 +7,7 @@ Findings that duplicated an earlier one are listed under it. The bench runs
 named below are self-checking against the reference model. The Murphi models of
 the pipeline and of the credit and reset messages are checked by ``make model``.
 The layout items are checked in the floorplan run, in placed timing at SS and in
-the power and IR run of the first full pass.
+sign-off's power and IR run on the routed database, which is still to come.
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +171,9 @@ are run together as ``+test=review``.
      - Serious
      - Already handled. ``out_ready`` steers ``out_valid``, the skid flag and
        the enables of the skid and output registers' clock gates in the same
-       cycle. Its path into those enables misses setup at global route, since
-       the gates sit near the root of the tree while the port budget counts
-       from the mean arrival; this stands in ``signoff/pending``.
+       cycle. Its path into those enables missed setup at global route while
+       one gate fed each 513-flop register, so each register is now gated in
+       eight slices, which meets at global route.
      - ``ready_toggle``: ``out_ready`` low in patterns of 2, 3, 5 and 7
        cycles, at random and held high, with every beat checked for loss or
        repeat and a beat in every cycle while it is high.

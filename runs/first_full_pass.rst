@@ -4,8 +4,8 @@ First full pass
 The first full pass took the placed database of the first placement
 (RTL of fa42baf, 80,538 placed cells) through the clock tree and global and
 detailed routing with the scripts of 1950adf, on 8 threads. Its purpose was
-to find the work of closure, not to close. Detailed routing had not converged
-when the pass ended, so fill, GDS and the sign-off run were not reached.
+to find the work of closure, not to close. Detailed routing was stopped
+unconverged after 3 hours, so fill, GDS and the sign-off run were not reached.
 
 Clock tree
 ----------
@@ -105,7 +105,11 @@ another run on 3 to 4 threads beside it, and left these violations::
    [INFO DRT-0199]   Number of violations = 4911.
    [INFO DRT-0199]   Number of violations = 3364.
 
-DRT_TAIL
+The fourth iteration stood at 1,823 violations after 60% of its work when the
+run was stopped, 3 hours after the router started, to free the cores for the
+next change within the session's time. No DRC report was written. The
+violations fell by about a third an iteration after the first, and each
+iteration took 30 to 60 minutes, so convergence was hours away.
 
 Not run in this pass: fill, GDS, the hand-off views, the full sign-off run,
 and the project's checks on a routed database. The next pass starts from the

@@ -92,3 +92,12 @@ from the routes.
      - 0
      - not run
      - 13,656 with taps (18,955 with macros)
+   * - `Output clock gates in slices <out_ready_gates.rst>`_
+     - fc47975 RTL and flow
+     - global route, repaired
+     - +15.2
+     - 0
+     - -10.2
+     - 0
+     - not run
+     - not read

@@ -12,10 +12,12 @@ clock of 1.0625 GHz (941 ps) and 18 SRAM macros.
 ![Placed layout: staging macros in red along the north and south edges, flops in blue, other cells in green](runs/cft_placed.png)
 
 The design is not signed off. The first full pass has taken it through the
-clock tree and global routing; its detailed routing had not converged when the
-pass ended, so the full `signoff` run is still to come. The misses found so far
+clock tree and global routing; its detailed routing was stopped unconverged
+after 3 hours, so the full `signoff` run is still to come. The misses found so far
 stand in `signoff/pending`. The RTL is frozen at commit 9d513f1: a later RTL
-change needs a reason from a report, a review finding or a failing test.
+change needs a reason from a report, a review finding or a failing test. One
+has come since, for a setup report: the egress output registers are gated in
+slices (runs/out_ready_gates.rst).
 
 ## Targets
 
@@ -27,10 +29,10 @@ layout or timing figures exist yet. RTL checks come from 048a3cd.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 941 ps at SS with OCV | WNS -14.8 ps, TNS -14.8 ps at global route, on one path: `out_ready` into a clock-gate enable | runs/first_full_pass.rst |
+| Core clock | 941 ps at SS with OCV | WNS -14.8 ps, TNS -14.8 ps at global route, on `out_ready` into a clock-gate enable; +15.2 ps, TNS 0 with the output gates in slices (RTL and flow of fc47975) | runs/first_full_pass.rst, runs/out_ready_gates.rst |
 | Register port clock | 5 ns | +2,385 ps after detailed placement; not read separately after the tree | runs/first_placement.rst |
 | Scan shift | 10 ns | not yet timed: the sign-off run has not been reached | |
-| Hold | 5 ps uncertainty at FF | -4.6 ps at global route, 88 endpoints below 0 | `make check-targets` on the global-routed database |
+| Hold | 5 ps uncertainty at FF | -4.6 ps at global route, 88 endpoints below 0; -10.2 ps with the output gates in slices | `make check-targets`, runs/out_ready_gates.rst |
 | Signal transition | 100 ps | 16 nets above 100 ps at global route | `make check-targets` |
 | Clock transition | 75 ps, 60 ps at TT | 385 ps at SS at the macro clock pins; 78 ps with the clock gates sized (tree stage, 556e01d) | runs/clock_tree_and_chains.rst |
 | Macro clock lead | about 40 ps | 23 ps at SS, 46 ps at FF, 38 ps at TT, mean of 35 pins | `make clock-report` |
@@ -44,7 +46,7 @@ layout or timing figures exist yet. RTL checks come from 048a3cd.
 | Pin sides | ingress west, egress east, the rest south | 0 of 1,147 pins misplaced | `make check-targets` |
 | Routing layers | signals M1 to M7, supply M8 and M9 | power straps on M8 and M9; signal layers not measured until detailed routing ends | `make check-targets` |
 | Global-route overflow | none | 0 | runs/first_full_pass.rst |
-| Router DRC | none | detailed routing not finished: DRC_STATE | runs/first_full_pass.rst |
+| Router DRC | none | detailed routing stopped unconverged, 1,823 violations in its fourth iteration | runs/first_full_pass.rst |
 | Static IR drop | 3% per rail at SS | 2.46% VDD, 2.48% VSS, flow estimate on the placed database; sign-off's not run | runs/power_grid.rst |
 | Sustained rate | 1.0 legacy cells per cycle | 1.0000, the lowest of the sign-off bench runs; 0.9892 in `flush_rate`, a listed miss | bench |
 | Latency | at most 13 cycles | 11 cycles | bench |
@@ -64,12 +66,11 @@ four-state reset simulation, the targets that sign-off does not measure and
 the clock report by group, each seen to fail on a case in `tests/cases/`.
 
 Open, each with its figure in `signoff/pending` and runs/first_full_pass.rst:
-- detailed routing and everything after it: the first pass's router had not
-  converged when the pass ended, so there is no final database, GDS or
+- detailed routing and everything after it: the first pass's router was
+  stopped unconverged after 3 hours, so there is no final database, GDS or
   sign-off run yet;
-- setup on `out_ready` into the skid buffer's clock-gate enable, -14.8 ps at
-  global route;
-- hold after the last legalization, -4.6 ps at global route;
+- hold after the last legalization, -4.6 ps at global route in the first
+  pass and -10.2 ps with the current RTL and flow;
 - clock transition at the macro clock pins and on the `clk_reg` tree, and the
   skew of the port registers from the mean arrival (69 ps at SS);
 - the macros' clock lead, 23 ps at SS against the plan's 40 ps;
@@ -101,8 +102,9 @@ netlist and no timing across levels is needed.
 | `make model` | The Murphi protocol models (outside CI). |
 
 `build/` may be a link to a scratch folder. `make ci` took 13 minutes on 8
-threads from a clean checkout at 048a3cd. The first full pass took about four
-hours on 8 threads, most of it in detailed routing.
+threads from a clean checkout at 048a3cd. In the first full pass the clock
+tree took about 10 minutes and global routing about 25 on 8 threads, and
+detailed routing ran for 3 hours without converging.
 
 ## Tools
 
