@@ -34,9 +34,9 @@ layout or timing figures exist yet. RTL checks come from 048a3cd.
 | Scan shift | 10 ns | not yet timed: the sign-off run has not been reached | |
 | Hold | 5 ps uncertainty at FF | -4.6 ps at global route, 88 endpoints below 0; -10.2 ps with the output gates in slices | `make check-targets`, runs/out_ready_gates.rst |
 | Signal transition | 100 ps | 16 nets above 100 ps at global route | `make check-targets` |
-| Clock transition | 75 ps, 60 ps at TT | 385 ps at SS at the macro clock pins; 78 ps with the clock gates sized (tree stage, 556e01d) | runs/clock_tree_and_chains.rst |
-| Macro clock lead | about 40 ps | 23 ps at SS, 46 ps at FF, 38 ps at TT, mean of 35 pins | `make clock-report` |
-| Port-register skew | within 30 ps or 5% of the mean arrival | 69 ps at SS over 1,026 port registers | `make clock-report` |
+| Clock transition | 75 ps, 60 ps at TT | 385 ps at SS at the macro clock pins; 98 ps there and on the `clk_reg` tree with the clock gates sized (556e01d) | runs/clock_tree_and_chains.rst |
+| Macro clock lead | about 40 ps | 23 ps at SS, 46 ps at FF, 38 ps at TT, mean of 35 pins; 1 ps at SS with the clock gates sized (556e01d) | `make clock-report` |
+| Port-register skew | within 30 ps or 5% of the mean arrival | 69 ps at SS over 1,026 port registers; 56 ps with the clock gates sized (556e01d) | `make clock-report` |
 | SLVT share | at most 25% of instances | 0.24% at global route | `make check-targets` |
 | Hold-buffer area | under 10% of cell area after the ECO | 8.52% (16,594 buffers); 3.40% (6,324 buffers) with the chains ordered after the tree (556e01d) | `make check-targets` |
 | Placed cells | about 48,000 planned, at most 96,000 | 100,156 at global route; 90,403 with the chains ordered after the tree (556e01d) | `make check-targets` |
@@ -50,8 +50,8 @@ layout or timing figures exist yet. RTL checks come from 048a3cd.
 | Static IR drop | 3% per rail at SS | 2.46% VDD, 2.48% VSS, flow estimate on the placed database; sign-off's not run | runs/power_grid.rst |
 | Sustained rate | 1.0 legacy cells per cycle | 1.0000, the lowest of the sign-off bench runs; 0.9892 in `flush_rate`, a listed miss | bench |
 | Latency | at most 13 cycles | 11 cycles | bench |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run --only mutants` at 048a3cd |
-| Coverage | 90% of lines and branches | 100% of 472 lines and 100% of 280 branches | `signoff run --only coverage` at 048a3cd |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run --only mutants` at 048a3cd and on the RTL of fc47975 |
+| Coverage | 90% of lines and branches | 100% of 472 lines and 100% of 280 branches | `signoff run --only coverage` at 048a3cd; passed on the RTL of fc47975 |
 | Scan chains | 16 on `clk_core`, one on `clk_reg` | 16,347 flops in 17 chains, 0 mismatches in the shift simulation of the clock-tree database of 556e01d | `make scan-shift` |
 | Four-state reset | no control output unknown after reset | passes at 9d513f1; failed before it on `out_first` and `out_data` | `make reset-x` |
 
@@ -60,10 +60,12 @@ layout or timing figures exist yet. RTL checks come from 048a3cd.
 Closed: the specification (`doc/`), the Murphi models (`make model`), the
 reference model and the self-checking testbench with directed runs for the
 cases of a second review of the plan, the RTL (frozen), the constraints for
-both modes, the flow from synthesis to GDS and the hand-off views, `make
-signoff`, and the project's own checks: the scan shift simulation, the
+both modes, and the project's own checks: the scan shift simulation, the
 four-state reset simulation, the targets that sign-off does not measure and
-the clock report by group, each seen to fail on a case in `tests/cases/`.
+the clock report by group, each seen to fail on a case in `tests/cases/`. The
+flow from synthesis to GDS, the hand-off views and `make signoff` are written,
+but have run only as far as global route; the GDS merge and the views have run
+on the placed database.
 
 Open, each with its figure in `signoff/pending` and runs/first_full_pass.rst:
 - detailed routing and everything after it: the first pass's router was
@@ -71,9 +73,10 @@ Open, each with its figure in `signoff/pending` and runs/first_full_pass.rst:
   sign-off run yet;
 - hold after the last legalization, -4.6 ps at global route in the first
   pass and -10.2 ps with the current RTL and flow;
-- clock transition at the macro clock pins and on the `clk_reg` tree, and the
-  skew of the port registers from the mean arrival (69 ps at SS);
-- the macros' clock lead, 23 ps at SS against the plan's 40 ps;
+- clock transition at the macro clock pins and on the `clk_reg` tree (98 ps),
+  and the skew of the port registers from the mean arrival (56 ps at SS);
+- the macros' clock lead, 1 ps at SS with the current flow against the plan's
+  40 ps;
 - the placed cell count of the first pass, 100,156 against 96,000 (90,403
   with the chains ordered after the tree);
 - the sustained rate with flushes, 0.9892 cells per cycle in `flush_rate`,
@@ -82,8 +85,9 @@ Open, each with its figure in `signoff/pending` and runs/first_full_pass.rst:
   from the second review of the plan.
 
 The clock-gate sizing and the chain order after the tree
-(runs/clock_tree_and_chains.rst) came after the first pass and have been run
-only to the clock-tree stage. The block is flat, so its timing is that of one
+(runs/clock_tree_and_chains.rst) and the output gates in slices
+(runs/out_ready_gates.rst) came after the first pass and have been run to
+global route, not yet through detailed routing. The block is flat, so its timing is that of one
 netlist and no timing across levels is needed.
 
 ## Use
