@@ -77,5 +77,34 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties scan_out low"
 
+# register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["reg_port.access_request_reg", "reg_port.access_done_reg", "reg_port.core_reset_flag_reg", "reg_port.reset_flag_sync.second_stage_reg[0]"]
+reason = "request and done levels of the four-phase handshake, and the core-reset flag and its echo, each through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_reg_n"]
+to = ["reg_reset_sync.first_stage_reg"]
+reason = "asynchronous reset input, asserted and released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["core_reset_sync.first_stage_reg"]
+reason = "asynchronous reset input, asserted and released through its own synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_port.access_write_reg", "reg_port.access_address_reg*", "reg_port.access_data_reg*"]
+reason = "held from one launch to the next, and sampled in the core only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["reg_port.read_data_reg*"]
+to = ["reg_rdata_reg*"]
+reason = "held from the done level until the next access starts, and taken in clk_reg only with the synchronized done"
+
 [power]
 workload = "test=workload"
