@@ -5,7 +5,15 @@ read_db $build_folder/9_route.odb
 source flow/rc.tcl
 
 # filler, supplies
-filler_placement $filler_masters
+# The placer fills each threshold flavor's rows with its own filler, so every flavor's copies of
+# the filler masters are given.
+set fillers {}
+foreach flavor $flavors {
+  foreach master $filler_masters {
+    lappend fillers [regsub {_L$} $master _$flavor]
+  }
+}
+filler_placement $fillers
 global_connect
 check_placement -verbose
 
