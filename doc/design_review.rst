@@ -7,7 +7,7 @@ Findings that duplicated an earlier one are listed under it. The bench runs
 named below are self-checking against the reference model. The Murphi models of
 the pipeline and of the credit and reset messages are checked by ``make model``.
 The layout items are checked in the floorplan run, in placed timing at SS and in
-sign-off's power and IR run on the routed database, which is still to come.
+sign-off's power and IR run on the routed database.
 
 .. list-table::
    :header-rows: 1
@@ -118,9 +118,10 @@ sign-off's power and IR run on the routed database, which is still to come.
      - Serious
      - The grid is sized for the sum, and the staging macro clocks are gated
        by their enables.
-     - Sign-off power and IR at SS on the routed database, not yet run. The
-       flow's estimate on the placed database, with the macros drawing 7.35,
-       6.35 and 4.0 mW, gave 2.46% on VDD and 2.48% on VSS.
+     - Sign-off power and IR at SS on the routed database of the first
+       sign-off run: 93.7 mW with 58.8 mW in the macros, and a static drop of
+       1.08% (6.8 mV) against 3%. The flow's estimate on the placed database
+       had given 2.46% on VDD and 2.48% on VSS.
    * - B2
      - The north row with the map, the context macro and eight staging macros,
        each with its own channel, is 149.7 um wide against a core of 136 um.

@@ -101,3 +101,12 @@ from the routes.
      - 0
      - not run
      - not read
+   * - `Routed pass, first sign-off run <routed_pass.rst>`_
+     - fc47975 RTL, b467d7a flow
+     - detailed route, fill, GDS, full sign-off run
+     - +17.6
+     - 0
+     - -11.7
+     - 0
+     - 0 router, 0 DRC
+     - 13,807 (19,105 with macros)
