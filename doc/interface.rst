@@ -237,13 +237,24 @@ Each of the ``CONTEXTS`` contexts (24 in this design, see the integration
 notes) keeps a byte stream. An accepted cell appends its ``L`` valid
 payload bytes to its context's stream. The stream is cut into new cells, each
 holding a *segment* of 1 to 236 consecutive stream bytes. A segment is closed
-in one of two ways.
+in one of three ways.
 
 * Full: when the open segment reaches 236 bytes. A cell whose bytes cross
   the 236th byte closes the segment at exactly 236, and its remaining bytes
   start the next segment.
 * Flushed: when the context's flush timer expires while its open segment
   holds at least one byte (see below).
+* Cut: when a cell is accepted under a map entry whose new destination or
+  header template differs from that of the bytes already in the open
+  segment. The open segment is closed first, and the cell's bytes start the
+  next segment.
+
+Every byte of a segment is therefore accepted under one new destination and
+one header template, and bytes accepted before a map write leave under the
+old entry's fields. Entries that share a context must give it the same
+destination and template. A cut is then the rare result of a map write, while
+with entries that disagree nearly every cell would cut a segment, and the
+rate below does not hold.
 
 Closed segments are sent in the order in which they were closed, so the
 segments of one context leave in stream order. The closing cycle of a flush is
@@ -271,6 +282,10 @@ cells and drops. Both are clear after a core reset.
        if it has.
    * - Header drop, or a disabled or payload drop charged to the context
      - The context is marked bad if a packet is open at that moment.
+   * - Segment cut while a packet is open
+     - The packet is split between two destinations. The context is marked
+       bad before the segment closes, and again after it closes, so both the
+       cut segment and the next one carry the bad flag.
    * - Segment closed
      - The new cell's bad flag is the context's bad mark, which is then
        cleared.
@@ -293,8 +308,8 @@ A new cell is 256 bytes, sent as beats 0 to 3 with bytes ``64b`` to
    * - Bytes
      - Field
    * - 0, 1
-     - New destination, from the map entry of the last accepted cell of the
-       context before the segment closed.
+     - New destination, from the map entry under which the segment's bytes
+       were accepted.
    * - 2 to 5
      - Header template, from the same map entry.
    * - 6, 7
@@ -306,8 +321,8 @@ A new cell is 256 bytes, sent as beats 0 to 3 with bytes ``64b`` to
      - Start: the offset in the payload of the first byte of the first packet
        that starts in this cell, or 255 if none starts here.
    * - 10
-     - Flags. Bit 0 is bad, bit 1 is set when the segment was closed by a
-       flush. Bits 7:2 are 0.
+     - Flags. Bit 0 is bad, bit 1 is set when the segment was flushed or
+       cut. Bits 7:2 are 0.
    * - 11
      - Context number in bits 4:0. Bits 7:5 are 0.
    * - 12, 13
@@ -356,17 +371,18 @@ cancelled when a cell for the same context is accepted in the cycle before the
 flush would close it, since that cell restarts the timer. A ``FLUSH_TIMEOUT``
 of 0 turns flushing off.
 
-Each flush and each map access takes one cycle from the ingress, so the
-sustained rate of one cell per cycle is stated for windows with neither.
+A flush takes no cycle from the ingress. Each map access takes one.
 
 Rate and latency
 ----------------
 
-With ``out_ready`` held high, no register access and no flush, the CFT accepts
-one legacy cell in every cycle for any mix of contexts and payload lengths,
-indefinitely. A legacy cell that closes a full segment while the input buffer, the ready
-queue and the egress are empty, and no register access or flush takes a slot,
-has its new cell's beat 0 on ``out_data`` at most 13 cycles after the cycle in
+With ``out_ready`` held high and no register access, the CFT accepts one
+legacy cell in every cycle for any mix of contexts, payload lengths and
+flushes, indefinitely, provided that ``FLUSH_TIMEOUT`` is at least 50 times
+``CONTEXTS`` (1,200 cycles at 24 contexts). Each flush can add one new cell
+to the egress, and at 54-byte payloads the egress has beats for about one
+extra cell in 47 cycles. A legacy cell that closes a full segment while the input buffer, the ready
+queue and the egress are empty, and no register access takes a slot, has its new cell's beat 0 on ``out_data`` at most 13 cycles after the cycle in
 which it was on ``in_data``.
 
 Register port
@@ -473,6 +489,11 @@ Where requests meet
    * - Counter read while the counter counts
      - The value lies between the count before ``reg_req`` rises and the
        count when ``reg_ack`` rises.
+   * - Map write against an open segment of the entry's context
+     - The first cell accepted under the new entry cuts the segment, if the
+       destination or template changed. A segment that is flushed first
+       leaves under the old fields. Disabling the entry leaves the segment to
+       its flush, under the old fields.
    * - Flush against a cell of the same context
      - A cell accepted before the flush closes the segment is in that segment;
        a cell accepted one cycle before the closing cycle cancels the flush.

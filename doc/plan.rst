@@ -17,17 +17,20 @@ writes them into the staging buffer at the context's write pointer.
 
 The staging buffer is one pool of 256 rows of 64 bytes. Each context holds a
 chain of rows, linked in the order in which it writes them. When a context's
-open segment reaches 236 bytes, or its flush timer expires, the segment is
-closed and an entry with its header fields and the place of its first byte goes
-into the ready queue. The egress unit takes the oldest entry, reads the segment
+open segment reaches 236 bytes, when its flush timer expires, or when a cell
+arrives under other map fields than the segment's bytes, the segment is closed
+and an entry with its header fields and the place of its first byte goes into
+the ready queue. The egress unit takes the oldest entry, reads the segment
 along its row chain, realigns it behind a 16-byte header, appends the CRC-32 and
 sends the new cell as four beats.
 
-The block accepts one legacy cell in every cycle for any mix of contexts. Two
-properties of the design make this possible. The write pointer of a context is
-updated in one cycle, so back-to-back cells of one context never stall, and the
-rows of the pool go to whichever contexts hold bytes, so a context that waits
-behind others for the egress never runs out of room. The block is built with
+The block accepts one legacy cell in every cycle for any mix of contexts and
+flushes. Three properties of the design make this possible. The write pointer
+of a context is updated in one cycle, so back-to-back cells of one context
+never stall. The rows of the pool go to whichever contexts hold bytes, so a
+context that waits behind others for the egress never runs out of room. A flush
+reads its context from flops and closes its segment beside the cell of the
+same cycle, so it takes no cycle from the ingress. The block is built with
 ``CONTEXTS`` = 24, the value that the first synthesis chose (see Area).
 
 Units
@@ -50,9 +53,9 @@ Units
        accesses from the register port.
    * - Context pipeline
      - ``cft_context``
-     - Context read, forwarding, pointer and fill update, drop and bad-mark
-       decisions, write-back, per-context flops, flush timers and the flush
-       pick.
+     - Context read, forwarding, pointer and fill update, segment cuts, drop
+       and bad-mark decisions, write-back, per-context flops, flush timers,
+       the flush pick and the flush close.
    * - Row pool
      - ``cft_row_pool``
      - Free-row bitmap with two prefetched rows, free-row count, next-row
@@ -66,11 +69,11 @@ Units
      - Sixteen staging macros behind ``cft_staging_ram``.
    * - Scheduler
      - ``cft_scheduler``
-     - Ready queue, oldest first.
+     - Ready queue, oldest first, taking up to two entries in a cycle.
    * - Egress unit
      - ``cft_egress``
-     - Window reads along the row chain, row release, realigner, new header
-       with CRC-16, CRC-32 trailer, skid buffer.
+     - Sequence numbers, window reads along the row chain, row release,
+       realigner, new header with CRC-16, CRC-32 trailer, skid buffer.
    * - Register port
      - ``cft_reg_port``
      - Handshake and its crossings, ``MAP_STAGE``, ``CONTROL``,
@@ -106,7 +109,7 @@ Memories
      - 1
      - 1R1W
      - 6.08 x 16.80
-     - One word per context.
+     - One word per context, its write pointer.
    * - Staging
      - ``fakeregfile_128x64``
      - 16
@@ -127,8 +130,7 @@ Pipeline
 
 The cycles below are counted from cycle 0, in which ``in_valid`` is high at the
 port, for a cell that meets an empty input buffer and completes a segment while
-the ready queue and the egress are idle and no map access or flush takes its
-slot.
+the ready queue and the egress are idle and no map access takes its slot.
 
 .. list-table::
    :header-rows: 1
@@ -144,9 +146,9 @@ slot.
    * - 1
      - I1
      - Payload CRC-16 from the port register, kept with the cell if it has to
-       wait. Lookup slot, granted to a map access, then to a flush, then to
-       the cell. Map address at the map macro. The cell leaves the buffer and
-       sets the ``in_credit`` flop.
+       wait. Lookup slot, granted to a map access before the cell. Map address
+       at the map macro. The cell leaves the buffer and sets the ``in_credit``
+       flop.
    * - 2
      - I2
      - Map data (valid, enable, context, new destination, template). HEC and
@@ -156,9 +158,10 @@ slot.
    * - 3
      - I3
      - Pointer loop, with the context word from the macro or forwarded.
-       Carry into the prefetched row, fill update, test for a full segment
-       or a flush close, bad marks. Queue entry into the scheduler's input
-       register, cell into the rotator.
+       Carry into the prefetched row, test for a cut, fill update, test for
+       a full segment, bad marks. A flush may close another segment beside
+       the cell. Queue entries into the scheduler's two input registers, cell
+       into the rotator.
    * - 4
      - I4
      - Write-back of the context word from the registered results, next-row
@@ -168,8 +171,8 @@ slot.
    * - 5
      - I5 and E0
      - Staging write at the edge that ends the cycle. The egress takes the
-       head, looks up the next-row link of the segment's first row, and forms
-       the new header with its CRC-16.
+       head, looks up the next-row link of the segment's first row, takes the
+       context's sequence number and forms the new header with its CRC-16.
    * - 6
      - E1
      - Read addresses of beat 0 at the staging macros.
@@ -208,8 +211,10 @@ cell carries at most 54. A cell ``k`` slots ahead of it writes bytes from
 ``182-54k`` on at the edge that ends cycle ``5-k``. The nearest case is the
 closing cell's write and window 2, which reaches byte 182 and is read three
 edges later. Every other write comes four or more edges before the first read
-of its bytes. A flushed segment's last cell is at least two slots ahead of the
-flush (see Flush timer and the lookup slot), so its write also comes three edges
+of its bytes. A flushed segment's last cell is accepted at least two cycles
+before the flush closes it (see Flush timer and the lookup slot), so its write
+also comes three edges before window 0 is read. A cut segment's last cell is
+accepted at least one cycle before the cut, so its write comes two edges
 before window 0 is read. The write side may therefore take up to two more stages
 without a matching stage on the read side, and a stage added on the read side is
 always safe.
@@ -241,14 +246,8 @@ Each context has one word in the context macro and a set of flops.
    * - Write offset
      - 6
      - Byte offset of the next byte in that row.
-   * - Sequence
-     - 16
-     - Sequence number of the next new cell.
-   * - Segment start
-     - 8
-     - Offset of the first packet start in the open segment, 255 for none.
    * - Spare
-     - 8
+     - 32
      - Written 0.
 
 .. list-table::
@@ -261,6 +260,10 @@ Each context has one word in the context macro and a set of flops.
    * - Fill level
      - 8
      - Bytes in the open segment, 0 to 235.
+   * - Segment start
+     - 8
+     - Offset of the first packet start in the open segment, 255 for none.
+       Read only while the segment holds bytes.
    * - Read pointer
      - 14
      - Row and offset of the first byte of the open segment, which the queue
@@ -273,13 +276,24 @@ Each context has one word in the context macro and a set of flops.
      - Packet state from the Interface chapter (Contexts and new cells).
    * - New destination, template
      - 48
-     - Map fields of the last accepted cell.
+     - Map fields of the last accepted cell, which are those of every byte in
+       the open segment.
 
 The fill level and the flags are flops because a header drop must mark every
 context with an open packet in one cycle, and because the flush logic watches
-every context at once. The flops of the context named in I2 are selected into
-registers at the end of I2, so that I3 finds them in flops as it finds the
-context word at the macro's output.
+every context at once. Everything else that a closed segment's queue entry
+needs is in flops too, so that a flush reads none of it from the macro. The
+macro keeps only the write pointer, whose forwarding forms the single-cycle
+loop. The sequence number is counted in the egress (see Egress).
+
+The flops of the context named in I2 are selected into registers at the end of
+I2, so that I3 finds them in flops as it finds the context word at the macro's
+output. A flush that closes the same context on that edge empties it, and the
+selected fill level and bad mark are cleared on the way in. Flops written at
+the end of I3 are taken from the operation one slot ahead when it named the same
+context. The read pointer is written a cycle late from that operation's
+registered result, so the selection into registers takes it from there when it
+is being written on the same edge.
 
 The loop that limits back-to-back cells closes in one cycle. The context macro
 is read at the edge that ends I2, and an operation's word is written back at the
@@ -299,6 +313,28 @@ and choice, both for the write-back and for the select of the next operation.
 The loop is therefore one flop-to-flop stage (the registered result, a 6-bit
 add, the three-way select and back), and the paths from the macro's read data
 end in flops. Both fall under budgets in Clocks and timing budgets.
+
+A cell cuts the open segment when the segment holds bytes and the cell's new
+destination or template differs from the kept fields. I3 compares the 48 bits of
+the cell's map fields with the kept fields selected at the end of I2. The header
+unit compares them in I2 with the fields of the cell then in I3, and I3 takes
+that result instead when the cell one slot ahead named the same context, so that
+the forward select comes last in the fill update. The cut closes the segment as
+it stands, with its own fields, length, start and read pointer, and with bit 1
+of the flags set. The cell's bytes start the next segment at the cell's write
+pointer. A packet that is open at the cut is marked bad in the cut segment and
+again in the next one. A cell without SOP while no packet is open marks only the
+next segment, since its bytes are there. The cut needs no macro access and no
+slot, and the cell's write pointer and staging write go on as for any cell. A
+cell closes at most one segment, because after a cut it starts from an empty
+segment with at most 54 bytes.
+
+A flush that closes the cell's context in the cycle of the cell's I3 (see Flush
+timer and the lookup slot) takes the segment without the cell, and the cell
+starts the next segment as after a cut. The read pointer is written from the
+cell's write pointer whenever a cell starts a segment, after a cut, after a
+flush or into an empty context, and from the point where a full segment ends
+when a cell closes one.
 
 A cell that fails a check in the Interface chapter (Cell checks and drops) is
 marked for dropping in I2. In I3 it writes nothing to the context word, the
@@ -361,16 +397,17 @@ tail. The pool therefore holds at most
 
 The rows left cover the bytes that arrive between a segment's close and the
 release of its rows, at most 8 cycles or 432 bytes (7 rows), and the three rows
-that admission keeps in reserve. The bound assumes full cells. Flushed cells
-carry fewer bytes, which the flush-timeout floor below covers.
+that admission keeps in reserve. The bound assumes full cells. Flushed and cut
+cells carry fewer bytes. The flush-timeout floor below covers flushed cells, and
+admission holds cells while the queue is full of cut ones.
 
 Ready queue
 -----------
 
 The scheduler keeps the ready queue and serves it oldest first. An entry is
 formed in I3 when a segment closes. It carries everything that the new header
-and the reads need, because the context has moved on by the time the cell
-leaves.
+and the reads need except the sequence number, because the context has moved on
+by the time the cell leaves.
 
 .. list-table::
    :header-rows: 1
@@ -388,62 +425,83 @@ leaves.
    * - Start
      - 8
      - Offset of the first packet start, 255 for none.
-   * - Bad, flushed
+   * - Bad, short
      - 2
-     - Header flags.
-   * - Sequence
-     - 16
-     - Sequence number of this cell.
+     - Header flags. Short is set for a flushed or cut segment.
    * - New destination, template
      - 48
-     - Map fields of the closing cell, or of the context's last accepted cell
-       for a flush.
+     - Map fields of the segment's bytes.
    * - Row, offset
      - 14
      - Place of the segment's first byte.
 
-An entry is 101 bits. It enters an input register at the end of I3, which keeps
-the load on I3 to one register. In the next cycle it moves into the head
-register when no older entry waits, or else into a store of 39 entries. The
-egress reads the head register straight from flops. The input register, the
-store and the head together hold at most 40 entries, and admission counts all
-three.
+An entry is 85 bits. In one I3 cycle the cell may close a segment, full or cut,
+and a flush may close another. The two belong to different contexts, because a
+flush that closes the cell's own context leaves the cell an empty segment, so
+their order is free. Each enters an input register of its own at the end of I3,
+which keeps the load on I3 to one register for each source. In the next cycle
+the head register takes the cell's entry, or the flush's when the cell closed
+nothing, if no older entry waits. The other entries go into a store of 40
+entries, at its write pointer and the place after it. The store's even and odd
+places have a write bus each, and two entries of one cycle go to neighbouring
+places, one on each bus, so no place selects between the two sources. This is
+why the store size is even. The egress reads the head register straight from
+flops. The two input registers, the store and the head together hold at most 41
+entries, and admission counts all of them and the flushes in flight.
 
-With ``out_ready`` high and no flush, every queued segment is full and holds 236
-bytes that the egress has not read. When the queue is empty, the open segments
-hold at most ``CONTEXTS`` x 235 bytes. Once it is not empty, the egress takes an
-entry every 4 cycles, in which at most 216 bytes arrive, less than one segment.
-The queue therefore never holds more segments than can be filled from the bytes
-held when it was last empty and those that arrive before the egress takes the
-first entry, at most 5 cycles or 270 bytes later. That is (24 x 235 + 270) / 236
-= 25 entries at 24 contexts and (32 x 235 + 270) / 236 = 33 at 32. With the
-three entries that admission reserves, at most 36 of the 40 are needed, so
-admission never waits for the queue at the sustained rate.
+With ``out_ready`` high and no cut, every queued segment is full or flushed.
+When the queue is empty, the open segments hold at most ``CONTEXTS`` x 235
+bytes. Once it is not empty, the egress takes an entry every 4 cycles, in which
+at most 216 bytes arrive, less than one segment. A context cannot be flushed
+twice within ``FLUSH_TIMEOUT`` cycles, and a segment flushed in that time
+closes bytes that the context held when the queue was last empty, so each
+context's open bytes make at most one entry whether they close full or flushed.
+The queue therefore holds at most ``CONTEXTS`` entries for the open bytes and
+the segments filled by the bytes that arrive before the egress takes the first
+entry, at most 5 cycles or 270 bytes later. That is 24 + 1 = 25 entries at 24
+contexts and 33 at 32. At or above the flush-timeout floor the egress takes more
+entries in ``FLUSH_TIMEOUT`` cycles than later flushes add. With the four
+entries that admission reserves, at most 37 of the 41 are needed, so admission
+never waits for the queue at the sustained rate.
 
-Flushed segments are not bounded by bytes. When many contexts flush together the
-queue may reach its limit. Admission then holds cells and flushes until entries
-leave, which costs rate but loses nothing, and the Interface chapter states the
-rate only for windows without flushes.
+A cut closes a segment whatever it holds. Entries that share a context under
+different fields can cut a segment with every cell, which fills the queue faster
+than the egress, at one new cell in 4 cycles, can empty it. Below the
+flush-timeout floor, or when flushes meet ``out_ready`` held low, the queue may
+also reach its limit. Admission then holds cells and the flush pick holds
+flushes until entries leave, which costs rate but loses nothing.
 
 Flush timer and the lookup slot
 -------------------------------
 
-Each context's timer counts the cycles since its last accepted cell. A map
-access from the register port and a flush each need a lookup slot, because the
-map and context macros have one read port each and every cell uses it. The
-header unit grants the slot in I1 to a pending map access first, then to a
-flush, then to the cell at the head of the input buffer, which waits for the
-next slot. The flush pick registers, in every cycle, the lowest-numbered context
-whose timer has reached ``FLUSH_TIMEOUT``, whose open segment is not empty and
-that has no flush in flight. The flush then passes I2 and I3 as a cell without
-bytes would, and closes the segment in I3.
+A map access from the register port needs a lookup slot, because the map macro
+has one port and every cell uses it. The header unit grants the slot in I1 to a
+pending map access first and then to the cell at the head of the input buffer,
+which waits for the next slot. A flush takes no slot. It reads nothing from the
+macros and closes its segment beside the cell in I3.
 
-A flush whose I3 directly follows an accepted cell of the same context is
-cancelled, because that cell has restarted the timer. A flush two or more slots
-behind such a cell was already in flight when the timer restarted and is not
-cancelled. It closes the segment with the cell's bytes in it, or, when the cell
-closed its segment full, the remainder that the cell left in the next segment.
-In both cases the segment's last cell is at least two slots ahead of the flush.
+Each context's timer counts the cycles since its last accepted cell. The flush
+pick registers, in every cycle, the lowest-numbered context whose timer has
+reached ``FLUSH_TIMEOUT``, whose open segment is not empty and that has no flush
+in flight, while the ready queue has room. In the next cycle the picked
+context's fill level is registered, with a mark when the cell in I3 is an
+accepted cell of the same context. In the cycle after that the flush closes the
+segment, in the same cycle as the I3 of the cell then in the pipeline. Its queue
+entry is taken from the context's flops: fill level, segment start, bad mark,
+read pointer, new destination and template. The flops hold the results of every
+cell accepted two or more cycles before the close, including a read pointer
+written a cycle late. The close clears the fill level and the bad mark. A drop
+in the closing cycle marks the next segment.
+
+A flush is cancelled when an accepted cell of the same context was in I3 in the
+cycle before the close, because that cell has restarted the timer. An earlier
+cell was accepted after the pick had seen the expired timer, so the flush goes
+on. It closes the segment with that cell's bytes in it, or, when the cell closed
+its segment full or cut it, the segment that holds the cell's bytes. The
+segment's last cell is therefore accepted at least two cycles before the close.
+An accepted cell of the same context in the closing cycle is left out of the
+flushed segment and starts the next one (see Context pipeline and the pointer
+loop).
 
 The egress sends one cell in 4 cycles, whatever its length. In a window of ``T``
 cycles at most 54 ``T`` bytes arrive, which fill at most 54 ``T`` / 236 full
@@ -455,34 +513,35 @@ when
 
 The floor is 1,133 cycles at 24 contexts and 1,511 at 32. The reset value of
 ``FLUSH_TIMEOUT``, 2048, lies 915 cycles above the floor at 24 contexts and 537
-at 32. Each flush also takes one ingress cycle, so with every context flushing
-once per timeout the ingress still takes 1 - 24 / 2048 = 98.8% of the cycles at
-the reset value (98.4% at 32). Below the floor the egress falls behind, the pool
+at 32. Flushes take no ingress cycle, so the ingress takes a cell in every cycle
+however many contexts flush. Below the floor the egress falls behind, the pool
 fills, and admission holds cells in the input buffer. No cell is lost.
 
 A segment is closed within 64 cycles of its timer expiring, as the Interface
 chapter states. A context that has been flushed cannot expire again for
 ``FLUSH_TIMEOUT`` + 1 cycles, because it first needs a new cell. With a timeout
 of 64 or more, a waiting context is therefore passed by at most ``CONTEXTS`` - 1
-other flushes and 2 map accesses, since one handshake takes at least six
-``clk_reg`` cycles (32 core cycles). The expiry is seen one cycle after it
-happens, and the flush closes the segment in I3 two cycles after its own slot.
-The segment therefore closes within 1 + 25 + 1 + 2 = 29 cycles at 24 contexts,
-and 1 + 33 + 1 + 2 = 37 at 32. A flush needs the same room as a cell, so the
-bound holds while the ready queue and the pool have room. With a timeout below
-64 the fixed priority can let low-numbered contexts pass a high-numbered one
-more often, and the bound is not guaranteed.
+other flushes, one a cycle. The pick sees the timer in the cycle in which it
+reaches ``FLUSH_TIMEOUT``, and the flush closes the segment two cycles after the
+pick. The segment therefore closes within 23 + 2 = 25 cycles at 24 contexts and
+31 + 2 = 33 at 32. A flush needs a queue entry, so the bound holds while the
+ready queue has room. With a timeout below 64 the fixed priority can let
+low-numbered contexts pass a high-numbered one more often, and the bound is not
+guaranteed.
 
 Admission and credits
 ---------------------
 
 A cell leaves the input buffer only when it gets the lookup slot, the pool holds
-at least three free rows and the queue at least three free entries. Three cover
-the cell and the two operations in I2 and I3, each of which allocates at most
-one row and closes at most one segment. Otherwise the cell waits, and credits
-stop. The rule holds also when ``out_ready`` stays low, because the operations
-in I2 and I3 cannot stall and their rows and entries are reserved before they
-start.
+at least three free rows and the queue at least four free entries beyond those
+of the flushes in flight. Three rows cover the cell and the two operations in
+I2 and I3, each of which allocates at most one row. Four entries cover the
+segments that the same three may close, one each, and a flush picked in the
+same cycle. The flush pick uses the same queue test, and the flushes in flight,
+between the pick and the close, count as held entries. Otherwise the cell waits,
+and credits stop. The rule holds also when ``out_ready`` stays low, because the
+operations in I2 and I3 and the flushes in flight cannot stall, and their rows
+and entries are reserved before they start.
 
 The input buffer holds ``IN_CREDITS`` = 4 cells, one in the port register and
 three in a queue behind it. A cell that finds the queue empty goes from the
@@ -510,7 +569,11 @@ Egress
 ------
 
 The egress unit takes the head entry and reads its four windows from the row and
-offset in the entry along the row chain, one per cycle. It frees each row of the
+offset in the entry along the row chain, one per cycle. It keeps the sequence
+number of each context's next new cell, 16 bits a context, takes it for the
+header when it takes the entry, and adds one. The queue sends each context's
+segments in the order in which they closed, so counting them as they leave
+gives the numbers that the Interface chapter requires. It frees each row of the
 segment with the read that passes the row's end, one row per beat at most. The
 realigner rotates each window into place behind the 16-byte header in two
 stages, with a register that carries up to seven bytes into the next beat. Beat
@@ -670,13 +733,14 @@ third rising edge after the pin falls. These two flops are the only non-scan
 flops of their domain.
 
 A core reset clears the pipeline valids, the free bitmap and free-row count, the
-queue, the context flops, the counters, ``CONTROL`` and ``FLUSH_TIMEOUT``, and
-holds ``in_credit`` and ``out_valid`` low. The flush timers are not reset. A
-timer matters only once its context's open segment holds bytes, and the cell
-that brings them restarts it. After the release, the context pipeline writes
-every context word in turn (``CONTEXTS`` cycles), giving context ``c`` row
-``c``, offset 0, sequence 0 and no segment start, and those rows are in use from
-the reset on. It then sets ``READY``. The map macro is not written by any reset.
+queue, the context flops, the egress's sequence numbers, the counters,
+``CONTROL`` and ``FLUSH_TIMEOUT``, and holds ``in_credit`` and ``out_valid``
+low. The flush timers are not reset. A timer matters only once its context's
+open segment holds bytes, and the cell that brings them restarts it. After the
+release, the context pipeline writes every context word in turn (``CONTEXTS``
+cycles), giving context ``c`` row ``c`` and offset 0, and those rows are in use
+from the reset on. It then sets ``READY``. The map macro is not written by any
+reset.
 
 A register reset abandons the handshake in flight and clears the register
 port's ``clk_reg`` side. It changes no core state.
@@ -766,6 +830,44 @@ exactly to the flat block, which is optimized across them.
    * - Header unit
      - 2,211
      - 1,035
+
+Closing flushes beside cells and cutting segments on a map change moved the
+figures at 24 contexts as below, from the same synthesis of the RTL just before
+and just after the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Before
+     - After
+     - Change
+   * - Cells, macros included
+     - 73,918
+     - 78,383
+     - +4,465
+   * - Flops
+     - 16,351
+     - 16,418
+     - +67
+   * - Clock gates
+     - 386
+     - 412
+     - +26
+   * - Standard-cell area
+     - 10,376 um2
+     - 10,676 um2
+     - +300 um2
+
+The ready queue's registers went from 41 entries of 101 bits (store, head and
+one input register) to 43 of 85 bits (store, head and two input registers), 486
+flops fewer, and the egress gained 24 x 16 flops of sequence numbers. The
+context pipeline gained 24 x 8 flops of segment start and lost the forwarding
+registers of the sequence number and segment start. Most of the added cells are
+the selects that read a flushed context's flops into its queue entry (85 bits
+from 24 contexts), the selects of the sequence numbers, the 48-bit compares of
+the cut and the even and odd write buses of the queue store.
 
 About 15,200 of the cells are inverters and buffers, largely because the flops
 map to DFFHQNx1, whose output is inverted. A context costs about (77,253 -

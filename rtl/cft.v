@@ -32,7 +32,7 @@ module cft #(
 );
 
   localparam IN_CREDITS = 4;
-  localparam QUEUE_DEPTH = 40;
+  localparam QUEUE_DEPTH = 41;
 
   assign scan_out = 17'd0;
 
@@ -125,13 +125,9 @@ module cft #(
   // header unit
   wire pool_room;
   wire queue_room;
-  wire flush_valid;
-  wire [4:0] flush_context;
-  wire flush_take;
   wire context_read_enable;
   wire [4:0] context_read_address;
   wire op_accept;
-  wire op_flush;
   wire op_drop_header;
   wire op_drop_map;
   wire op_drop_payload;
@@ -142,6 +138,7 @@ module cft #(
   wire [5:0] op_length;
   wire [15:0] op_destination;
   wire [31:0] op_template;
+  wire op_same_fields;
   wire [431:0] op_payload;
 
   cft_header #(
@@ -155,9 +152,6 @@ module cft #(
     .head_code(head_code),
     .take(take),
     .room(pool_room & queue_room),
-    .flush_valid(flush_valid),
-    .flush_context(flush_context),
-    .flush_take(flush_take),
     .map_request(map_request),
     .map_write(map_write),
     .map_index(map_index),
@@ -167,7 +161,6 @@ module cft #(
     .context_read_enable(context_read_enable),
     .context_read_address(context_read_address),
     .op_accept(op_accept),
-    .op_flush(op_flush),
     .op_drop_header(op_drop_header),
     .op_drop_map(op_drop_map),
     .op_drop_payload(op_drop_payload),
@@ -178,6 +171,7 @@ module cft #(
     .op_length(op_length),
     .op_destination(op_destination),
     .op_template(op_template),
+    .op_same_fields(op_same_fields),
     .op_payload(op_payload)
   );
 
@@ -200,12 +194,21 @@ module cft #(
   wire [7:0] entry_length;
   wire [7:0] entry_start;
   wire entry_bad;
-  wire entry_flushed;
-  wire [15:0] entry_sequence;
+  wire entry_short;
   wire [15:0] entry_destination;
   wire [31:0] entry_template;
   wire [7:0] entry_row;
   wire [5:0] entry_offset;
+  wire [1:0] flushes_ahead;
+  wire flush_push;
+  wire [4:0] flush_entry_context;
+  wire [7:0] flush_entry_length;
+  wire [7:0] flush_entry_start;
+  wire flush_entry_bad;
+  wire [15:0] flush_entry_destination;
+  wire [31:0] flush_entry_template;
+  wire [7:0] flush_entry_row;
+  wire [5:0] flush_entry_offset;
 
   cft_context #(
     .CONTEXTS(CONTEXTS)
@@ -218,7 +221,6 @@ module cft #(
     .read_enable(context_read_enable),
     .read_address(context_read_address),
     .accept(op_accept),
-    .flush(op_flush),
     .drop_header(op_drop_header),
     .charge(op_charge),
     .op_context(op_context),
@@ -227,9 +229,7 @@ module cft #(
     .length(op_length),
     .destination(op_destination),
     .template(op_template),
-    .flush_valid(flush_valid),
-    .flush_context(flush_context),
-    .flush_take(flush_take),
+    .same_fields(op_same_fields),
     .alloc_row(alloc_row),
     .consume(consume),
     .link_write(link_write),
@@ -244,12 +244,22 @@ module cft #(
     .entry_length(entry_length),
     .entry_start(entry_start),
     .entry_bad(entry_bad),
-    .entry_flushed(entry_flushed),
-    .entry_sequence(entry_sequence),
+    .entry_short(entry_short),
     .entry_destination(entry_destination),
     .entry_template(entry_template),
     .entry_row(entry_row),
     .entry_offset(entry_offset),
+    .queue_room(queue_room),
+    .flushes_ahead(flushes_ahead),
+    .flush_push(flush_push),
+    .flush_entry_context(flush_entry_context),
+    .flush_entry_length(flush_entry_length),
+    .flush_entry_start(flush_entry_start),
+    .flush_entry_bad(flush_entry_bad),
+    .flush_entry_destination(flush_entry_destination),
+    .flush_entry_template(flush_entry_template),
+    .flush_entry_row(flush_entry_row),
+    .flush_entry_offset(flush_entry_offset),
     .count_flush(count_flush)
   );
 
@@ -329,8 +339,7 @@ module cft #(
   wire [7:0] head_length;
   wire [7:0] head_start;
   wire head_bad;
-  wire head_flushed;
-  wire [15:0] head_sequence;
+  wire head_short;
   wire [15:0] head_destination;
   wire [31:0] head_template;
   wire [7:0] head_row;
@@ -347,20 +356,28 @@ module cft #(
     .push_length(entry_length),
     .push_start(entry_start),
     .push_bad(entry_bad),
-    .push_flushed(entry_flushed),
-    .push_sequence(entry_sequence),
+    .push_short(entry_short),
     .push_destination(entry_destination),
     .push_template(entry_template),
     .push_row(entry_row),
     .push_offset(entry_offset),
+    .flush_push(flush_push),
+    .flush_context(flush_entry_context),
+    .flush_length(flush_entry_length),
+    .flush_start(flush_entry_start),
+    .flush_bad(flush_entry_bad),
+    .flush_destination(flush_entry_destination),
+    .flush_template(flush_entry_template),
+    .flush_row(flush_entry_row),
+    .flush_offset(flush_entry_offset),
+    .flushes_ahead(flushes_ahead),
     .pop(pop),
     .head_valid(head_ready),
     .head_context(head_context),
     .head_length(head_length),
     .head_start(head_start),
     .head_bad(head_bad),
-    .head_flushed(head_flushed),
-    .head_sequence(head_sequence),
+    .head_short(head_short),
     .head_destination(head_destination),
     .head_template(head_template),
     .head_row(head_row),
@@ -369,7 +386,9 @@ module cft #(
   );
 
   // egress
-  cft_egress egress (
+  cft_egress #(
+    .CONTEXTS(CONTEXTS)
+  ) egress (
     .clock(clk_core),
     .reset(core_reset),
     .test_enable(scan_en),
@@ -378,8 +397,7 @@ module cft #(
     .head_length(head_length),
     .head_start(head_start),
     .head_bad(head_bad),
-    .head_flushed(head_flushed),
-    .head_sequence(head_sequence),
+    .head_short(head_short),
     .head_destination(head_destination),
     .head_template(head_template),
     .head_row(head_row),

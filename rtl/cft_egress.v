@@ -1,4 +1,6 @@
-module cft_egress (
+module cft_egress #(
+  parameter CONTEXTS = 32
+) (
   input clock,
   input reset,
   input test_enable,
@@ -9,8 +11,7 @@ module cft_egress (
   input [7:0] head_length,
   input [7:0] head_start,
   input head_bad,
-  input head_flushed,
-  input [15:0] head_sequence,
+  input head_short,
   input [15:0] head_destination,
   input [31:0] head_template,
   input [7:0] head_row,
@@ -49,21 +50,66 @@ module cft_egress (
   wire [2:0] start_lane = first_window[2:0] + 3'd6;
   wire [8:0] segment_end = {3'd0, head_offset} + {1'd0, head_length};
 
-  // new header with its code
-  wire [111:0] header_fields = {16'd0, 3'd0, head_context, 6'd0, head_flushed, head_bad, head_start, head_length,
-                                head_sequence[7:0], head_sequence[15:8],
-                                head_template[7:0], head_template[15:8], head_template[23:16], head_template[31:24],
-                                head_destination[7:0], head_destination[15:8]};
-  wire [15:0] header_code;
+  // sequence numbers, counted as each context's cells are taken
+  wire [16*CONTEXTS-1:0] sequence_all;
+  wire [15:0] head_sequence = sequence_all[16*head_context +: 16];
+  wire [15:0] sequence_next = head_sequence + 16'd1;
 
+  genvar c;
+  generate
+    for (c = 0; c < CONTEXTS; c = c + 1) begin : sequence_slot
+      reg [15:0] sequence_number;
+      wire sequence_clock;
+
+      cft_clock_gate sequence_gate (
+        .clock(clock),
+        .enable(reset | (pop & (head_context == c))),
+        .test_enable(test_enable),
+        .gated_clock(sequence_clock)
+      );
+
+      always @(posedge sequence_clock) begin
+        if (reset)
+          sequence_number <= 16'd0;
+        else
+          sequence_number <= sequence_next;
+      end
+
+      assign sequence_all[16*c +: 16] = sequence_number;
+    end
+  endgenerate
+
+  // new header with its code
+  wire [111:0] entry_fields = {16'd0, 3'd0, head_context, 6'd0, head_short, head_bad, head_start, head_length,
+                               16'd0,
+                               head_template[7:0], head_template[15:8], head_template[23:16], head_template[31:24],
+                               head_destination[7:0], head_destination[15:8]};
+  wire [111:0] sequence_field = {48'd0, head_sequence[7:0], head_sequence[15:8], 48'd0};
+  wire [111:0] header_fields = entry_fields | sequence_field;
+  wire [15:0] entry_code;
+  wire [15:0] sequence_code;
+  wire [15:0] header_code = entry_code ^ sequence_code;
+
+  // The sequence number arrives late through its select, so its share of the code is formed
+  // apart and added last, which the code's linearity allows.
   cft_crc #(
     .WIDTH(16),
     .POLYNOMIAL(32'h0000_1021),
     .BYTES(14)
   ) header_crc (
     .state(16'hFFFF),
-    .data(header_fields),
-    .next_state(header_code)
+    .data(entry_fields),
+    .next_state(entry_code)
+  );
+
+  cft_crc #(
+    .WIDTH(16),
+    .POLYNOMIAL(32'h0000_1021),
+    .BYTES(14)
+  ) sequence_crc (
+    .state(16'h0000),
+    .data(sequence_field),
+    .next_state(sequence_code)
   );
 
   // beat issue

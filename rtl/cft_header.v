@@ -12,11 +12,6 @@ module cft_header #(
   output take,
   input room,
 
-  // flush requests
-  input flush_valid,
-  input [4:0] flush_context,
-  output flush_take,
-
   // map access from the register port
   input map_request,
   input map_write,
@@ -31,7 +26,6 @@ module cft_header #(
 
   // operation at the pointer stage
   output reg op_accept,
-  output reg op_flush,
   output reg op_drop_header,
   output reg op_drop_map,
   output reg op_drop_payload,
@@ -42,14 +36,14 @@ module cft_header #(
   output reg [5:0] op_length,
   output reg [15:0] op_destination,
   output reg [31:0] op_template,
+  output reg op_same_fields,
   output reg [431:0] op_payload
 );
 
-  // lookup slot: map access first, then a flush, then a cell
+  // lookup slot: map access first, then a cell
   wire take_map = map_request & ~map_done;
 
-  assign flush_take = ~take_map & flush_valid & room;
-  assign take = ~take_map & ~flush_valid & head_valid & room;
+  assign take = ~take_map & head_valid & room;
 
   // map macro
   wire [63:0] map_data;
@@ -68,28 +62,21 @@ module cft_header #(
 
   // header stage register
   reg cell_valid;
-  reg flush_valid_2;
   reg [63:0] header_2;
   reg [15:0] payload_code_2;
   reg [15:0] payload_expected_2;
-  reg [4:0] flush_context_2;
   reg [431:0] payload_2;
   wire header_clock;
 
   always @(posedge clock) begin
     if (reset) begin
       cell_valid <= 1'b0;
-      flush_valid_2 <= 1'b0;
       map_done <= 1'b0;
     end else begin
       cell_valid <= take;
-      flush_valid_2 <= flush_take;
       map_done <= take_map;
     end
   end
-
-  always @(posedge clock)
-    flush_context_2 <= flush_context;
 
   cft_clock_gate header_gate (
     .clock(clock),
@@ -139,8 +126,8 @@ module cft_header #(
   wire checked = cell_valid & header_ok_2;
   wire mapped = checked & ~unmapped & ~disabled;
 
-  assign context_read_enable = flush_valid_2 | checked;
-  assign context_read_address = flush_valid_2 ? flush_context_2 : map_context;
+  assign context_read_enable = checked;
+  assign context_read_address = map_context;
 
   // pointer stage register
   wire op_clock;
@@ -148,14 +135,12 @@ module cft_header #(
   always @(posedge clock) begin
     if (reset) begin
       op_accept <= 1'b0;
-      op_flush <= 1'b0;
       op_drop_header <= 1'b0;
       op_drop_map <= 1'b0;
       op_drop_payload <= 1'b0;
       op_charge <= 1'b0;
     end else begin
       op_accept <= mapped & payload_ok;
-      op_flush <= flush_valid_2;
       op_drop_header <= cell_valid & ~header_ok_2;
       op_drop_map <= checked & (unmapped | disabled);
       op_drop_payload <= mapped & ~payload_ok;
@@ -177,9 +162,12 @@ module cft_header #(
     .gated_clock(op_clock)
   );
 
+  // The segment cut compares a cell's map fields with those of the cell ahead of it when both
+  // name one context. That compare is made here, a stage early, off the pointer loop.
   always @(posedge op_clock) begin
     op_destination <= map_data[15:0];
     op_template <= map_data[47:16];
+    op_same_fields <= map_data[47:0] == {op_template, op_destination};
     op_payload <= payload_2;
   end
 
