@@ -8,7 +8,9 @@ pipeline model follows the context pipeline of the Design chapter cycle by
 cycle, with the context macro and its forwarding, the row pool, the flush, the
 ready queue and the window reads of the egress against the staging writes.
 Both are small, at the sizes where requests first collide, and both cover every
-interleaving of their inputs at those sizes.
+interleaving of their inputs at those sizes. The reference model of the
+testbench checks the rules of the Interface chapter at the ports of the RTL,
+as described at the end of this chapter.
 
 ``make model`` builds each model with rumur (Debian package ``rumur``, version
 2025.02.02), compiles the generated C with ``cc -O2 -mcx16``, runs it with two
@@ -422,3 +424,173 @@ Measured with ``make model`` on the development machine, two threads each.
      - 123 s
 
 The whole target, with generation and compilation, took 3 minutes 38 seconds.
+
+Reference model and testbench
+-----------------------------
+
+The self-checking testbench (``tb/cft_tb.sv``) acts as the link layer, the east
+neighbor and the register master, and checks every new cell against the
+reference model (``model/cft_model.sv``). The model follows the Interface
+chapter cell by cell rather than cycle by cycle. An accepted cell appends its
+bytes to its context's stream, together with the destination and template of
+the map entry it was accepted under, its packet flags and its send cycle. A
+drop charged to a context adds a bad mark to the stream. When the last beat of
+a new cell is taken, the model takes the cell's length from the front of its
+context's stream and checks the payload, the header fields, the start, the bad
+flag, the sequence number, both codes and the order of closing.
+
+A full segment holds 236 bytes. A new cell with flag bit 1 set ends between two
+cells, and the ports do not show whether a flush or a cut closed it. The model
+takes it as cut when the context's next cell came under other fields and was
+sent before the new cell's beat 0, and as flushed when there is no such cell.
+A flushed segment must follow an expiry of the timer and close within the
+closing window. A cut segment closes when its cutting cell is accepted, so it
+must leave in that cell's place among the other closings. The cutting cell's
+own marks, for a start while a packet is open or a continuation while none is,
+fall in the next segment, which holds its first byte. When the timer also
+allows a flush ahead of the cutting cell, the bad flag decides wherever a cut
+would set it and a flush would not. Otherwise the cell counts as either, and
+``FLUSHES`` may count it or not.
+
+Every byte of a segment must have been accepted under the destination and
+template in the cell's header. A cell that may meet a map write, because it was
+sent after the request or still waited in the input buffer, may use either
+entry, and the segment that carries its bytes decides which one it used.
+
+The bench runs are listed in ``design.json`` and ``tb/bench.mk``. A run passes
+when its last line is ``BENCH PASS``. Each run starts from power-up, and
+``review`` runs its six parts one after another, each from its own power-up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - Stimulus and checks
+   * - ``workload``
+     - Ten phases of 2,000 cycles with random, full, short and mostly full
+       payloads over 40, 24 or 3 destinations, with flushing off. Every cycle
+       of the window must carry a cell.
+   * - ``adversarial``
+     - Full cells in fixed rotations over 8, 24, 2 and 1 contexts. Every cycle
+       must carry a cell.
+   * - ``latency``
+     - Twelve cells that each close a full segment with the egress idle. Beat 0
+       must leave within 13 cycles.
+   * - ``errors``
+     - Header, map and payload drops, disabled entries and entries that name
+       contexts 24 and 31, then a random mix with 12% errors and 5% packet
+       faults under backpressure.
+   * - ``backpressure``
+     - The pool filled in row order, ``out_ready`` held low or high 3% of the
+       time, and flushes against a full ready queue.
+   * - ``flush``
+     - Flushes of part segments and of a remainder, a cell swept across the
+       expiry and the closing window, the same against a cell that closes a
+       full segment, and writes to the lane word being read.
+   * - ``reset_core``
+     - Power-up with random flop and memory contents, core resets in
+       mid-traffic and across register accesses, and the credit return after
+       ``MAP_ENABLE``. Run with two seeds.
+   * - ``reset_register``
+     - Register resets during a map write, a read and an acknowledged access,
+       under full traffic.
+   * - ``slots``
+     - Map writes and reads under full traffic, with seeds 1 and 2. The cycles
+       without a cell must not exceed the map accesses. Each rewrite changes
+       the fields of the only entry of its context and cuts its segment. Cells
+       in the input buffer then meet writes that move them to another context.
+   * - ``registers``
+     - Reset values, masks, unused addresses, ``MAP_STAGE``, map read after
+       write, and counters read under traffic.
+   * - ``review``
+     - ``ready_toggle``, ``flush_stall``, ``lost_first``, ``map_retarget``,
+       ``short_packets`` and ``flush_rate``, described below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Part of ``review``
+     - Stimulus and checks
+   * - ``ready_toggle``
+     - A backlog of full segments drained with ``out_ready`` low in patterns on
+       every beat position. No beat is lost or repeated, and a beat leaves in
+       every cycle while ``out_ready`` is held high.
+   * - ``flush_stall``
+     - Five rounds of one cell per context, each flushed, with ``out_ready``
+       held low.
+   * - ``lost_first``
+     - The first cell of a packet lost to the HEC, the payload code and a
+       disabled entry, with and without bytes ahead of it.
+   * - ``map_retarget``
+     - An entry rewritten under an open segment of 100 bytes, followed by 162
+       bytes under the new entry, for a new destination, the same with the
+       packet open, a new template and unchanged fields. A change must cut
+       the segment under the old fields, with both segments bad when the
+       packet is open, and no byte accepted under the old entry may leave
+       under the new header. Unchanged fields must not cut. ``FLUSHES`` must
+       count the last flush alone. A segment flushed before the rewrite takes
+       effect, and one left by disabling the entry, must leave under the old
+       fields. Then sixteen rounds of random traffic with 1% drops and 1%
+       packet faults, in which the entries of four contexts are rewritten
+       with new fields and the traffic pauses, so that flushes meet cuts.
+   * - ``short_packets``
+     - One-cell packets of 40, 1, 13 and 54 bytes on one context in every
+       cycle, with the start field of each new cell checked.
+   * - ``flush_rate``
+     - Context 0 takes every free cycle with 54-byte cells. Each other context
+       gets one 20-byte cell a period of 2,139 cycles, spread over the period
+       or in consecutive cycles, with ``FLUSH_TIMEOUT`` at 2048. After a
+       period of warm-up, every cycle of a window of three periods (about 69
+       flushes) must carry a cell. The period is longer than the timeout and
+       the closing window, so each 20-byte cell must leave alone in a flushed
+       cell. Its beat 0 must leave within ``FLUSH_TIMEOUT`` + 64 + 13 cycles
+       of the cell's send, or directly after the last beat of the cell ahead
+       of it.
+
+Each check below was seen to fail on a scratch copy of the RTL with one known
+fault, built under ``build/bench``. The first two faults are the design as it
+was before flushes left the lookup slot and cuts were added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Fault
+     - Run
+     - Report
+   * - A flush takes the lookup slot
+     - ``flush_rate``
+     - accepted 6348 cells in 6417 cycles (0.9892) with 69 flushes
+   * - No cut on a map change
+     - ``slots``, ``review``
+     - sent under destination 0x0b0b and template 0xa0a0a0a0, but its payload
+       bytes 0 to 53 were accepted under destination 0x0a0a
+   * - Timer compare 100 cycles late
+     - ``flush``
+     - no flushed cell of context 3 within FLUSH_TIMEOUT 100 + 64 + 13 cycles
+       of its last cell
+   * - Timer compare 100 cycles late
+     - ``flush_rate``
+     - only 0 flushes in three periods
+   * - Cut segment not marked bad for an open packet
+     - ``review``
+     - bad flag 0, expected 1 (cut by legacy cell 7, packet open 1)
+   * - Next segment not marked bad after a cut inside a packet
+     - ``review``
+     - bad flag 0, expected 1 (flushed)
+   * - ``FLUSHES`` also counts cuts
+     - ``review``
+     - FLUSHES rose by 2, expected 1 for the last segment alone
+   * - A template change alone does not cut
+     - ``review``
+     - sent under destination 0x0a0a and template 0xc0c0c0c0, but its payload
+       bytes 0 to 53 were accepted under destination 0x0a0a and template
+       0xa0a0a0a0
+
+A flush that closes up to about 70 cycles late cannot be told from a timely
+one at the ports while the egress is busy, because the order of a flushed
+segment against segments closed within 64 cycles of it is free. ``flush`` checks
+the bound with the egress idle, and ``flush_rate`` checks that each flush
+closes before the context's next cell.

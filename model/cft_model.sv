@@ -39,6 +39,14 @@ package cft_model_pkg;
     FATE_PAYLOAD
   } fate_t;
 
+  // how a new cell's segment was closed, as far as the ports show it
+  typedef enum int {
+    CLOSE_FULL,
+    CLOSE_FLUSH,
+    CLOSE_CUT,
+    CLOSE_FLUSH_OR_CUT
+  } close_t;
+
   typedef enum int {
     CARRY_NONE,
     CARRY_MUST,
@@ -212,8 +220,10 @@ package cft_model_pkg;
     bit [7:0] payload[PAYLOAD_BYTES];
     bit [15:0] destination;
     bit [31:0] template_word;
+    // fields of a same-context entry that a map write may have put in place
     bit [15:0] other_destinations[$];
     bit [31:0] other_templates[$];
+    bit fields_fixed;
     map_choice choice;
     longint index;
     longint cycle;
@@ -236,17 +246,82 @@ package cft_model_pkg;
       length = 0;
       destination = 0;
       template_word = 0;
+      fields_fixed = 0;
       index = 0;
       cycle = 0;
     endfunction
 
+    function bit may_use(bit [15:0] new_destination, bit [31:0] new_template);
+      if (destination == new_destination && template_word == new_template) begin
+        return 1;
+      end
+      if (fields_fixed) begin
+        return 0;
+      end
+      foreach (other_destinations[position]) begin
+        if (other_destinations[position] == new_destination && other_templates[position] == new_template) begin
+          return 1;
+        end
+      end
+      return 0;
+    endfunction
+
+    function bit may_differ(bit [15:0] new_destination, bit [31:0] new_template);
+      if (destination != new_destination || template_word != new_template) begin
+        return 1;
+      end
+      return !fields_fixed && other_destinations.size() > 0;
+    endfunction
+
+    // A cell that cut a segment used fields other than that segment's.
+    // Returns 1 when that rules out the entry recorded first.
+    function bit exclude_fields(bit [15:0] old_destination, bit [31:0] old_template);
+      bit [15:0] destinations[$];
+      bit [31:0] templates[$];
+      bit moved;
+      moved = (destination == old_destination && template_word == old_template);
+      if (destination != old_destination || template_word != old_template) begin
+        destinations.push_back(destination);
+        templates.push_back(template_word);
+      end
+      foreach (other_destinations[position]) begin
+        if (other_destinations[position] != old_destination || other_templates[position] != old_template) begin
+          destinations.push_back(other_destinations[position]);
+          templates.push_back(other_templates[position]);
+        end
+      end
+      destination = destinations.pop_front();
+      template_word = templates.pop_front();
+      other_destinations = destinations;
+      other_templates = templates;
+      fields_fixed = (destinations.size() == 0);
+      return moved;
+    endfunction
+
+    // The segment that carries the cell's bytes decides which entry it used.
+    // Returns 1 when the cell took the fields of the new entry.
+    function bit fix_fields(bit [15:0] new_destination, bit [31:0] new_template);
+      bit changed;
+      changed = (destination != new_destination || template_word != new_template);
+      destination = new_destination;
+      template_word = new_template;
+      fields_fixed = 1;
+      return changed;
+    endfunction
+
     function bit undecided();
-      return choice != null && choice.state < 0;
+      if (choice == null) begin
+        return 0;
+      end
+      return choice.state < 0;
     endfunction
 
     // an item whose cell went to another entry's context
     function bit absent();
-      return choice != null && choice.state >= 0 && choice.items[choice.state] != this;
+      if (choice == null || choice.state < 0) begin
+        return 0;
+      end
+      return choice.items[choice.state] != this;
     endfunction
 
     function void decide();
@@ -259,7 +334,7 @@ package cft_model_pkg;
   endclass
 
   // Segments are matched lazily: the bytes of each context wait here until the
-  // new cell that carries them is seen, because a flush cut is only known then.
+  // new cell that carries them is seen, because where a flush closed is only known then.
   class context_stream;
     stream_item items[$];
     int head_used;
@@ -319,10 +394,14 @@ package cft_model_pkg;
     int unsigned dropped_payload;
     int unsigned cells_sent;
     int unsigned flushes;
+    // closings since the core reset that were a flush or a cut, so FLUSHES may count them
+    int unsigned flushes_or_cuts;
 
     int unsigned accepted_total;
     int unsigned full_cells;
     int unsigned flushed_cells;
+    int unsigned cut_cells;
+    int unsigned either_cells;
     int unsigned bad_cells;
     int unsigned started_cells;
 
@@ -333,6 +412,7 @@ package cft_model_pkg;
 
     longint last_closing_cycle;
     longint last_closing_index;
+    close_t last_close;
 
     // Largest difference in input buffer wait between two cells that the
     // bench can vouch for, or -1 when backpressure leaves it unbounded.
@@ -351,8 +431,8 @@ package cft_model_pkg;
     int met_cells;
     int kept_cells;
     int moved_cells;
-    int met_closings;
-    int new_headers;
+    int old_field_cells;
+    int new_field_cells;
 
     function new();
       for (int index = 0; index < 256; index++) begin
@@ -365,6 +445,8 @@ package cft_model_pkg;
       accepted_total = 0;
       full_cells = 0;
       flushed_cells = 0;
+      cut_cells = 0;
+      either_cells = 0;
       bad_cells = 0;
       started_cells = 0;
       cell_index = 0;
@@ -373,8 +455,9 @@ package cft_model_pkg;
       met_cells = 0;
       kept_cells = 0;
       moved_cells = 0;
-      met_closings = 0;
-      new_headers = 0;
+      old_field_cells = 0;
+      new_field_cells = 0;
+      last_close = CLOSE_FULL;
       core_reset(0);
     endfunction
 
@@ -388,6 +471,7 @@ package cft_model_pkg;
       dropped_payload = 0;
       cells_sent = 0;
       flushes = 0;
+      flushes_or_cuts = 0;
       last_full_closing = -1;
       unresolved_bytes = 0;
       set_timeout(cycle, FLUSH_TIMEOUT_RESET);
@@ -539,8 +623,9 @@ package cft_model_pkg;
     endfunction
 
     // Lets an accepted cell use another map entry instead. An entry of the
-    // same context changes only the header of a segment that the cell
-    // closes. An entry of another context moves the cell's bytes, so it is
+    // same context gives the cell other fields, which decide whether it cuts
+    // the open segment and which header carries its bytes. An entry of
+    // another context moves the cell's bytes, so it is
     // allowed only for a one-cell packet between closed packets, which leaves
     // every packet flag the same whichever entry the cell used.
     function string add_alternative(stream_item item, bit [63:0] entry);
@@ -551,7 +636,7 @@ package cft_model_pkg;
       int position;
       bit open_then;
 
-      if (item.delivered || (item.choice == null && streams[item.context_number].items.size() > 0
+      if (item.delivered || item.fields_fixed || (item.choice == null && streams[item.context_number].items.size() > 0
                              && streams[item.context_number].items[0] == item && streams[item.context_number].head_used > 0)) begin
         return "";
       end
@@ -634,8 +719,8 @@ package cft_model_pkg;
       int got;
       int expected_start;
       bit inside_bad;
-      bit [15:0] expected_destination;
-      bit [31:0] expected_template;
+      bit [15:0] header_destination;
+      bit [31:0] header_template;
       longint closing_index;
       longint closing_cycle;
       bit [7:0] expected_payload[SEGMENT_BYTES];
@@ -643,6 +728,14 @@ package cft_model_pkg;
       string where;
       longint segment_cycles[$];
       stream_item closing_item;
+      stream_item cutting_item;
+      string flush_verdict;
+      close_t close;
+      bit cut_bad;
+      bit cut_fits;
+      bit flush_fits;
+      carry_t flush_carry;
+      carry_t cut_carry;
 
       length = new_cell[8];
       start = new_cell[9];
@@ -650,6 +743,8 @@ package cft_model_pkg;
       flushed = new_cell[10][1];
       number = new_cell[11][4:0];
       sequence_number = {new_cell[6], new_cell[7]};
+      header_destination = {new_cell[0], new_cell[1]};
+      header_template = {new_cell[2], new_cell[3], new_cell[4], new_cell[5]};
       where = $sformatf("new cell of context %0d sequence %0d", number, sequence_number);
 
       // format
@@ -685,7 +780,7 @@ package cft_model_pkg;
         return $sformatf("%s: not flushed but length %0d, a full segment holds 236 bytes", where, length);
       end
       if (flushed && length == SEGMENT_BYTES) begin
-        return $sformatf("%s: flushed with 236 bytes, a segment that reaches 236 bytes closes full", where);
+        return $sformatf("%s: flushed or cut with 236 bytes, a segment that reaches 236 bytes closes full", where);
       end
 
       stream = streams[number];
@@ -701,8 +796,6 @@ package cft_model_pkg;
       got = 0;
       expected_start = 255;
       inside_bad = (stream.carry == CARRY_MUST);
-      expected_destination = 0;
-      expected_template = 0;
       closing_index = -1;
       closing_cycle = 0;
       closing_item = null;
@@ -773,13 +866,27 @@ package cft_model_pkg;
         if (take > target - got) begin
           take = target - got;
         end
+
+        // every byte of a segment was accepted under the fields in its header
+        if (!item.may_use(header_destination, header_template)) begin
+          return $sformatf("%s: sent under destination 0x%04h and template 0x%08h, but its payload bytes %0d to %0d were accepted under destination 0x%04h and template 0x%08h%s",
+                           where, header_destination, header_template, got, got + take - 1, item.destination, item.template_word, alternatives_of(item));
+        end
+        if (!item.fields_fixed && item.other_destinations.size() > 0) begin
+          if (item.fix_fields(header_destination, header_template)) begin
+            new_field_cells++;
+          end else begin
+            old_field_cells++;
+          end
+        end else begin
+          void'(item.fix_fields(header_destination, header_template));
+        end
+
         for (int index = 0; index < take; index++) begin
           expected_payload[got + index] = item.payload[stream.head_used + index];
         end
         got += take;
         stream.head_used += take;
-        expected_destination = item.destination;
-        expected_template = item.template_word;
         closing_item = item;
         closing_index = item.index;
         closing_cycle = item.cycle;
@@ -793,7 +900,7 @@ package cft_model_pkg;
           void'(stream.items.pop_front());
           stream.head_used = 0;
         end else if (flushed) begin
-          return $sformatf("%s: flushed length %0d ends inside a legacy cell (%0d of its %0d bytes); a flush closes only between cells", where, length, stream.head_used, item.length);
+          return $sformatf("%s: flushed or cut length %0d ends inside a legacy cell (%0d of its %0d bytes); a flush or a cut closes only between cells", where, length, stream.head_used, item.length);
         end
       end
       stream.pending_bytes -= length;
@@ -805,81 +912,110 @@ package cft_model_pkg;
                            cycle_list(segment_cycles), locate(new_cell, 16 + index, length - index));
         end
       end
-      // destination and template from one of the entries that the closing cell may have used
-      if (closing_item.other_destinations.size() > 0) begin
-        met_closings++;
-      end
-      foreach (closing_item.other_destinations[position]) begin
-        if ({new_cell[0], new_cell[1]} == closing_item.other_destinations[position]
-            && {new_cell[2], new_cell[3], new_cell[4], new_cell[5]} == closing_item.other_templates[position]) begin
-          expected_destination = closing_item.other_destinations[position];
-          expected_template = closing_item.other_templates[position];
-          new_headers++;
-        end
-      end
-      if ({new_cell[0], new_cell[1]} != expected_destination) begin
-        return $sformatf("%s: new destination 0x%02h%02h, expected 0x%04h%s", where, new_cell[0], new_cell[1], expected_destination, alternatives_of(closing_item));
-      end
-      if ({new_cell[2], new_cell[3], new_cell[4], new_cell[5]} != expected_template) begin
-        return $sformatf("%s: template 0x%02h%02h%02h%02h, expected 0x%08h%s", where, new_cell[2], new_cell[3], new_cell[4], new_cell[5], expected_template, alternatives_of(closing_item));
-      end
       if (start != expected_start) begin
         return $sformatf("%s: start %0d, expected %0d", where, start, expected_start);
       end
 
-      // bad flag, with the drop events between a flush cut and the next cell undecided
-      if (inside_bad && !bad) begin
-        return $sformatf("%s: bad flag 0, expected 1", where);
-      end
-      if (!inside_bad && bad && stream.carry != CARRY_MAY) begin
-        trailing_marks = 0;
-        if (flushed) begin
-          trailing_marks = marks_ahead(stream);
+      // A short segment was flushed or cut. It was cut when the next cell came
+      // under other fields, unless a flush had closed it before that cell.
+      close = CLOSE_FULL;
+      cutting_item = null;
+      trailing_marks = 0;
+      if (flushed) begin
+        cutting_item = cutting_cell(stream, header_destination, header_template, cycle);
+        flush_verdict = check_flush_timing(stream, cycle);
+        if (cutting_item == null && flush_verdict != "") begin
+          return $sformatf("%s: %s", where, flush_verdict);
         end
-        if (trailing_marks == 0) begin
+        if (cutting_item == null) begin
+          close = CLOSE_FLUSH;
+        end else if (flush_verdict != "") begin
+          close = CLOSE_CUT;
+        end else begin
+          close = CLOSE_FLUSH_OR_CUT;
+        end
+        trailing_marks = marks_ahead(stream);
+      end
+
+      // bad flag, with the drop events between a flush and the next cell undecided
+      if (close == CLOSE_FULL) begin
+        if (inside_bad && !bad) begin
+          return $sformatf("%s: bad flag 0, expected 1", where);
+        end
+        if (!inside_bad && bad && stream.carry != CARRY_MAY) begin
           return $sformatf("%s: bad flag 1, expected 0", where);
         end
-      end
-      if (flushed) begin
-        bit carried_may;
-        carried_may = (stream.carry == CARRY_MAY) && !inside_bad;
-        trailing_marks = 0;
-        while (stream.items.size() > 0 && (!stream.items[0].is_cell || stream.items[0].absent())) begin
-          if (!stream.items[0].is_cell) begin
-            trailing_marks++;
+      end else begin
+        // A cut marks both segments bad while a packet is open, and drop events before the cutting cell fall inside the cut segment.
+        cut_bad = inside_bad || trailing_marks > 0 || (cutting_item != null && cutting_item.open_before);
+        cut_fits = (close != CLOSE_FLUSH) && (cut_bad ? bad : (!bad || stream.carry == CARRY_MAY));
+        flush_fits = (close != CLOSE_CUT) && (inside_bad ? bad : (!bad || stream.carry == CARRY_MAY || trailing_marks > 0));
+        if (!cut_fits && !flush_fits) begin
+          return $sformatf("%s: bad flag %0d, expected %0d (%s)", where, bad, !bad,
+                           (close == CLOSE_CUT) ? $sformatf("cut by legacy cell %0d, packet open %0d", cutting_item.index, cutting_item.open_before) : "flushed");
+        end
+        if (!cut_fits) begin
+          close = CLOSE_FLUSH;
+        end else if (!flush_fits) begin
+          close = CLOSE_CUT;
+        end
+
+        flush_carry = CARRY_NONE;
+        if (trailing_marks > 0) begin
+          if (!bad) begin
+            flush_carry = CARRY_MUST;
+          end else if (inside_bad || (stream.carry == CARRY_MAY && !inside_bad) || trailing_marks > 1) begin
+            flush_carry = CARRY_MAY;
           end
+        end
+        cut_carry = (cutting_item != null && cutting_item.open_before) ? CARRY_MUST : CARRY_NONE;
+        while (stream.items.size() > 0 && (!stream.items[0].is_cell || stream.items[0].absent())) begin
           void'(stream.items.pop_front());
         end
-        if (trailing_marks == 0) begin
-          stream.carry = CARRY_NONE;
-        end else if (!bad) begin
-          stream.carry = CARRY_MUST;
-        end else if (inside_bad || carried_may || trailing_marks > 1) begin
-          stream.carry = CARRY_MAY;
-        end else begin
-          stream.carry = CARRY_NONE;
+        case (close)
+          CLOSE_FLUSH: stream.carry = flush_carry;
+          CLOSE_CUT: stream.carry = cut_carry;
+          default: stream.carry = (flush_carry == cut_carry) ? cut_carry : CARRY_MAY;
+        endcase
+        if (close == CLOSE_CUT && !cutting_item.fields_fixed && cutting_item.other_destinations.size() > 0) begin
+          if (cutting_item.exclude_fields(header_destination, header_template)) begin
+            new_field_cells += cutting_item.fields_fixed;
+          end else begin
+            old_field_cells += cutting_item.fields_fixed;
+          end
         end
-      end else begin
+      end
+      if (close == CLOSE_FULL) begin
         stream.carry = CARRY_NONE;
       end
 
-      // order and timing of closures
-      if (!flushed) begin
-        if (closing_index <= last_full_closing) begin
-          return $sformatf("%s: full segment closed by legacy cell %0d leaves after a full segment closed by later cell %0d", where, closing_index, last_full_closing);
+      // order of closures; a flushed segment may pass or trail others
+      case (close)
+        CLOSE_FULL: begin
+          if (closing_index <= last_full_closing) begin
+            return $sformatf("%s: full segment closed by legacy cell %0d leaves after a segment closed by later cell %0d", where, closing_index, last_full_closing);
+          end
+          last_full_closing = closing_index;
+          full_cells++;
         end
-        last_full_closing = closing_index;
-        full_cells++;
-      end else begin
-        string message;
-        message = check_flush_timing(stream, cycle);
-        if (message != "") begin
-          return $sformatf("%s: %s", where, message);
+        CLOSE_CUT: begin
+          if (cutting_item.index <= last_full_closing) begin
+            return $sformatf("%s: segment cut by legacy cell %0d leaves after a segment closed by later cell %0d", where, cutting_item.index, last_full_closing);
+          end
+          last_full_closing = cutting_item.index;
+          cut_cells++;
         end
-        stream.since_flush.delete();
-        flushed_cells++;
-        flushes++;
-      end
+        CLOSE_FLUSH: begin
+          stream.since_flush.delete();
+          flushed_cells++;
+          flushes++;
+        end
+        default: begin
+          either_cells++;
+          flushes_or_cuts++;
+        end
+      endcase
+      last_close = close;
 
       if (bad) begin
         bad_cells++;
@@ -892,6 +1028,29 @@ package cft_model_pkg;
       stream.sequence_number++;
       cells_sent++;
       return "";
+    endfunction
+
+    // The first cell after a segment's end that may carry other fields, and
+    // so may have cut it, if it was sent before the segment's beat 0. A cell
+    // that may have gone to another context does not end the search.
+    function stream_item cutting_cell(context_stream stream, bit [15:0] destination, bit [31:0] template_word, longint cycle);
+      foreach (stream.items[position]) begin
+        stream_item item;
+        item = stream.items[position];
+        if (!item.is_cell || item.absent()) begin
+          continue;
+        end
+        if (item.cycle >= cycle) begin
+          return null;
+        end
+        if (item.may_differ(destination, template_word)) begin
+          return item;
+        end
+        if (!item.undecided()) begin
+          return null;
+        end
+      end
+      return null;
     endfunction
 
     // A flush needs an expiry of its context's timer: a cell accepted after
@@ -1000,7 +1159,7 @@ package cft_model_pkg;
         text = {text, $sformatf(" or 0x%04h with template 0x%08h", item.other_destinations[position], item.other_templates[position])};
       end
       if (text != "") begin
-        text = {text, " (closing cell met a map write)"};
+        text = {text, " (the cell met a map write)"};
       end
       return text;
     endfunction

@@ -176,7 +176,6 @@ module cft_tb;
   bit first_seen;
   longint cells_checked;
   longint beat0_taken;
-  longint flushed_beat0_taken;
   longint out_idle_cycles;
 
   // new cells kept for directed checks
@@ -202,6 +201,10 @@ module cft_tb;
   int flush_watch_timeout;
   int flush_watch_hits;
   int flush_length[CONTEXTS];
+  bit flush_watch_sends;
+  int sparse_length;
+  int flush_delay_worst;
+  longint last_beat_present;
 
   // flush sweeps: new cells taken, and each sweep's gap and outcome
   taken_t taken[$];
@@ -337,7 +340,6 @@ module cft_tb;
         hold_pending = 0;
         first_seen = 0;
         beat0_taken = 0;
-        flushed_beat0_taken = 0;
         for (int number = 0; number < CONTEXTS; number++) begin
           packet_left[number] = 0;
           flush_watch[number] = -1;
@@ -434,6 +436,10 @@ module cft_tb;
     fates[int'(fate)]++;
     if (message != "") begin
       fail(message);
+    end
+    if (flush_watch_sends && fate == FATE_ACCEPTED) begin
+      flush_watch[model.last_item.context_number] = cycle;
+      flush_watch_timed[model.last_item.context_number] = 1;
     end
     outstanding_items.push_back(model.last_item);
     outstanding_destinations.push_back(int'(data[7:0]));
@@ -652,9 +658,6 @@ module cft_tb;
     end
     if (beat_count == 0) begin
       beat0_taken++;
-      if (data[8*10 + 1]) begin
-        flushed_beat0_taken++;
-      end
     end
     beat_count++;
     if (beat_count == 4) begin
@@ -696,6 +699,7 @@ module cft_tb;
     int number;
     bit flushed;
     longint closing_cycle;
+    longint limit;
 
     number = assembled[11][4:0];
     flushed = assembled[10][1];
@@ -704,6 +708,10 @@ module cft_tb;
       fail(message);
     end
     cells_checked++;
+    if (sparse_length > 0 && number != 0) begin
+      require(model.last_close == CLOSE_FLUSH && assembled[8] == sparse_length,
+              $sformatf("new cell of context %0d holds %0d bytes (flushed or cut %0d), expected its one cell of %0d bytes flushed alone", number, assembled[8], assembled[10][1], sparse_length));
+    end
     if (keep_cells) begin
       kept.push_back(assembled);
     end
@@ -724,25 +732,40 @@ module cft_tb;
     end
 
     // a flushed segment may trail other contexts' segments only by the closing window
-    if (!flushed) begin
+    if (model.last_close == CLOSE_FULL) begin
       for (int other = 0; other < CONTEXTS; other++) begin
         if (flush_watch[other] >= 0 && closing_cycle > flush_watch[other] + flush_watch_timeout + 2 * FLUSH_WINDOW + ACCEPT_SLACK) begin
           fail($sformatf("flush of context %0d overdue: its last cell was sent in cycle %0d (FLUSH_TIMEOUT %0d), and a full segment closed by a cell sent in cycle %0d left before it",
                          other, flush_watch[other], flush_watch_timeout, closing_cycle));
         end
       end
-    end else if (flush_watch[number] >= 0) begin
-      if (flush_watch_timed[number] && present - flush_watch[number] > flush_watch_timeout + FLUSH_WINDOW + FLUSH_EXIT_LIMIT) begin
-        fail($sformatf("flushed cell of context %0d on out_data %0d cycles after its last cell, above FLUSH_TIMEOUT %0d + %0d + %0d",
-                       number, present - flush_watch[number], flush_watch_timeout, FLUSH_WINDOW, FLUSH_EXIT_LIMIT));
+    end else if (model.last_close != CLOSE_CUT && flush_watch[number] >= 0) begin
+      // A flushed cell queued behind other cells follows the last beat of the cell ahead.
+      limit = flush_watch[number] + flush_watch_timeout + FLUSH_WINDOW + FLUSH_EXIT_LIMIT;
+      if (last_beat_present + 1 > limit) begin
+        limit = last_beat_present + 1;
+      end
+      if (flush_watch_timed[number]) begin
+        if (present - flush_watch[number] - flush_watch_timeout > flush_delay_worst) begin
+          flush_delay_worst = int'(present - flush_watch[number] - flush_watch_timeout);
+        end
+        if (present > limit) begin
+          fail($sformatf("flushed cell of context %0d on out_data %0d cycles after its last cell, above FLUSH_TIMEOUT %0d + %0d + %0d, and %0d cycles after the last beat ahead of it",
+                         number, present - flush_watch[number], flush_watch_timeout, FLUSH_WINDOW, FLUSH_EXIT_LIMIT, present - last_beat_present));
+        end
       end
       flush_length[number] = assembled[8];
       flush_watch[number] = -1;
       flush_watch_hits++;
     end
+    last_beat_present = cycle - 1;
   endtask
 
+  // only while the egress has been free for a few cycles, since a flushed cell may wait behind others
   task automatic check_flush_watch();
+    if (first_seen || cycle - 1 <= last_beat_present + 4) begin
+      return;
+    end
     for (int number = 0; number < CONTEXTS; number++) begin
       if (flush_watch[number] >= 0 && flush_watch_timed[number] && cycle - flush_watch[number] > flush_watch_timeout + FLUSH_WINDOW + FLUSH_EXIT_LIMIT + 4) begin
         fail($sformatf("no flushed cell of context %0d within FLUSH_TIMEOUT %0d + %0d + %0d cycles of its last cell (cycle %0d)",
@@ -759,7 +782,7 @@ module cft_tb;
     history[COUNT_MAP][slot] = model.dropped_map;
     history[COUNT_PAYLOAD][slot] = model.dropped_payload;
     history[COUNT_SENT][slot] = int'(beat0_taken);
-    history[COUNT_FLUSHES][slot] = int'(flushed_beat0_taken);
+    history[COUNT_FLUSHES][slot] = model.flushes;
   endtask
 
   // register port
@@ -893,7 +916,7 @@ module cft_tb;
       check_counter("DROP_PAYLOAD", COUNT_PAYLOAD, COUNT_LAG, value);
       known = 0;
     end else if (address == ADDR_FLUSHES) begin
-      // a flush closes before its cell leaves, so only the lower bound is visible
+      // A flush closes before its cell leaves, so only the lower bound is visible. Cut segments are not counted.
       if (value < history_at(COUNT_FLUSHES, reg_req_cycle - 2) && reg_req_cycle - 2 >= core_release_cycle) begin
         fail($sformatf("FLUSHES read %0d, below the %0d flushed cells already taken", value, history_at(COUNT_FLUSHES, reg_req_cycle - 2)));
       end
@@ -1189,8 +1212,11 @@ module cft_tb;
     end
   endtask
 
+  // Entries that share a context carry the same fields, since a change between them cuts a segment.
   function automatic bit [63:0] standard_entry(int destination);
-    return make_entry(1, 1, destination % CONTEXTS, 16'hA000 + 16'(destination * 37), $urandom());
+    int number;
+    number = destination % CONTEXTS;
+    return make_entry(1, 1, number, 16'hA000 + 16'(number * 37), 32'h5C00_0000 ^ (32'(number) * 32'h0101_0F3B));
   endfunction
 
   task automatic load_map(int count);
@@ -1279,18 +1305,30 @@ module cft_tb;
     reg_read_word(ADDR_DROP_MAP, value);
     reg_read_word(ADDR_DROP_PAYLOAD, value);
     reg_read_word(ADDR_FLUSHES, value);
-    require(value == model.flushes, $sformatf("FLUSHES %0d, %0d flushed cells taken", value, model.flushes));
+    require(flushes_match(value), $sformatf("FLUSHES %0d, %0d flushed cells taken%s", value, model.flushes, either_text()));
     reg_read_word(ADDR_STATUS, value);
     require(value[0] == 1, "STATUS READY clear when idle");
     require(value[24:16] == 9'(STAGING_ROWS - CONTEXTS), $sformatf("STATUS free rows %0d when idle, expected %0d", value[24:16], STAGING_ROWS - CONTEXTS));
   endtask
 
+  // FLUSHES counts flushed segments and no cut ones; a segment that either closed may count
+  function automatic bit flushes_match(bit [31:0] value);
+    return value >= model.flushes && value <= model.flushes + model.flushes_or_cuts;
+  endfunction
+
+  function automatic string either_text();
+    if (model.flushes_or_cuts == 0) begin
+      return "";
+    end
+    return $sformatf(" and %0d flushed or cut", model.flushes_or_cuts);
+  endfunction
+
   task automatic finish_run(longint minimum_cells);
     require(cells_checked >= minimum_cells, $sformatf("only %0d new cells checked, the run needs %0d", cells_checked, minimum_cells));
     require(reg_reads_checked > 0, "no register read checked");
-    $display("summary: %0d legacy cells sent (%0d accepted, %0d header, %0d unmapped, %0d disabled, %0d payload drops), %0d new cells checked (%0d full, %0d flushed, %0d bad, %0d with a start), %0d register accesses, worst reg_ack %0d clk_reg cycles",
+    $display("summary: %0d legacy cells sent (%0d accepted, %0d header, %0d unmapped, %0d disabled, %0d payload drops), %0d new cells checked (%0d full, %0d flushed, %0d cut, %0d flushed or cut, %0d bad, %0d with a start), %0d register accesses, worst reg_ack %0d clk_reg cycles",
              cells_sent_total, fates[FATE_ACCEPTED], fates[FATE_HEADER], fates[FATE_UNMAPPED], fates[FATE_DISABLED], fates[FATE_PAYLOAD],
-             cells_checked, model.full_cells, model.flushed_cells, model.bad_cells, model.started_cells, reg_accesses, reg_ack_worst);
+             cells_checked, model.full_cells, model.flushed_cells, model.cut_cells, model.either_cells, model.bad_cells, model.started_cells, reg_accesses, reg_ack_worst);
     finished = 1;
   endtask
 
@@ -1725,7 +1763,7 @@ module cft_tb;
     require(model.cells_sent - cells_before == model.flushes - flushes_before, "flush against a full queue: a full segment closed");
     wait_cycles(20);
     reg_read_word(ADDR_FLUSHES, value);
-    require(value == model.flushes, $sformatf("flush against a full queue: FLUSHES %0d, %0d flushed cells taken", value, model.flushes));
+    require(flushes_match(value), $sformatf("flush against a full queue: FLUSHES %0d, %0d flushed cells taken%s", value, model.flushes, either_text()));
     $display("flush against a full queue: %0d flushed cells taken, FLUSHES %0d", model.flushes - flushes_before, value);
   endtask
 
@@ -2423,7 +2461,7 @@ module cft_tb;
     for (int round = 0; round < 6; round++) begin
       int index;
       index = 100 + round;
-      old_entry = make_entry(1, 1, round, 16'(round), 32'(round));
+      old_entry = standard_entry(round);
       new_entry = make_entry(1, 0, round + 8, 16'(round + 100), 32'(round + 100));
       map_write(index, old_entry);
       reg_write_word(ADDR_MAP + 12'(2 * index), new_entry[31:0]);
@@ -2470,6 +2508,7 @@ module cft_tb;
     real rate;
     int accesses_before;
     int flushes_before;
+    int cuts_before;
     int lost;
     int quiet;
     cycle_budget = 80000;
@@ -2495,16 +2534,16 @@ module cft_tb;
 
     accesses_before = map_accesses;
     flushes_before = model.flushes;
+    cuts_before = model.cut_cells + model.either_cells;
     open_window();
+    // Same context, new destination and template, under traffic. The
+    // entries rewritten are the only ones of their contexts, so each
+    // rewrite cuts one segment.
     for (int round = 0; round < 16; round++) begin
       int destination;
       bit [63:0] entry;
       bit [63:0] read_back;
-      destination = $urandom_range(0, 39);
-      if (destination % CONTEXTS == quiet) begin
-        destination = 0;
-      end
-      // same context, new destination and template, under traffic
+      destination = $urandom_range(40 - CONTEXTS, quiet - 1);
       entry = make_entry(1, 1, destination % CONTEXTS, 16'($urandom()), $urandom());
       map_write(destination, entry);
       map_read(destination, read_back);
@@ -2520,14 +2559,17 @@ module cft_tb;
     wait_cycles(600);
     close_window(rate);
     lost = int'(window_cycles - window_sent);
-    $display("slots: %0d cells in %0d cycles with %0d map accesses and %0d flushes", window_sent, window_cycles, map_accesses - accesses_before, model.flushes - flushes_before);
-    require(lost <= (map_accesses - accesses_before) + (model.flushes - flushes_before),
-            $sformatf("%0d cycles lost to %0d map accesses and %0d flushes, each may take one", lost, map_accesses - accesses_before, model.flushes - flushes_before));
+    $display("slots: %0d cells in %0d cycles with %0d map accesses, %0d flushes and %0d cuts", window_sent, window_cycles, map_accesses - accesses_before,
+             model.flushes - flushes_before, model.cut_cells + model.either_cells - cuts_before);
+    require(lost <= map_accesses - accesses_before, $sformatf("%0d cycles lost to %0d map accesses, each may take one, and %0d flushes, which take none",
+                                                             lost, map_accesses - accesses_before, model.flushes - flushes_before));
+    require(model.cut_cells + model.either_cells - cuts_before >= 8, $sformatf("only %0d segments cut by the map writes under traffic", model.cut_cells + model.either_cells - cuts_before));
     require(flush_watch_hits >= 3, "too few flushes under full traffic");
 
     // Cells waiting in the input buffer may use the old or the new entry,
     // which sends them to another context. Each is a one-cell packet between
-    // closed packets, so that only its bytes show which entry it used.
+    // closed packets, so that only its bytes show which entry it used. The
+    // new entry carries its context's fields, so that no segment is cut.
     model.wait_spread = -1;
     traffic_on = 0;
     wait_sent();
@@ -2545,15 +2587,15 @@ module cft_tb;
     wait_cycles(1200);
     require(credits == 0, "ingress not stalled");
     for (int destination = 0; destination < 3; destination++) begin
-      map_write(destination, make_entry(1, 1, (destination + 3) % CONTEXTS, 16'($urandom()), $urandom()));
+      map_write(destination, standard_entry(destination + 3));
     end
     single_packets = 0;
     use_destinations(0, 40);
     ready_mode = READY_ALWAYS;
     wait_cycles(2000);
     drain_all();
-    $display("slots: %0d cells met a map write, %0d kept the old context, %0d moved to the new one, %0d closed a segment, %0d with the new header",
-             model.met_cells, model.kept_cells, model.moved_cells, model.met_closings, model.new_headers);
+    $display("slots: %0d cells met a map write, %0d kept the old context, %0d moved to the new one, %0d kept the old fields, %0d took the new ones",
+             model.met_cells, model.kept_cells, model.moved_cells, model.old_field_cells, model.new_field_cells);
     require(model.kept_cells + model.moved_cells >= IN_CREDITS, $sformatf("only %0d cells in the input buffer met a map write that moves them", model.kept_cells + model.moved_cells));
     finish_run(400);
   endtask
@@ -2834,73 +2876,137 @@ module cft_tb;
     finish_run(8);
   endtask
 
-  // Entry 7 names context 3. Bytes accepted under its first contents are
-  // closed into a new cell after the entry is rewritten or disabled.
+  // Entry 3 is the only entry of context 3, which is idle at the start. Two
+  // cells with 100 bytes in all are accepted under the first contents, then
+  // three with 162 bytes under the second, with the packet open across the
+  // rewrite or not. FLUSH_TIMEOUT is 0 until they are sent, so a short
+  // segment can only be a cut.
+  task automatic retarget_case(string name, bit [63:0] first, bit [63:0] second, bit open_packet, output int under_replaced);
+    bit [31:0] flushes_before;
+    bit [31:0] flushes_after;
+    bit cut;
+    int offset;
+    cut = (first[47:0] != second[47:0]);
+    set_flush_timeout(0);
+    map_write(3, first);
+    reg_read_word(ADDR_FLUSHES, flushes_before);
+    kept.delete();
+    keep_cells = 1;
+    send_cell(3, 1, 0, PAYLOAD_BYTES);
+    send_cell(3, 0, !open_packet, 100 - PAYLOAD_BYTES);
+    wait_sent();
+    wait_credits(IN_CREDITS, 100);
+    map_write(3, second);
+    for (int index = 0; index < 3; index++) begin
+      send_cell(3, index == 0 && !open_packet, index == 2, PAYLOAD_BYTES);
+    end
+    wait_sent();
+    wait_quiet(20);
+    set_flush_timeout(100);
+    wait_context_idle(3);
+    keep_cells = 0;
+    reg_read_word(ADDR_FLUSHES, flushes_after);
+
+    // bytes accepted under the first entry that left under other fields
+    under_replaced = 0;
+    offset = 0;
+    foreach (kept[index]) begin
+      for (int position = 0; position < int'(kept[index][8]); position++) begin
+        if (offset + position < 100 && {kept[index][0], kept[index][1], kept[index][2], kept[index][3], kept[index][4], kept[index][5]} != {first[15:0], first[47:16]}) begin
+          under_replaced++;
+        end
+      end
+      offset += int'(kept[index][8]);
+    end
+    require(under_replaced == 0, $sformatf("%s: %0d of the 100 bytes accepted under the first entry left under the second entry's header", name, under_replaced));
+    require(kept.size() == 2, $sformatf("%s: %0d new cells of context 3, expected 2", name, kept.size()));
+    foreach (kept[index]) begin
+      require(kept[index][11][4:0] == 3, $sformatf("%s: new cell %0d is of context %0d", name, index, kept[index][11][4:0]));
+    end
+    if (cut) begin
+      require(kept[0][10][1] && kept[0][8] == 100, $sformatf("%s: first new cell flushed or cut %0d with %0d bytes, expected a cut segment of 100", name, kept[0][10][1], kept[0][8]));
+      require({kept[0][0], kept[0][1]} == first[15:0] && {kept[0][2], kept[0][3], kept[0][4], kept[0][5]} == first[47:16],
+              $sformatf("%s: cut segment sent to 0x%02h%02h, expected 0x%04h under the first entry", name, kept[0][0], kept[0][1], first[15:0]));
+      require(kept[1][10][1] && kept[1][8] == 162 && {kept[1][0], kept[1][1]} == second[15:0] && {kept[1][2], kept[1][3], kept[1][4], kept[1][5]} == second[47:16],
+              $sformatf("%s: the 162 bytes after the cut were not flushed under the second entry", name));
+      require(kept[0][9] == 0 && kept[1][9] == (open_packet ? 8'd255 : 8'd0), $sformatf("%s: starts %0d and %0d", name, kept[0][9], kept[1][9]));
+      require(kept[0][10][0] == open_packet && kept[1][10][0] == open_packet,
+              $sformatf("%s: bad flags %0d and %0d, expected %0d on both segments", name, kept[0][10][0], kept[1][10][0], open_packet));
+    end else begin
+      require(!kept[0][10][1] && kept[0][8] == SEGMENT_BYTES && kept[1][10][1] && kept[1][8] == 262 - SEGMENT_BYTES,
+              $sformatf("%s: expected a full segment and a flushed one of %0d bytes with no cut", name, 262 - SEGMENT_BYTES));
+      require(kept[0][10][0] == 0 && kept[1][10][0] == 0, $sformatf("%s: a segment marked bad without a cut", name));
+    end
+    require(flushes_after == flushes_before + 1, $sformatf("%s: FLUSHES rose by %0d, expected 1 for the last segment alone", name, flushes_after - flushes_before));
+    if (cut) begin
+      $display("%s: cut, %0d new cells, bad %0d %0d, FLUSHES up by %0d", name, kept.size(), kept[0][10][0], kept[1][10][0], flushes_after - flushes_before);
+    end else begin
+      $display("%s: no cut, %0d new cells, bad %0d %0d, FLUSHES up by %0d", name, kept.size(), kept[0][10][0], kept[1][10][0], flushes_after - flushes_before);
+    end
+  endtask
+
+  // Bytes accepted under the first contents of entry 3 leave under those
+  // fields after the entry is rewritten, flushed or disabled.
   task automatic test_map_retarget();
     bit [63:0] entry_a;
     bit [63:0] entry_b;
+    bit [63:0] entry_c;
     bit [63:0] entry_off;
-    bit [511:0] cells_a[$];
-    bit [7:0] bytes_a[$];
+    bit [31:0] value;
     new_cell_t new_cell;
-    int matching;
-    cycle_budget = 30000;
+    int cuts_before;
+    int under_replaced;
+    int total_replaced;
+    bit [63:0] disabled_entry;
+    cycle_budget = 40000;
     start_up(CONTEXTS);
-    set_flush_timeout(0);
     ready_mode = READY_ALWAYS;
     entry_a = make_entry(1, 1, 3, 16'h0A0A, 32'hA0A0_A0A0);
-    entry_b = make_entry(1, 1, 3, 16'h0B0B, 32'hB0B0_B0B0);
+    entry_b = make_entry(1, 1, 3, 16'h0B0B, 32'hA0A0_A0A0);
+    entry_c = make_entry(1, 1, 3, 16'h0A0A, 32'hC0C0_C0C0);
     entry_off = make_entry(1, 0, 3, 16'h0C0C, 32'hC0C0_C0C0);
 
-    // rewritten: 100 bytes under A with the packet open, then 162 under B
-    map_write(7, entry_a);
-    cells_a.push_back(make_cell(7, 1, 0, PAYLOAD_BYTES));
-    cells_a.push_back(make_cell(7, 0, 0, 100 - PAYLOAD_BYTES));
-    foreach (cells_a[index]) begin
-      send_queue.push_back(cells_a[index]);
-      for (int position = 0; position < int'(cells_a[index][8*2 +: 6]); position++) begin
-        bytes_a.push_back(cells_a[index][8*(8 + position) +: 8]);
-      end
-    end
-    wait_sent();
-    wait_credits(IN_CREDITS, 100);
-    map_write(7, entry_b);
+    // rewrites under an open segment
+    retarget_case("new destination", entry_a, entry_b, 0, under_replaced);
+    total_replaced = under_replaced;
+    retarget_case("new destination, packet open", entry_a, entry_b, 1, under_replaced);
+    total_replaced += under_replaced;
+    retarget_case("new template", entry_a, entry_c, 0, under_replaced);
+    total_replaced += under_replaced;
+    retarget_case("same fields", entry_a, make_entry(1, 1, 3, 16'h0A0A, 32'hA0A0_A0A0), 1, under_replaced);
+    total_replaced += under_replaced;
+    $display("FIGURE bytes_under_replaced_entry %0d", total_replaced);
+
+    // flushed before the first cell under the new entry: no cut
+    set_flush_timeout(100);
+    map_write(3, entry_a);
     kept.delete();
     keep_cells = 1;
-    send_cell(7, 0, 0, PAYLOAD_BYTES);
-    send_cell(7, 0, 0, PAYLOAD_BYTES);
-    send_cell(7, 0, 1, PAYLOAD_BYTES);
+    send_cell(3, 1, 1, 40);
     wait_sent();
-    wait_quiet(20);
-    require(kept.size() == 1 && !kept[0][10][1] && kept[0][8] == SEGMENT_BYTES, "rewritten entry: context 3 closed no full segment");
-    new_cell = kept[0];
-    matching = 0;
-    foreach (bytes_a[index]) begin
-      matching += (new_cell[16 + index] == bytes_a[index]);
-    end
-    require(matching == 100, $sformatf("rewritten entry: only %0d of the 100 bytes accepted under the first entry lead the full segment", matching));
-    require({new_cell[0], new_cell[1]} == entry_b[15:0] && {new_cell[2], new_cell[3], new_cell[4], new_cell[5]} == entry_b[47:16],
-            $sformatf("rewritten entry: new destination 0x%02h%02h, expected 0x%04h from the closing cell's entry", new_cell[0], new_cell[1], entry_b[15:0]));
-    $display("rewritten entry: full segment sent to new destination 0x%04h, its first %0d bytes accepted under new destination 0x%04h", entry_b[15:0], matching, entry_a[15:0]);
-    $display("FIGURE bytes_under_replaced_entry %0d", matching);
-    set_flush_timeout(100);
+    wait_credits(IN_CREDITS, 100);
+    map_write(3, entry_b);
     wait_context_idle(3);
-    require(kept.size() == 2 && kept[1][10][1] && kept[1][8] == 262 - SEGMENT_BYTES && {kept[1][0], kept[1][1]} == entry_b[15:0],
-            "rewritten entry: the remainder was not flushed to the new destination");
+    send_cell(3, 1, 1, 30);
+    wait_sent();
+    wait_context_idle(3);
+    require(kept.size() == 2 && kept[0][8] == 40 && {kept[0][0], kept[0][1]} == entry_a[15:0] && kept[1][8] == 30 && {kept[1][0], kept[1][1]} == entry_b[15:0],
+            "flushed before the rewrite took effect: expected 40 bytes under the first entry, then 30 under the second");
+    $display("flushed before the first cell under the new entry: 40 bytes to 0x%04h, then 30 to 0x%04h", entry_a[15:0], entry_b[15:0]);
 
     // Disabled with the packet closed, the flush sends the bytes under A. With
     // the packet open, one more cell is dropped, and they leave marked bad.
     for (int open_packet = 0; open_packet < 2; open_packet++) begin
       set_flush_timeout(1000);
-      map_write(7, entry_a);
+      map_write(3, entry_a);
       kept.delete();
-      send_cell(7, 1, 0, PAYLOAD_BYTES);
-      send_cell(7, 0, !open_packet, 100 - PAYLOAD_BYTES);
+      send_cell(3, 1, 0, PAYLOAD_BYTES);
+      send_cell(3, 0, !open_packet, 100 - PAYLOAD_BYTES);
       wait_sent();
       wait_credits(IN_CREDITS, 100);
-      map_write(7, entry_off);
+      map_write(3, entry_off);
       if (open_packet) begin
-        send_cell(7, 0, 1, PAYLOAD_BYTES);
+        send_cell(3, 0, 1, PAYLOAD_BYTES);
         wait_sent();
       end
       wait_context_idle(3);
@@ -2913,8 +3019,42 @@ module cft_tb;
       $display("disabled entry, packet open %0d: 100 bytes flushed to new destination 0x%04h, bad %0d", open_packet, entry_a[15:0], new_cell[10][0]);
     end
     keep_cells = 0;
+    reg_read_word(ADDR_FLUSHES, value);
+    require(flushes_match(value), $sformatf("FLUSHES %0d after the rewrites, %0d flushed cells taken", value, model.flushes));
+
+    // Random traffic with drops and packet faults, in which the entries of
+    // four contexts are rewritten with new fields. The traffic pauses at
+    // random, so that flushes meet cuts, and out_ready stays high, so that
+    // the input buffer wait stays bounded.
+    cuts_before = model.cut_cells + model.either_cells;
+    map_write(3, standard_entry(3));
+    disabled_entry = standard_entry(10);
+    disabled_entry[62] = 0;
+    map_write(200, disabled_entry);
+    error_destinations.push_back(200);
+    set_flush_timeout(100);
+    model.wait_spread = ACCEPT_SLACK;
+    length_mode = LENGTH_RANDOM;
+    error_percent = 1;
+    protocol_percent = 1;
+    ready_mode = READY_ALWAYS;
+    for (int round = 0; round < 16; round++) begin
+      traffic_on = 1;
+      wait_cycles($urandom_range(20, 150));
+      for (int rewrite = 0; rewrite < 4; rewrite++) begin
+        map_write(4 + 5 * rewrite, make_entry(1, 1, 4 + 5 * rewrite, 16'($urandom()), $urandom()));
+      end
+      wait_cycles($urandom_range(0, 150));
+      traffic_on = 0;
+      wait_cycles($urandom_range(20, 200));
+    end
+    error_percent = 0;
+    protocol_percent = 0;
     drain_all();
-    finish_run(4);
+    $display("map changes in random traffic: %0d segments cut, %0d flushed or cut, %0d flushed, %0d full, %0d bad",
+             model.cut_cells, model.either_cells, model.flushed_cells, model.full_cells, model.bad_cells);
+    require(model.cut_cells + model.either_cells - cuts_before >= 40, $sformatf("only %0d segments cut in random traffic", model.cut_cells + model.either_cells - cuts_before));
+    finish_run(20);
   endtask
 
   // one cell for each other context in turn, spaced
@@ -2927,20 +3067,48 @@ module cft_tb;
     end
   endtask
 
+  // one cell for every other context in consecutive cycles, once a period
+  task automatic clustered_cells(int period);
+    while (sparse_on) begin
+      for (int number = 1; number < CONTEXTS; number++) begin
+        send_cell(8'(number), 1, 1, 20);
+      end
+      wait_cycles(period);
+    end
+  endtask
+
+  // A window of full traffic with FLUSH_TIMEOUT at its reset value, opened
+  // after a period of warm-up. Every cycle must carry a cell.
+  task automatic flush_rate_window(string name, int period, output real rate);
+    int flushes_before;
+    wait_cycles(period);
+    flushes_before = model.flushes;
+    open_window();
+    wait_cycles(3 * period);
+    close_window(rate);
+    $display("%s: %0d cells in %0d cycles, %0d flushed cells taken, %0d cycles without a cell", name, window_sent, window_cycles, model.flushes - flushes_before, window_cycles - window_sent);
+    require(model.flushes - flushes_before >= 3 * (CONTEXTS - 1) - 2, $sformatf("%s: only %0d flushes in three periods", name, model.flushes - flushes_before));
+    require(window_sent == window_cycles, $sformatf("%s: accepted %0d cells in %0d cycles (%0.4f) with %0d flushes, against one cell per cycle for any mix of contexts and flushes",
+                                                    name, window_sent, window_cycles, rate, model.flushes - flushes_before));
+  endtask
+
   // The link layer offers a cell in every cycle. Context 0 takes every slot
-  // but one in each spacing, and the other contexts take those in turn, so
-  // that each of them gets one cell a period and is flushed once a period.
+  // but those of the other contexts, which get one cell a period each, spread
+  // over the period or in consecutive cycles. The period exceeds
+  // FLUSH_TIMEOUT and the closing window, so each of those cells must leave
+  // alone in a flushed cell. The windows open after the start-up, so no cycle
+  // in them may go without a cell.
   task automatic test_flush_rate();
     real rate;
+    real worst;
     int spacing;
     int period;
-    int flushes_before;
-    int lost;
-    cycle_budget = 30000;
+    cycle_budget = 40000;
     start_up(CONTEXTS);
     ready_mode = READY_ALWAYS;
     length_mode = LENGTH_FULL;
     use_destinations(0, 1);
+    model.wait_spread = ACCEPT_SLACK;
     spacing = (FLUSH_TIMEOUT_RESET + 100) / (CONTEXTS - 1);
     period = spacing * (CONTEXTS - 1);
 
@@ -2958,23 +3126,43 @@ module cft_tb;
     $display("rate with flushing off: %0d cells in %0d cycles, %0.4f", window_sent, window_cycles, rate);
     require(window_sent == window_cycles, $sformatf("flushing off: accepted %0d cells in %0d cycles", window_sent, window_cycles));
     require(model.flushed_cells == 0, "flushed cell with flushing off");
+    worst = rate;
 
-    // FLUSH_TIMEOUT at its reset value, measured after a period of warm-up
-    set_flush_timeout(FLUSH_TIMEOUT_RESET);
-    wait_cycles(period);
-    flushes_before = model.flushes;
-    open_window();
-    wait_cycles(3 * period);
-    close_window(rate);
-    lost = int'(window_cycles - window_sent);
-    $display("rate with flushes: %0d cells in %0d cycles, %0d flushed cells taken, %0d cycles without a cell", window_sent, window_cycles, model.flushes - flushes_before, lost);
-    $display("FIGURE accepted_per_cycle %0.4f", rate);
-    require(model.flushes - flushes_before >= 3 * (CONTEXTS - 1) - 2, $sformatf("only %0d flushes in three periods", model.flushes - flushes_before));
-    // a flush whose slot falls inside the window may be taken after it closes
-    require(lost <= model.flushes - flushes_before + 2, $sformatf("%0d cycles lost to %0d flushes, each may take one", lost, model.flushes - flushes_before));
-    require(window_sent == window_cycles, $sformatf("accepted %0d cells in %0d cycles (%0.4f) with %0d flushes, against one cell per cycle for any context mix",
-                                                    window_sent, window_cycles, rate, model.flushes - flushes_before));
+    // the segments left from it leave before the flushes are timed
     sparse_on = 0;
+    set_flush_timeout(FLUSH_TIMEOUT_RESET);
+    wait_cycles(spacing + FLUSH_TIMEOUT_RESET + FLUSH_WINDOW + 40);
+    flush_watch_timeout = FLUSH_TIMEOUT_RESET;
+    flush_watch_sends = 1;
+    sparse_length = 20;
+
+    // flushes spread over the period
+    sparse_on = 1;
+    fork
+      sparse_cells(spacing);
+    join_none
+    flush_rate_window("flushes spread", period, rate);
+    worst = (rate < worst) ? rate : worst;
+    sparse_on = 0;
+    wait_cycles(period + 2);
+
+    // flushes that fall due in consecutive cycles
+    sparse_on = 1;
+    fork
+      clustered_cells(period);
+    join_none
+    flush_rate_window("flushes together", period, rate);
+    worst = (rate < worst) ? rate : worst;
+    sparse_on = 0;
+
+    $display("flushed cells: %0d watched, beat 0 at most %0d cycles after FLUSH_TIMEOUT from the send of the last cell", flush_watch_hits, flush_delay_worst);
+    require(flush_watch_hits >= 6 * (CONTEXTS - 1), $sformatf("only %0d flushed cells watched", flush_watch_hits));
+    $display("FIGURE accepted_per_cycle %0.4f", worst);
+    flush_watch_sends = 0;
+    sparse_length = 0;
+    for (int number = 0; number < CONTEXTS; number++) begin
+      flush_watch[number] = -1;
+    end
     drain_all();
     finish_run(100);
   endtask
@@ -3100,13 +3288,16 @@ module cft_tb;
     first_seen = 0;
     cells_checked = 0;
     beat0_taken = 0;
-    flushed_beat0_taken = 0;
     out_idle_cycles = 0;
     probe_index = -1;
     latency_worst = 0;
     latency_samples = 0;
     flush_watch_timeout = 0;
     flush_watch_hits = 0;
+    flush_watch_sends = 0;
+    sparse_length = 0;
+    flush_delay_worst = 0;
+    last_beat_present = 0;
     full_latency = 0;
     race_closing_seen = -1;
     race_joined_seen = 1000;
@@ -3251,7 +3442,7 @@ module cft_tb;
 
     // review runs the short directed tests one after another in one simulation
     if (run_name == "review") begin
-      parts = '{"ready_toggle", "flush_stall", "lost_first", "map_retarget", "short_packets"};
+      parts = '{"ready_toggle", "flush_stall", "lost_first", "map_retarget", "short_packets", "flush_rate"};
     end else begin
       parts.push_back(run_name);
     end
