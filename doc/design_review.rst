@@ -49,8 +49,8 @@ sign-off's power and IR run on the routed database, which is still to come.
        the edge that writes the cell's bytes, so beat 0 and the CRC-32 carry
        stale data.
      - Serious
-     - The flush is cancelled in I3 when the operation one slot ahead is an
-       accepted cell of the same context, which restarts the timer.
+     - The flush is cancelled when a cell of the same context is accepted in
+       the cycle before it closes, since that cell restarts the timer.
      - ``flush``, a timer expiring one cycle after a cell of the same
        context and against a cell that closes a full segment. The Murphi
        pipeline model (``make model``).
@@ -91,8 +91,8 @@ sign-off's power and IR run on the routed database, which is still to come.
        yields an idle slot under sustained traffic, so a map access (and
        ``reg_ack``) or a flush waits without bound.
      - Serious
-     - A map access or a flush takes a slot by holding the input buffer's
-       output for one cycle.
+     - A map access takes a slot by holding the input buffer's output for one
+       cycle. A flush needs no slot since the fix of S5.
      - ``slots`` (also with a second seed), map accesses and flushes under
        full traffic, each completed within its bound.
    * - L4
@@ -152,8 +152,8 @@ sign-off's power and IR run on the routed database, which is still to come.
      - First synthesis cell and area report, in Design (Area).
 
 A second review of the plan and the requirements, without running anything,
-gave the cases below. Each has a directed bench run, and all but ``flush_rate``
-are run together as ``+test=review``.
+gave the cases below. Each has a directed bench run, and all are run together
+as ``+test=review``.
 
 .. list-table::
    :header-rows: 1
@@ -199,24 +199,29 @@ are run together as ``+test=review``.
        bytes sends those bytes under the new header, and a disabled entry
        leaves its flush undefined.
      - Serious
-     - Partly settled. The specification gives the header of a segment from
-       the last accepted cell's entry, and a flush uses the stored fields, so
-       a disabled entry's bytes leave under the old header. A rewrite under
-       an open segment still sends its bytes to the new destination. The
-       rule for software or the hardware that closes the segment on a change
-       is still to be chosen.
-     - ``map_retarget``: rewrite and disable under an open segment, with
-       ``FIGURE bytes_under_replaced_entry``.
+     - Fixed. A cell accepted under other map fields than the bytes of its
+       context's open segment cuts the segment first, so every segment leaves
+       under the fields its bytes were accepted under. A cut inside an open
+       packet marks both segments bad. Entries that share a context must
+       agree, so a cut follows only a map write. A disabled entry's bytes
+       leave by flush under the old fields.
+     - ``map_retarget``: rewrites to a new destination with and without an
+       open packet, a template-only change, unchanged fields, a flush before
+       the first new cell and a disabled entry, then random rewrites under
+       traffic. ``FIGURE bytes_under_replaced_entry`` must be 0.
    * - S5
      - A flush takes a lookup slot, so a mix that flushes 23 contexts once a
        timeout accepts 0.989 cells per cycle, and the rate runs that leave
        flushes out of their window do not see it.
      - Serious
-     - Open. The flush must read its context word from flops rather than
-       from the context macro, so that it takes no slot. Until then the
-       requirement of one cell per cycle for any mix is missed.
-     - ``flush_rate``, which fails at 0.9892 and is listed in
-       ``signoff/pending``.
+     - Fixed. A flush reads its segment from per-context flops and closes
+       beside the cell in I3, the ready queue takes two entries a cycle, and
+       sequence numbers are counted in the egress. The rate holds with
+       flushes for a ``FLUSH_TIMEOUT`` of at least 50 times ``CONTEXTS``,
+       since each flush can add a new cell to the egress.
+     - ``flush_rate``: 23 sparse contexts flushed once a period, spread and
+       all due together, each window held to exactly one cell per cycle. It
+       failed at 0.9892 before the fix.
    * - S6
      - Short packets give several packet boundaries in one new cell, which a
        16-byte header cannot list, or halve the rate if each boundary closes

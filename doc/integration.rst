@@ -153,7 +153,8 @@ Flow control and latency
      - 256 - ``CONTEXTS``, with every segment sent.
    * - Sustained input rate
      - 1 cell per cycle
-     - With ``out_ready`` high, no register access and no flush.
+     - With ``out_ready`` high and no register access, flushes included,
+       for a ``FLUSH_TIMEOUT`` of at least 50 times ``CONTEXTS``.
 
 A credit returned in one cycle may be used in the next. The four beats of a new
 cell leave in consecutive cycles while ``out_ready`` is high.
