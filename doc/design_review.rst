@@ -204,7 +204,10 @@ as ``+test=review``.
        under the fields its bytes were accepted under. A cut inside an open
        packet marks both segments bad. Entries that share a context must
        agree, so a cut follows only a map write. A disabled entry's bytes
-       leave by flush under the old fields.
+       leave by flush under the old fields. One case is left: a rewrite that
+       meets a segment just closed full, while a packet is open, sends the
+       packet's rest to the new destination without a bad mark, since an
+       empty segment is not cut. It stands in ``signoff/pending``.
      - ``map_retarget``: rewrites to a new destination with and without an
        open packet, a template-only change, unchanged fields, a flush before
        the first new cell and a disabled entry, then random rewrites under

@@ -254,7 +254,9 @@ one header template, and bytes accepted before a map write leave under the
 old entry's fields. Entries that share a context must give it the same
 destination and template. A cut is then the rare result of a map write, while
 with entries that disagree nearly every cell would cut a segment, and the
-rate below does not hold.
+rate below does not hold. Entries disagree for a short time while software
+rewrites the entries of a context one at a time, and the cut rules hold then
+too.
 
 Closed segments are sent in the order in which they were closed, so the
 segments of one context leave in stream order. The closing cycle of a flush is

@@ -2945,6 +2945,62 @@ module cft_tb;
     end
   endtask
 
+  // A map write takes a lookup slot, so the fields of one entry cannot change
+  // between cells in consecutive cycles. Entries 3 and 35 both name context
+  // 3 and are rewritten one after the other, so the two disagree in between.
+  // A cell under entry 35 closes a full segment at exactly 236 bytes, and the
+  // next cell, in the next cycle, comes under the new fields of entry 3. The
+  // open segment is then empty, so no cell of length 0 and no short cell
+  // under the old fields may leave.
+  task automatic exact_close_retarget(bit [63:0] first, bit [63:0] second);
+    bit [31:0] flushes_before;
+    bit [31:0] flushes_after;
+    set_flush_timeout(0);
+    map_write(3, first);
+    map_write(35, first);
+    wait_context_idle(3);
+    reg_read_word(ADDR_FLUSHES, flushes_before);
+    kept.delete();
+    keep_cells = 1;
+
+    // 206 bytes under the shared fields
+    send_cell(3, 1, 0, PAYLOAD_BYTES);
+    send_cell(35, 0, 0, PAYLOAD_BYTES);
+    send_cell(3, 0, 0, PAYLOAD_BYTES);
+    send_cell(35, 0, 0, 44);
+    wait_sent();
+    wait_credits(IN_CREDITS, 100);
+
+    // first half of the rewrite, then the closing cell and the next one back to back
+    map_write(3, second);
+    send_cell(35, 0, 1, 30);
+    send_cell(3, 1, 0, 25);
+    send_cell(3, 0, 1, 31);
+    wait_sent();
+    wait_credits(IN_CREDITS, 100);
+    map_write(35, second);
+    wait_quiet(20);
+    set_flush_timeout(100);
+    wait_context_idle(3);
+    keep_cells = 0;
+    reg_read_word(ADDR_FLUSHES, flushes_after);
+
+    require(kept.size() == 2, $sformatf("exact close before a rewrite: %0d new cells of context 3, expected a full segment and a flushed one", kept.size()));
+    foreach (kept[index]) begin
+      require(kept[index][11][4:0] == 3 && kept[index][8] != 0, $sformatf("exact close before a rewrite: new cell %0d of context %0d with length %0d", index, kept[index][11][4:0], kept[index][8]));
+    end
+    require(!kept[0][10][1] && kept[0][8] == SEGMENT_BYTES && {kept[0][0], kept[0][1]} == first[15:0] && {kept[0][2], kept[0][3], kept[0][4], kept[0][5]} == first[47:16],
+            $sformatf("exact close before a rewrite: first new cell flushed or cut %0d with %0d bytes to 0x%02h%02h, expected a full segment under the first fields", kept[0][10][1], kept[0][8], kept[0][0], kept[0][1]));
+    require(kept[1][10][1] && kept[1][8] == 56 && {kept[1][0], kept[1][1]} == second[15:0] && {kept[1][2], kept[1][3], kept[1][4], kept[1][5]} == second[47:16],
+            $sformatf("exact close before a rewrite: second new cell flushed or cut %0d with %0d bytes to 0x%02h%02h, expected the 56 bytes after the close flushed under the second fields",
+                      kept[1][10][1], kept[1][8], kept[1][0], kept[1][1]));
+    require(kept[0][9] == 0 && kept[1][9] == 0 && kept[0][10][0] == 0 && kept[1][10][0] == 0,
+            $sformatf("exact close before a rewrite: starts %0d and %0d, bad flags %0d and %0d, expected starts 0 and no bad flag", kept[0][9], kept[1][9], kept[0][10][0], kept[1][10][0]));
+    require(flushes_after == flushes_before + 1, $sformatf("exact close before a rewrite: FLUSHES rose by %0d, expected 1", flushes_after - flushes_before));
+    $display("exact close before a rewrite: %0d bytes full under 0x%04h, then %0d flushed under 0x%04h, no cut", kept[0][8], first[15:0], kept[1][8], second[15:0]);
+    map_write(35, 64'd0);
+  endtask
+
   // Bytes accepted under the first contents of entry 3 leave under those
   // fields after the entry is rewritten, flushed or disabled.
   task automatic test_map_retarget();
@@ -2993,6 +3049,11 @@ module cft_tb;
     require(kept.size() == 2 && kept[0][8] == 40 && {kept[0][0], kept[0][1]} == entry_a[15:0] && kept[1][8] == 30 && {kept[1][0], kept[1][1]} == entry_b[15:0],
             "flushed before the rewrite took effect: expected 40 bytes under the first entry, then 30 under the second");
     $display("flushed before the first cell under the new entry: 40 bytes to 0x%04h, then 30 to 0x%04h", entry_a[15:0], entry_b[15:0]);
+
+    // a full close at exactly 236 bytes right before a cell under new fields
+    exact_close_retarget(entry_a, entry_b);
+    exact_close_retarget(entry_b, entry_c);
+    keep_cells = 1;
 
     // Disabled with the packet closed, the flush sends the bytes under A. With
     // the packet open, one more cell is dropped, and they leave marked bad.
