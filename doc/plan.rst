@@ -215,9 +215,10 @@ of its bytes. A flushed segment's last cell is accepted at least two cycles
 before the flush closes it (see Flush timer and the lookup slot), so its write
 also comes three edges before window 0 is read. A cut segment's last cell is
 accepted at least one cycle before the cut, so its write comes two edges
-before window 0 is read. The write side may therefore take up to two more stages
-without a matching stage on the read side, and a stage added on the read side is
-always safe.
+before window 0 is read. The write side may therefore take one more stage
+without a matching stage on the read side, since a second one fails for two
+cells of one context back to back when the second cuts the segment. A stage
+added on the read side is always safe.
 
 A later cell may write other bytes of a word on the edge that reads it. The read
 returns the old word, whose bytes for this segment were written at an earlier

@@ -3,11 +3,13 @@ Protocol models
 
 Two Murphi models check the protocols of the CFT before and beside the RTL. The
 message model covers the credits between the link layer and the input buffer,
-admission, the output handshake with its skid buffer and the core reset. The
-pipeline model follows the context pipeline of the Design chapter cycle by
-cycle, with the context macro and its forwarding, the row pool, the flush, the
-ready queue and the window reads of the egress against the staging writes.
-Both are small, at the sizes where requests first collide, and both cover every
+admission, the flush and the segment cut as they fill the ready queue, the
+output handshake with its skid buffer and the core reset. The pipeline model
+follows the context pipeline of the Design chapter cycle by cycle, with the
+context macro and its forwarding, the context flops, the row pool, the flush
+that closes beside the cell, the segment cut, the ready queue with its two input
+registers and the window reads of the egress against the staging writes. Both
+are small, at the sizes where requests first collide, and both cover every
 interleaving of their inputs at those sizes. The reference model of the
 testbench checks the rules of the Interface chapter at the ports of the RTL,
 as described at the end of this chapter.
@@ -41,17 +43,22 @@ Message model
 -------------
 
 The model contains the link layer with its credit count, the input buffer (the
-port register and three entries behind it), the lookup slot in I1, the
-operations in I2 and I3, a pool and an open segment of one context, the ready
-queue, the egress with one stage register, the two-entry skid buffer and the
-east neighbor. The core reset, the reset sweep, ``READY``, ``MAP_ENABLE`` and
-the initial return of credits are modeled as in Design (Admission and credits,
-Resets).
+port register and three entries behind it), the lookup slot in I1, the cells in
+I2 and I3, the flush pick, select and close, a pool and an open segment of one
+context, the ready queue, the egress with one stage register, the two-entry skid
+buffer and the east neighbor. The core reset, the reset sweep, ``READY``,
+``MAP_ENABLE`` and the initial return of credits are modeled as in Design
+(Admission and credits, Resets).
 
 In each cycle the inputs choose whether the link layer sends a cell, the level
-of ``out_ready``, whether a map access or a flush takes the lookup slot, a step
-of the reset and a write of ``MAP_ENABLE``. The link layer and the core may
-enter and leave reset up to one cycle apart, in either order.
+of ``out_ready``, whether a map access takes the lookup slot, whether a flush is
+picked, whether the cell in I3 cuts its segment, a step of the reset and a
+write of ``MAP_ENABLE``. A flush may be picked in any cycle in which the open
+segment holds a cell, no flush is in flight and the queue has room, which
+covers every ``FLUSH_TIMEOUT``. The map fields are not modeled, so any cell in
+I3 may cut a segment that holds a cell, unless a flush closes the segment in the
+same cycle. The link layer and the core may enter and leave reset up to one
+cycle apart, in either order.
 
 A cell carries no data. Two marked cells, sent once each after a reset and in
 order, stand for any pair of cells, and every other cell is unmarked. A new cell
@@ -70,8 +77,11 @@ carries the cells of its segment on beat 0, and every beat carries its index.
    * - Lookup stages after the slot
      - I2, I3
      - I2, I3
+   * - Flush stages
+     - Pick, select, close
+     - Pick, select, close
    * - Contexts
-     - 32
+     - 24
      - 1
    * - Pool
      - 256 rows
@@ -80,7 +90,7 @@ carries the cells of its segment on beat 0, and every beat carries its index.
      - 5 or more
      - 2
    * - Ready queue
-     - 40 entries
+     - 41 entries
      - 2 entries
    * - Beats per new cell
      - 4
@@ -92,12 +102,20 @@ carries the cells of its segment on beat 0, and every beat carries its index.
      - ``CONTEXTS`` cycles
      - 2 cycles
 
+The design's room test reserves four queue entries, for the cells in I2 and I3,
+a cell taken in I1 and a flush picked in the same cycle, and counts the flushes
+between pick and close as held. The model counts the cells in I2 and I3 and the
+flushes in flight instead, and takes a cell or picks a flush while fewer than
+two entries are held or in flight. Whenever the design's test passes, the
+model's passes too at the same queue size, so the model admits at least as much
+as the design.
+
 A message that a state does not expect is an error. The model reports a credit
 returned to a link layer that holds all its credits, a cell sent to a full
 input buffer or before any credit was returned, a beat out of order or a new
 cell started inside another at the east neighbor, a beat withdrawn or changed
-before it was taken, and an overflow of the pool, the ready queue or the skid
-buffer.
+before it was taken, a flush that closes an empty segment, and an overflow of
+the pool, the ready queue or the skid buffer.
 
 .. list-table::
    :header-rows: 1
@@ -116,46 +134,67 @@ buffer.
    * - No lost or duplicated cell
      - A marked cell is held in exactly one place from its send until the east
        neighbor receives the last beat of its new cell, unless a core reset
-       clears it. It is received once.
+       clears it. It is received once, whether its segment closes full, by a
+       flush or by a cut.
    * - Order
      - The second marked cell is never received before the first.
    * - Output rate
      - With ``out_ready`` high, a beat waiting behind the one taken is offered
        in the next cycle.
    * - No deadlock
-     - In every cycle with idle inputs (no cell sent, ``out_ready`` high, no
-       reset asserted, ``MAP_ENABLE`` written and a flush once the cells ahead
-       have passed I3), a weighted count of outstanding work falls. Every step
-       of a credit, cell, flush, queue entry and beat lowers it, so every state
-       drains, and a drained block holds all its credits at the link layer.
+     - In every cycle with idle inputs (no cell sent or cut, ``out_ready``
+       high, no reset asserted, ``MAP_ENABLE`` written and a flush picked
+       whenever one may be), a weighted count of outstanding work falls. Every
+       step of a credit, cell, flush, queue entry and beat lowers it, so every
+       state drains, and a drained block holds all its credits at the link
+       layer.
 
 The model leaves out data, drops, the register port beyond ``MAP_ENABLE``, a
 second context and the timing of the staging buffer, which the pipeline model
-covers. A write that clears ``MAP_ENABLE`` is not modeled, since it has no
+covers. With one context, a cell and a flush never close segments in the same
+cycle, so two queue arrivals in one cycle are checked only in the pipeline
+model. A write that clears ``MAP_ENABLE`` is not modeled, since it has no
 effect on the credits.
 
 Pipeline model
 --------------
 
 The model follows the pipeline table of the Design chapter. The lookup slot in
-I1 grants a flush before a cell that passes admission. I2 reads the context
-macro and the context flops at the edge that ends it. I3 runs the pointer loop
-with the word of the operation one or two slots ahead, allocates from the
-prefetched rows, updates the fill level, closes a full or flushed segment into
-the queue's input register and cancels a flush directly behind an accepted
-cell of its context. I4 writes back the context word and the next-row link, and
-I5 writes the staging bytes. The egress takes the head in E0 and reads one
-window per cycle from E1 on, following the row chain and returning each row
-with the read that passes its end. A read returns the staging word as it was
-before the edge, so a write on the same edge is not seen.
+I1 goes to a cell that passes admission. I2 reads the context macro and the
+context flops at the edge that ends it. A flush that closes the same context on
+that edge clears the fill level on the way in, and a read pointer written on
+that edge is taken from I4. I3 runs the pointer loop with the word of the cell
+one or two slots ahead, allocates from the prefetched rows, cuts the segment
+when the cell comes under other map fields, updates the fill level and closes a
+full or cut segment into the cell's queue input register. I4 writes back the
+context word, the next-row link and, a cycle after I3, the read pointer. I5
+writes the staging bytes.
+
+A flush is picked, selected and closed in three consecutive cycles. The pick
+takes the lowest context whose timer has expired, whose segment holds a byte
+and that has no flush in flight, while the queue has room. The select registers
+the context's fill level and cancels the flush when a cell of the context is in
+I3. The close comes in the I3 of the next cell. It puts an entry read from the
+context's flops into the flush's queue input register and empties the segment,
+and a cell of the same context in I3 beside it starts the next segment. Both
+input registers move into the queue in the next cycle, the cell's entry first.
+
+The egress takes the head in E0, numbers it from its own count for the context,
+and reads one window per cycle from E1 on. It starts at the row and offset in
+the entry and follows the row chain, returning each row with the read that
+passes its end. A read returns the staging word as it was before the edge, so a
+write on the same edge is not seen.
 
 In each cycle the inputs choose whether a cell arrives and for which context
-and length, whether a context's timer expires, whether the output holds the
-egress back from taking the head, and which free row refills the prefetched
-pair. Any timer may expire in any cycle once its open segment holds a byte,
-which covers every ``FLUSH_TIMEOUT``. Any free row may be prefetched, which
-covers find-first, and the rows are a symmetric set, so rumur reduces states
-that differ only in row numbers.
+and length, whether the cell in I3 cuts its segment, whether a context's timer
+expires, whether the output holds the egress back from taking the head, and
+which free row refills the prefetched pair. Any timer may expire in any cycle
+once its open segment holds a byte, which covers every ``FLUSH_TIMEOUT``. The
+map fields are not modeled, so the cut is an input. It is offered only to the
+cells of the last context, which covers a cut beside a flush of the other
+context and a flush right after a cut while keeping the run inside its time
+limit. Any free row may be prefetched, which covers find-first, and the rows are
+a symmetric set, so rumur reduces states that differ only in row numbers.
 
 The sizes are scaled so that the relations that decide the order of reads and
 writes hold as in the design.
@@ -168,7 +207,7 @@ writes hold as in the design.
      - Design
      - Model
    * - Contexts
-     - 32
+     - 24
      - 2
    * - Staging rows
      - 256
@@ -188,9 +227,12 @@ writes hold as in the design.
    * - Windows per new cell
      - 4
      - 4
-   * - Ready queue
-     - 40 entries
-     - 2 entries
+   * - Ready queue, input registers included
+     - 41 entries
+     - 4 entries
+   * - Entries that admission reserves
+     - 4
+     - 4
    * - Prefetched rows
      - 2
      - 2
@@ -215,8 +257,8 @@ writes hold as in the design.
      - byte 182
      - byte 4
    * - Smallest margin between a write and the read of its byte
-     - 3 edges
-     - 3 edges
+     - 2 edges (cut segment)
+     - 2 edges
    * - A write can share a word with a byte being read
      - 8-byte words
      - 2-byte words
@@ -226,6 +268,13 @@ against up to 2 arriving per cycle, so unlike the design it falls behind and
 the pool fills without help from ``out_ready``. A window never spans two rows,
 because a row is one word, but the edge at which each byte is read follows the
 design's formula for the window of a byte.
+
+The queue uses the design's room test at four entries. A cell is then taken
+only while the queue, both input registers and both flush stages are empty, so
+the queue cannot overflow, and no cell is in I2 in a flush's closing
+cycle. The clear of the selected fill level on that edge is therefore not
+exercised. A version with five entries and no cuts had passed 7 million states
+after 10 minutes without finishing.
 
 .. list-table::
    :header-rows: 1
@@ -244,23 +293,28 @@ design's formula for the window of a byte.
        Every byte a segment needs is therefore written before it is read, read
        once, and not overwritten before.
    * - Order and header fields
-     - The segments of a context leave with consecutive sequence numbers, and
-       the sequence in the queue entry matches the bytes read for it.
+     - The sequence number that the egress counts for a context matches the
+       number of the segment whose bytes it reads, so the segments of a
+       context leave in the order in which they closed. The row and offset in
+       each entry, from the read-pointer flops or forwarded, lead to the
+       segment's first byte.
    * - Pool and queue bound
-     - An allocation always finds a prefetched row, the ready queue never
-       overflows, a full segment has exactly 6 bytes, and the egress finds the
-       first next-row link written when it takes the head.
+     - An allocation always finds a prefetched row, the input registers, the
+       store and the head never hold more than the queue's entries, a full
+       segment has exactly 6 bytes, and the egress finds the first next-row
+       link written when it takes the head.
    * - No deadlock
-     - In every cycle with no new cell, the output running and the lowest
-       context that can expire doing so, a weighted count of outstanding work
-       falls. A drained block holds one row for each context and no unread
-       byte.
+     - In every cycle with no new cell or cut, the output running and the
+       lowest context that can expire doing so, a weighted count of
+       outstanding work falls. A drained block holds one row for each context
+       and no unread byte.
 
 The model leaves out the header check and drops, the map and its accesses
-(which take the slot as an idle cycle does), the packet start, bad and
-open-packet fields, the new destination and template (carried in the queue
-entry like the sequence), the realigner and the CRC codes, the skid buffer
-(represented by the hold at E0), and resets.
+(which take the slot as an idle cycle does), the compare of the map fields, cuts
+on context 0, the packet start, bad and open-packet fields, the new destination
+and template (carried in the queue entry like the row and offset), the
+realigner and the CRC codes, the skid buffer (represented by the hold at E0),
+and resets.
 
 What had to be decided
 ----------------------
@@ -282,23 +336,37 @@ them only by an argument, and both models and the RTL take them as stated here.
   holds at most one beat, decided from its registered count. ``out_ready``
   only decides whether the head beat is taken, and the egress stages stall as
   one unit.
-* A flush takes the lookup slot only when the ready queue has room for it and
-  every operation in I2 and I3, as a cell does. It needs no free row.
-* A context's flush timer restarts when a cell for it is accepted and not when
-  its flush takes the slot. No flush is granted while another flush of the
-  same context is in flight, and a flush that reaches I3 with an empty segment
-  does nothing.
-* A flush is cancelled only by an accepted cell of its context in the slot
-  directly ahead. A dropped cell there does not cancel it.
-* The fill level is forwarded from the operation one slot ahead, like the
-  context word, because the context flops are selected into registers at the
-  end of I2 and the update of the operation ahead falls on that edge. The word
-  is forwarded from one or two slots ahead.
+* A flush is picked only while the ready queue has room by the same test as a
+  cell, and the flushes between pick and close count as held entries. It needs
+  no free row and no lookup slot.
+* A context's flush timer restarts when a cell for it is accepted. No flush is
+  picked while another flush of the same context is in flight, and a flush
+  whose select finds the segment empty does nothing.
+* A flush is cancelled only by an accepted cell of its context in I3 in the
+  select cycle. A dropped cell there does not cancel it.
+* The flush's queue entry takes its length from the fill level registered in
+  the select cycle, and its row and offset from the read-pointer flops at the
+  close. Those flops hold every cell that was in I3 two or more cycles before
+  the close, and the cell one cycle before would have cancelled the flush.
+* A cell of the flushed context in I3 in the closing cycle is left out of the
+  flushed segment and starts the next one, as after a cut.
+* The read pointer is written from I4, a cycle after I3, whenever a cell starts
+  a segment or closes one full. The selection at the end of I2 takes it from I4
+  when it is written on the same edge, and I3 forwards it from the cell one
+  slot ahead.
+* In a cycle in which a cell and a flush both close a segment, the two belong
+  to different contexts, and the cell's entry goes into the queue first.
+* The fill level is forwarded from the cell one slot ahead, like the context
+  word, because the context flops are selected into registers at the end of I2
+  and the update of the cell ahead falls on that edge. A flush that closes the
+  context on that edge clears the selected fill level. The word is forwarded
+  from one or two slots ahead.
 * A context allocates its next row when its write offset reaches the row end
   exactly, so it always owns the row its next byte goes to, and a segment that
   ends at a row end is followed by a link that is already written.
 * The staged bytes of a closing cell beyond the segment end belong to the next
-  segment, and the queue entry carries the sequence of the closed segment.
+  segment. The sequence number is not in the queue entry. The egress counts it
+  for each context as it takes the entries.
 * The prefetched rows stay set in the free bitmap until one is taken. The pair
   is refilled from the bitmap as it was before the edge, so a row returned on
   an edge can be prefetched from the next one.
@@ -307,7 +375,58 @@ Checks seen to fail
 -------------------
 
 Each check was seen to fail on a scratch copy of its model with one known
-fault, built under ``build/model``. The fault is not in the models.
+fault, built under ``build/model``. The fault is not in the models. The faults
+below were run on the models as they are now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 42 16
+
+   * - Fault
+     - Report
+     - Trace (cycles)
+   * - Flush not cancelled by a cell of its context in I3 in the select cycle
+       (pipeline model)
+     - first next-row link not written when the egress takes the head
+     - 13
+   * - Flush not cancelled by a cell of its context in I3 in the select cycle
+       (message model)
+     - flush closes an empty segment
+     - 12
+   * - Flush's entry lost when the cell's entry arrives in the same cycle
+     - drained pool holds an unread byte
+     - 13
+   * - A cell of the flushed context in I3 in the closing cycle kept in the
+       flushed segment
+     - segment leaves out of order
+     - 9
+   * - Read pointer written late not taken from I4 at the end of I2
+     - byte read before it was written
+     - 11
+   * - No read-pointer write for the segment that a cut starts
+     - byte read before it was written
+     - 13
+   * - A cut drops the open segment (message model)
+     - marked cell not held exactly once
+     - 10
+   * - Flush picked without queue room
+     - ready queue overflow
+     - 13
+   * - Flush picked only for segments of 2 bytes or more
+     - no progress in a cycle without new cells
+     - 13
+   * - Flush never closes a segment (message model)
+     - no progress in an idle cycle
+     - 13
+   * - Queue room checked for neither cells nor flushes (message model)
+     - segment closed into a full queue
+     - 14
+   * - Two more stages on the write side
+     - byte read before it was written
+     - 7
+
+The faults below were seen to fail on the models before the flush left the
+lookup slot. The parts of the models that they touch are unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -328,9 +447,6 @@ fault, built under ``build/model``. The fault is not in the models.
    * - Admission without the cells in I2 and I3
      - cell allocates from a full pool
      - 16
-   * - Queue room checked for neither cells nor flushes
-     - segment closed into a full queue
-     - 26
    * - Stage register moves only into an empty skid buffer
      - idle output cycle with a beat waiting
      - 15
@@ -340,40 +456,31 @@ fault, built under ``build/model``. The fault is not in the models.
    * - Skid buffer pops without ``out_ready``
      - beat withdrawn before it was taken
      - 14
-   * - Flush never closes a segment
-     - no progress in an idle cycle
-     - 13
    * - Forwarding from one slot ahead only
      - staging write over an unread byte
      - 8
    * - Fill level not forwarded
      - no progress in an idle cycle
      - 12
-   * - Flush granted without queue room
-     - ready queue overflow
-     - 11
-   * - Header sequence taken from the context word at E0
-     - byte read belongs to another segment
-     - 13
    * - Prefetched pair not advanced after a take
      - prefetched row is owned
      - 6
    * - Admission without the cells in flight (rows)
      - allocation finds no prefetched row
      - 9
-   * - Flush only of segments of 2 bytes or more
-     - no progress in a cycle without new cells
-     - 6
    * - Row returned one window early
      - row returned with unread bytes
      - 9
-   * - Three more stages on the write side
-     - byte read before it was written
-     - 10
 
-With the queue room removed only for flushes, the message model finds no
-overflow, because at its sizes the cells' own queue check and the pool already
-bound the queue. The pipeline model, with two contexts, finds it in 11 cycles.
+Three faults were not seen to fail, because the models are too small for them.
+With the flushes in flight left out of the room test, the message model finds no
+overflow (1,459,439 states), since with one context its cells and flushes close
+at most one segment a cycle. The pipeline model, with the same fault and with a
+reserve of three entries instead of four, did not finish within 300 seconds and
+had found no error by then. Without the clear of the selected fill level by a
+flush on the same edge, the pipeline model finds no error (2,566,004 states,
+with cuts on both contexts), because at its queue size no cell is in I2 in the
+closing cycle.
 
 What the models found
 ---------------------
@@ -382,24 +489,24 @@ The credit count owed is needed, as stated above. With the OR of the two
 pulses, a link layer that sends in the first cycle it may after ``MAP_ENABLE``
 ends with three credits instead of four.
 
-The order of reads and writes has the margin that the Design chapter claims.
-With one or two more stages on the write side and none on the read side, the
-pipeline model finds no error (2,822,820 and 4,752,364 states). With three, a
-window is read on the edge that writes one of its bytes.
+A cut narrows the margin between the staging writes and the window reads. The
+last cell of a cut segment can be in I3 one cycle before the cutting cell, so
+its write comes two edges before window 0 is read, one edge less than for a
+full or flushed segment. With two more stages on the write side and none on the
+read side, the pipeline model reads a byte on the edge that writes it, in 7
+cycles, with two cells of context 1 back to back and the second cutting. With
+one more stage it finds no error (2,984,936 states). The write side may
+therefore take one more stage without a matching stage on the read side, not
+two.
 
-The flush cancel is not needed for the order of reads and writes. Without it,
-the pipeline model finds no error (1,638,100 states), because a cell one slot
-ahead of the flush writes its bytes two edges before window 0 is read. The
-cancel remains for the timer rule of the Interface chapter, and a bench run has
-to check it by its effect at the ports.
+The flush cancel is needed for the data as well as for the timer rule of the
+Interface chapter. Without it, a flush whose select registered the fill level
+before a cell of its context passed I3 closes the segment at that level and
+empties it, and the cell's bytes are left behind.
 
 A cell of the same context may write the word that holds a segment's last byte
-on the edge that reads it. The pipeline model shows it 11 cycles after the reset sweep,
-with a 3-byte flushed segment and a cell two slots after the flush, and the
-model of the staging macro that returns the old word keeps the data right.
-
-A first next-row link written one edge later than I4 is still in time for E0
-(no error in 1,658,532 states).
+on the edge that reads it. The model of the staging macro returns the old word,
+which keeps the data right.
 
 Results
 -------
@@ -415,15 +522,15 @@ Measured with ``make model`` on the development machine, two threads each.
      - Rules fired
      - Run time
    * - Message model
-     - 1,185,027
-     - 19,383,302
-     - 89 s
+     - 1,314,065
+     - 23,373,508
+     - 143 s
    * - Pipeline model
-     - 1,658,532
-     - 15,464,820
-     - 123 s
+     - 2,122,464
+     - 23,320,140
+     - 202 s
 
-The whole target, with generation and compilation, took 3 minutes 38 seconds.
+The whole target, with generation and compilation, took 5 minutes 53 seconds.
 
 Reference model and testbench
 -----------------------------
@@ -532,9 +639,13 @@ when its last line is ``BENCH PASS``. Each run starts from power-up, and
        under the new header. Unchanged fields must not cut. ``FLUSHES`` must
        count the last flush alone. A segment flushed before the rewrite takes
        effect, and one left by disabling the entry, must leave under the old
-       fields. Then sixteen rounds of random traffic with 1% drops and 1%
-       packet faults, in which the entries of four contexts are rewritten
-       with new fields and the traffic pauses, so that flushes meet cuts.
+       fields. While two entries of one context are rewritten in turn, a cell
+       under the old fields that closes a segment at exactly 236 bytes,
+       followed in the next cycle by a cell under the new fields, must not
+       cut the empty segment. Then sixteen rounds of random traffic with 1%
+       drops and 1% packet faults, in which the entries of four contexts are
+       rewritten with new fields and the traffic pauses, so that flushes meet
+       cuts.
    * - ``short_packets``
      - One-cell packets of 40, 1, 13 and 54 bytes on one context in every
        cycle, with the start field of each new cell checked.

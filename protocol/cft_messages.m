@@ -23,6 +23,7 @@ type
   SkidCount: 0..SKID_ENTRIES;
   StageIndex: 1..LOOKUP_STAGES;
   StageCount: 0..LOOKUP_STAGES;
+  FlushCount: 0..2;
 
   Segment: record
     size: SegmentSize;
@@ -34,11 +35,8 @@ type
     cell: Kind;
   end;
 
-  LookupKind: enum { CellToken, FlushToken };
-
   Lookup: record
     valid: boolean;
-    kind: LookupKind;
     cell: Kind;
   end;
 
@@ -56,7 +54,7 @@ type
   ResetPhase: enum { Running, LinkFirstIn, CoreFirstIn, BothIn, LinkFirstOut, CoreFirstOut };
   CoreState: enum { Sweep, Ready };
   SendChoice: enum { NoSend, SendWhite, SendRed, SendBlue };
-  SlotChoice: enum { SlotFree, SlotMap, SlotFlush };
+  SlotChoice: enum { SlotFree, SlotMap };
   ResetMove: enum { Hold, Both, LinkFirst, CoreFirst };
 
 var
@@ -76,9 +74,12 @@ var
   buffer: array [BufferIndex] of Kind;
   buffer_count: 0..IN_CREDITS - 1;
 
-  -- lookup pipeline, pool and ready queue
+  -- lookup pipeline, flush pick, select and close, pool and ready queue
   lookup: array [StageIndex] of Lookup;
-  previous_cell: boolean;
+  picked: boolean;
+  closing: boolean;
+  closing_filled: boolean;
+  closing_cancelled: boolean;
   open_size: OpenSize;
   open_cells: array [CellIndex] of Kind;
   pool_used: PoolCount;
@@ -115,17 +116,35 @@ begin
   return phase = CoreFirstIn | phase = BothIn | phase = LinkFirstOut;
 end;
 
-function lookup_count(cells_only: boolean): StageCount;
+function lookup_count(): StageCount;
 var
   count: StageCount;
 begin
   count := 0;
   for s: StageIndex do
-    if lookup[s].valid & (!cells_only | lookup[s].kind = CellToken) then
+    if lookup[s].valid then
       count := count + 1;
     end;
   end;
   return count;
+end;
+
+function flushes_ahead(): FlushCount;
+begin
+  return (picked ? 1 : 0) + (closing ? 1 : 0);
+end;
+
+-- The design reserves four entries for the cells in I2 and I3, a cell taken now and a flush
+-- picked beside it. The model counts the cells and flushes in flight instead, which admits
+-- more.
+function queue_room(): boolean;
+begin
+  return queue_count + lookup_count() + flushes_ahead() < QUEUE_SEGMENTS;
+end;
+
+function flush_closes(): boolean;
+begin
+  return closing & closing_filled & !closing_cancelled;
 end;
 
 function segment_copies(segment: Segment; kind: Kind): 0..SEGMENT_CELLS;
@@ -156,7 +175,7 @@ begin
     end;
   end;
   for s: StageIndex do
-    if lookup[s].valid & lookup[s].kind = CellToken & lookup[s].cell = kind then
+    if lookup[s].valid & lookup[s].cell = kind then
       count := count + 1;
     end;
   end;
@@ -258,7 +277,10 @@ begin
   for s: StageIndex do
     lookup[s].valid := false;
   end;
-  previous_cell := false;
+  picked := false;
+  closing := false;
+  undefine closing_filled;
+  undefine closing_cancelled;
   open_size := 0;
   undefine open_cells;
   pool_used := 0;
@@ -307,7 +329,8 @@ begin
   end;
 end;
 
-procedure cycle(send: SendChoice; ready: boolean; slot: SlotChoice; move: ResetMove; enable: boolean);
+procedure cycle(send: SendChoice; ready: boolean; slot: SlotChoice; move: ResetMove; enable: boolean;
+                pick: boolean; cut: boolean);
 var
   sent: Kind;
   skid_before: SkidCount;
@@ -316,10 +339,11 @@ var
   taken: boolean;
   grant: boolean;
   cells_before: StageCount;
-  tokens_before: StageCount;
   pool_before: PoolCount;
   queue_before: QueueCount;
   room: boolean;
+  in_three: boolean;
+  filled_before: boolean;
   pop: boolean;
   stage_moves: boolean;
   total: 0..2 * IN_CREDITS + 1;
@@ -351,10 +375,12 @@ begin
   -- state before the edge
   skid_before := skid_count;
   stage_before := stage.valid;
-  cells_before := lookup_count(true);
-  tokens_before := lookup_count(false);
+  cells_before := lookup_count();
   pool_before := pool_used;
   queue_before := queue_count;
+  room := queue_room();
+  in_three := lookup[LOOKUP_STAGES].valid;
+  filled_before := open_size > 0;
 
   -- output port and east neighbor
   taken := skid_count > 0 & ready;
@@ -382,22 +408,39 @@ begin
     map_enable := true;
   end;
 
-  -- I3: pool allocation, segment close, flush cancel
-  if lookup[LOOKUP_STAGES].valid then
-    if lookup[LOOKUP_STAGES].kind = CellToken then
-      assert pool_used < POOL_CELLS "cell allocates from a full pool";
-      pool_used := pool_used + 1;
-      open_cells[open_size] := lookup[LOOKUP_STAGES].cell;
-      if open_size = SEGMENT_CELLS - 1 then
-        enqueue(SEGMENT_CELLS);
-      else
-        open_size := open_size + 1;
-      end;
-    elsif !previous_cell & open_size > 0 then
+  -- I3: a flush closes the segment as it stands, and a cell in I3 beside it starts the next one
+  if flush_closes() then
+    assert open_size > 0 "flush closes an empty segment";
+    enqueue(open_size);
+  end;
+
+  -- I3: a cell under other map fields cuts the open segment, then allocates and may close it full
+  if in_three then
+    if cut then
       enqueue(open_size);
     end;
+    assert pool_used < POOL_CELLS "cell allocates from a full pool";
+    pool_used := pool_used + 1;
+    open_cells[open_size] := lookup[LOOKUP_STAGES].cell;
+    if open_size = SEGMENT_CELLS - 1 then
+      enqueue(SEGMENT_CELLS);
+    else
+      open_size := open_size + 1;
+    end;
   end;
-  previous_cell := lookup[LOOKUP_STAGES].valid & lookup[LOOKUP_STAGES].kind = CellToken;
+
+  -- flush pick, select and close: a cell in I3 in the select cycle cancels the flush
+  if closing then
+    closing := false;
+    undefine closing_filled;
+    undefine closing_cancelled;
+  end;
+  if picked then
+    closing := true;
+    closing_filled := filled_before;
+    closing_cancelled := in_three;
+  end;
+  picked := pick;
 
   -- skid buffer: out_ready only decides the pop
   stage_moves := stage.valid & skid_before < SKID_ENTRIES;
@@ -461,15 +504,10 @@ begin
   end;
   undefine lookup[1];
   lookup[1].valid := false;
-  room := queue_before + tokens_before < QUEUE_SEGMENTS;
   pop := false;
-  if slot = SlotFlush then
-    lookup[1].valid := true;
-    lookup[1].kind := FlushToken;
-  elsif slot = SlotFree & room & pool_before + cells_before < POOL_CELLS & (buffer_count > 0 | port.valid) then
+  if slot = SlotFree & room & pool_before + cells_before < POOL_CELLS & (buffer_count > 0 | port.valid) then
     pop := true;
     lookup[1].valid := true;
-    lookup[1].kind := CellToken;
     if buffer_count > 0 then
       lookup[1].cell := buffer[0];
       for i: BufferIndex do
@@ -519,28 +557,15 @@ begin
   advance_phase(move);
 end;
 
-function cell_at(s: StageIndex): boolean;
+-- a flush counts until the select or the close finds it cancelled or its segment empty
+function picked_counts(): boolean;
 begin
-  return lookup[s].valid & lookup[s].kind = CellToken;
+  return picked & !lookup[LOOKUP_STAGES].valid & open_size > 0;
 end;
 
--- a flush right behind a cell is cancelled in I3
-function flush_counts(s: StageIndex): boolean;
+function closing_counts(): boolean;
 begin
-  if !lookup[s].valid | lookup[s].kind != FlushToken then
-    return false;
-  end;
-  return s = LOOKUP_STAGES ? !previous_cell : !cell_at(s + 1);
-end;
-
-function flush_pending(): boolean;
-begin
-  return exists s: StageIndex do flush_counts(s) end;
-end;
-
-function flush_in_flight(): boolean;
-begin
-  return exists s: StageIndex do lookup[s].valid & lookup[s].kind = FlushToken end;
+  return flush_closes();
 end;
 
 -- outstanding work, weighted so that every idle cycle lowers the total
@@ -564,15 +589,15 @@ begin
   total := total + 2 * owed + (credit ? 1 : 0);
   total := total + (port.valid ? 28 : 0) + 27 * buffer_count;
   for s: StageIndex do
-    if cell_at(s) then
+    if lookup[s].valid then
       total := total + 25 - s;
-    elsif flush_counts(s) then
-      total := total + 21 - s;
-    elsif lookup[s].valid then
-      total := total + LOOKUP_STAGES + 1 - s;
     end;
   end;
-  if open_size > 0 & !flush_pending() then
+  if picked_counts() then
+    total := total + 20;
+  elsif closing_counts() then
+    total := total + 19;
+  elsif open_size > 0 then
     total := total + 21;
   end;
   total := total + 17 * queue_count;
@@ -583,27 +608,23 @@ begin
   return total;
 end;
 
--- idle inputs: no cell sent, out_ready high, no reset asserted, MAP_ENABLE written,
--- and a flush once the cells ahead of it have passed I3
-function idle_slot(): SlotChoice;
+function pick_allowed(): boolean;
 begin
-  if !core_in_reset() & open_size > 0 & !flush_in_flight() & lookup_count(true) = 0
-     & queue_count + lookup_count(false) < QUEUE_SEGMENTS then
-    return SlotFlush;
-  end;
-  return SlotFree;
+  return !core_in_reset() & open_size > 0 & !picked & !closing & queue_room();
 end;
 
-ruleset send: SendChoice; ready: boolean; slot: SlotChoice; move: ResetMove; enable: boolean do
+ruleset send: SendChoice; ready: boolean; slot: SlotChoice; move: ResetMove; enable: boolean;
+        pick: boolean; cut: boolean do
   rule "clock edge"
     -- link layer sends only against a credit, marked cells once each and in order
     (send = NoSend | (!link_in_reset() & link_credits > 0)) &
     (send != SendRed | !red_sent) &
     (send != SendBlue | (red_sent & !blue_sent)) &
-    -- a flush takes the slot while its segment holds a cell, none of its flushes is in
+    -- a flush may be picked in any cycle while the segment holds a cell, no flush is in
     -- flight and the queue has room
-    (slot != SlotFlush | (!core_in_reset() & open_size > 0 & !flush_in_flight()
-                          & queue_count + lookup_count(false) < QUEUE_SEGMENTS)) &
+    (!pick | pick_allowed()) &
+    -- any cell in I3 may come under other map fields than the segment's bytes
+    (!cut | (!core_in_reset() & lookup[LOOKUP_STAGES].valid & open_size > 0 & !flush_closes())) &
     -- reset held for at least one cycle, the two sides at most one cycle apart
     (move = Hold | phase = Running | phase = BothIn) &
     (!enable | !map_enable)
@@ -612,10 +633,12 @@ ruleset send: SendChoice; ready: boolean; slot: SlotChoice; move: ResetMove; ena
     idle: boolean;
     work_before: 0..8191;
   begin
-    idle := send = NoSend & ready & slot = idle_slot() & enable = !map_enable
-      & move = (phase = BothIn ? Both : Hold);
+    -- idle inputs: no cell sent or cut, out_ready high, no reset asserted, MAP_ENABLE
+    -- written, and a flush picked whenever one may be
+    idle := send = NoSend & ready & slot = SlotFree & pick = pick_allowed() & !cut
+      & enable = !map_enable & move = (phase = BothIn ? Both : Hold);
     work_before := work();
-    cycle(send, ready, slot, move, enable);
+    cycle(send, ready, slot, move, enable, pick, cut);
     if idle & work_before > 0 then
       assert work() < work_before "no progress in an idle cycle";
     end;

@@ -7,7 +7,8 @@ const
   CELL_BYTES: 2;
   SEGMENT_BYTES: 6;
   WINDOWS: 4;
-  QUEUE_ENTRIES: 2;
+  QUEUE_ENTRIES: 4;
+  QUEUE_RESERVE: 4;
   PREFETCHED: 2;
 
 type
@@ -25,6 +26,7 @@ type
   ChainIndex: 0..WINDOWS;
   QueueIndex: 0..QUEUE_ENTRIES - 1;
   QueueCount: 0..QUEUE_ENTRIES;
+  HeldCount: 0..QUEUE_ENTRIES + 2;
   PrefetchIndex: 0..PREFETCHED - 1;
   OperationCount: 0..2;
   Offer: 0..CONTEXTS * CELL_BYTES;
@@ -33,29 +35,33 @@ type
   ContextWord: record
     row: RowId;
     offset: RowOffset;
-    sequence: Sequence;
   end;
 
-  OperationKind: enum { Cell, Flush };
+  ReadPointer: record
+    row: RowId;
+    offset: RowOffset;
+  end;
 
-  -- I2 and I3; word and fill hold what the macro and the flops gave at the end of I2
+  -- I2 and I3, with what the macro and the flops gave at the end of I2 in word, fill and read
   Lookup: record
     valid: boolean;
-    kind: OperationKind;
     context: ContextId;
     length: CellLength;
     word: ContextWord;
     fill: FillLevel;
+    read: ReadPointer;
   end;
 
-  -- I4 and I5: registered results of I3; the bytes of a cell below split belong to the
-  -- segment numbered sequence, the rest to the next one
+  -- I4 and I5: registered results of I3. The read pointer is written from I4 when pointer is
+  -- set. In checker fields, the bytes of a cell below split belong to the segment numbered
+  -- sequence and the rest to the next one.
   Result: record
     valid: boolean;
-    kind: OperationKind;
     context: ContextId;
     word: ContextWord;
     fill: FillLevel;
+    pointer: boolean;
+    read: ReadPointer;
     length: CellLength;
     row: RowId;
     offset: RowOffset;
@@ -64,16 +70,19 @@ type
     split: CellSplit;
   end;
 
+  -- sequence is a checker field, the number of the segment whose bytes the entry stands for
   QueueEntry: record
     context: ContextId;
     length: SegmentLength;
-    sequence: Sequence;
-    flushed: boolean;
-  end;
-
-  ReadPointer: record
+    short: boolean;
     row: RowId;
     offset: RowOffset;
+    sequence: Sequence;
+  end;
+
+  QueueInput: record
+    valid: boolean;
+    entry: QueueEntry;
   end;
 
   Egress: record
@@ -97,16 +106,26 @@ var
   free: array [RowId] of boolean;
   next_row: array [RowId] of RowId;
   prefetched: array [PrefetchIndex] of RowId;
-  queue_input: boolean;
-  queue_input_entry: QueueEntry;
+
+  -- flush pick, select and close
+  picked: Owner;
+  closing: Owner;
+  closing_fill: FillLevel;
+  closing_cancelled: boolean;
+
+  -- ready queue, with an input register for the cell's entry and one for the flush's
+  cell_input: QueueInput;
+  flush_input: QueueInput;
   queue: array [QueueIndex] of QueueEntry;
   queue_count: QueueCount;
   egress: Egress;
+  egress_sequence: array [ContextId] of Sequence;
 
-  -- checker state: row owners, and for each staged byte not yet read its segment number
+  -- checker state: row owners, the number of each context's open segment, and for each
+  -- staged byte not yet read its segment number
   owner: array [RowId] of Owner;
   staged: array [RowId] of array [RowOffset] of Sequence;
-  expected_sequence: array [ContextId] of Sequence;
+  open_sequence: array [ContextId] of Sequence;
 
 function free_rows(): RowCount;
 var
@@ -121,38 +140,33 @@ begin
   return count;
 end;
 
-function operations_in_flight(cells_only: boolean): OperationCount;
-var
-  count: OperationCount;
+function cells_in_flight(): OperationCount;
 begin
-  count := 0;
-  if lookup2.valid & (!cells_only | lookup2.kind = Cell) then
-    count := count + 1;
-  end;
-  if lookup3.valid & (!cells_only | lookup3.kind = Cell) then
-    count := count + 1;
-  end;
-  return count;
+  return (lookup2.valid ? 1 : 0) + (lookup3.valid ? 1 : 0);
 end;
 
-function queue_used(): 0..QUEUE_ENTRIES + 1;
+-- the two input registers, the store and the head
+function queue_used(): HeldCount;
 begin
-  return queue_count + (queue_input ? 1 : 0);
+  return queue_count + (cell_input.valid ? 1 : 0) + (flush_input.valid ? 1 : 0);
+end;
+
+-- Held entries and flushes in flight leave four entries for the cells in I2 and I3, a cell
+-- taken now and a flush picked beside it.
+function queue_room(): boolean;
+begin
+  return queue_used() + (picked < CONTEXTS ? 1 : 0) + (closing < CONTEXTS ? 1 : 0)
+       <= QUEUE_ENTRIES - QUEUE_RESERVE;
 end;
 
 function is_cell(operation: Lookup; c: ContextId): boolean;
 begin
-  return operation.valid & operation.kind = Cell & operation.context = c;
+  return operation.valid & operation.context = c;
 end;
 
-function is_flush(operation: Lookup; c: ContextId): boolean;
+function flush_closes(): boolean;
 begin
-  return operation.valid & operation.kind = Flush & operation.context = c;
-end;
-
-function flush_in_flight(c: ContextId): boolean;
-begin
-  return is_flush(lookup2, c) | is_flush(lookup3, c);
+  return closing < CONTEXTS & !closing_cancelled & closing_fill > 0;
 end;
 
 function chain_row(row: RowId; steps: ChainIndex): RowId;
@@ -243,11 +257,7 @@ begin
     end;
 
     if egress.window = WINDOWS - 1 then
-      assert entry.sequence = expected_sequence[c] "segment leaves out of order";
-      expected_sequence[c] := 1 - expected_sequence[c];
-      assert entry.flushed | entry.length = SEGMENT_BYTES "full segment with a wrong length";
-      read_pointer[c].row := egress.row;
-      read_pointer[c].offset := (egress.start + entry.length) % ROW_BYTES;
+      assert entry.short | entry.length = SEGMENT_BYTES "full segment with a wrong length";
       undefine egress;
       egress.valid := false;
       taking := true;
@@ -256,13 +266,17 @@ begin
     end;
   end;
 
-  -- E0 takes the head, oldest first, unless the output holds it back
+  -- E0 takes the head, oldest first, unless the output holds it back, and numbers it from the
+  -- context's sequence count
   if taking & queue_count > 0 & !hold then
+    c := queue[0].context;
+    assert queue[0].sequence = egress_sequence[c] "segment leaves out of order";
+    egress_sequence[c] := 1 - egress_sequence[c];
     egress.valid := true;
     egress.entry := queue[0];
     egress.window := 0;
-    egress.start := read_pointer[queue[0].context].offset;
-    egress.row := read_pointer[queue[0].context].row;
+    egress.start := queue[0].offset;
+    egress.row := queue[0].row;
     egress.row_index := 0;
     if egress.start + queue[0].length > ROW_BYTES then
       assert !isundefined(next_row[egress.row]) "first next-row link not written when the egress takes the head";
@@ -277,21 +291,16 @@ begin
   end;
 end;
 
--- a flush right behind an accepted cell of its context is cancelled in I3
-function doomed2(): boolean;
+-- A picked flush is cancelled by the select when a cell of its context is in I3, and does
+-- nothing when the select finds the segment empty.
+function picked_counts(x: ContextId): boolean;
 begin
-  return lookup2.valid & lookup2.kind = Flush & is_cell(lookup3, lookup2.context);
+  return picked = x & !is_cell(lookup3, x) & fill[x] > 0;
 end;
 
-function doomed3(): boolean;
+function closing_counts(x: ContextId): boolean;
 begin
-  return lookup3.valid & lookup3.kind = Flush & result4.valid & result4.kind = Cell
-       & result4.context = lookup3.context;
-end;
-
-function flush_pending(c: ContextId): boolean;
-begin
-  return (is_flush(lookup2, c) & !doomed2()) | (is_flush(lookup3, c) & !doomed3());
+  return flush_closes() & closing = x;
 end;
 
 -- outstanding work, weighted so that every cycle without new cells lowers the total
@@ -300,20 +309,18 @@ var
   total: 0..511;
 begin
   total := 0;
-  if lookup2.valid then
-    total := total + (lookup2.kind = Cell ? 31 : (doomed2() ? 0 : 18));
-  end;
-  if lookup3.valid then
-    total := total + (lookup3.kind = Cell ? 30 : (doomed3() ? 0 : 17));
-  end;
-  total := total + (result4.valid & result4.kind = Cell ? 2 : 0);
-  total := total + (result5.valid & result5.kind = Cell ? 1 : 0);
-  total := total + (queue_input ? 6 : 0) + 5 * queue_count;
+  total := total + (lookup2.valid ? 31 : 0) + (lookup3.valid ? 30 : 0);
+  total := total + (result4.valid ? 2 : 0) + (result5.valid ? 1 : 0);
+  total := total + (cell_input.valid ? 6 : 0) + (flush_input.valid ? 6 : 0) + 5 * queue_count;
   if egress.valid then
     total := total + WINDOWS - egress.window;
   end;
   for x: ContextId do
-    if fill[x] > 0 & !flush_pending(x) then
+    if picked_counts(x) then
+      total := total + 18;
+    elsif closing_counts(x) then
+      total := total + 17;
+    elsif fill[x] > 0 then
       total := total + (expired[x] & !is_cell(lookup2, x) & !is_cell(lookup3, x) ? 20 : 21);
     end;
   end;
@@ -336,11 +343,29 @@ begin
   return CONTEXTS;
 end;
 
+-- fill level that the cell in I3 finds, forwarded from the cell one slot ahead
+function level_in_three(): FillLevel;
+begin
+  if result4.valid & result4.context = lookup3.context then
+    return result4.fill;
+  end;
+  return lookup3.fill;
+end;
+
+-- The map fields are not modeled, so a cell in I3 may find other fields than its segment's
+-- bytes unless a flush beside it has taken the segment. Only the last context cuts, which
+-- keeps the state count within the time limit.
+function may_cut(): boolean;
+begin
+  return lookup3.valid & lookup3.context = CONTEXTS - 1 & level_in_three() > 0
+       & !(flush_closes() & closing = lookup3.context);
+end;
+
 function allocates(): boolean;
 var
   word: ContextWord;
 begin
-  if !lookup3.valid | lookup3.kind != Cell then
+  if !lookup3.valid then
     return false;
   end;
   if result4.valid & result4.context = lookup3.context then
@@ -375,61 +400,96 @@ begin
        & !(!isundefined(prefetched[1]) & spare = prefetched[1]);
 end;
 
-procedure cycle(offer: Offer; expiry: Expiry; spare: RowId; hold: boolean);
+procedure cycle(offer: Offer; cut: boolean; expiry: Expiry; spare: RowId; hold: boolean);
 var
   idle: boolean;
   work_before: 0..511;
   free_before: array [RowId] of boolean;
   prefetched_before: array [PrefetchIndex] of RowId;
+  read_before: array [ContextId] of ReadPointer;
   free_count: RowCount;
   cells_before: OperationCount;
-  operations_before: OperationCount;
-  queue_before: 0..QUEUE_ENTRIES + 1;
+  room: boolean;
   expired_before: array [ContextId] of boolean;
   fill_before: array [ContextId] of FillLevel;
-  flushing_before: array [ContextId] of boolean;
   restarted: array [ContextId] of boolean;
   next_lookup3: Lookup;
   next_result4: Result;
+  next_picked: Owner;
+  next_closing: Owner;
+  next_closing_fill: FillLevel;
+  next_closing_cancelled: boolean;
+  flushed: boolean;
   word: ContextWord;
+  read: ReadPointer;
   level: 0..SEGMENT_BYTES + CELL_BYTES;
   end_offset: 0..ROW_BYTES + CELL_BYTES;
   position: 0..ROW_BYTES + CELL_BYTES;
   row: RowId;
   offset: RowOffset;
   c: ContextId;
+  f: ContextId;
   taken: boolean;
   candidate: boolean;
-  flush_context: Owner;
 begin
   -- state before the edge
-  idle := offer = 0 & expiry = idle_expiry() & !hold;
+  idle := offer = 0 & !cut & expiry = idle_expiry() & !hold;
   work_before := work();
   free_before := free;
   prefetched_before := prefetched;
+  read_before := read_pointer;
   free_count := free_rows();
-  cells_before := operations_in_flight(true);
-  operations_before := operations_in_flight(false);
-  queue_before := queue_used();
+  cells_before := cells_in_flight();
+  room := queue_room();
   expired_before := expired;
   fill_before := fill;
   for x: ContextId do
-    flushing_before[x] := flush_in_flight(x);
     restarted[x] := false;
   end;
 
-  -- end of I2: context macro read and context flops; a write-back on this edge is not seen
+  -- flush pick: the lowest expired context with bytes and no flush in flight, while the queue
+  -- has room
+  next_picked := CONTEXTS;
+  if room then
+    for x: ContextId do
+      if next_picked = CONTEXTS & expired_before[x] & fill_before[x] > 0 & picked != x & closing != x then
+        next_picked := x;
+      end;
+    end;
+  end;
+
+  -- flush select: the picked context's fill level from its flops, and the cancel by a cell of
+  -- that context in I3
+  next_closing := picked;
+  if picked < CONTEXTS then
+    next_closing_fill := fill_before[picked];
+    next_closing_cancelled := is_cell(lookup3, picked);
+  end;
+
+  -- End of I2: context macro read and context flops. A word written back on this edge is not
+  -- seen. The read pointer written late on this edge is taken from I4, and a flush that closes
+  -- the context on this edge has emptied it.
   next_lookup3 := lookup2;
   if lookup2.valid then
-    next_lookup3.word := context_word[lookup2.context];
-    next_lookup3.fill := fill[lookup2.context];
+    c := lookup2.context;
+    next_lookup3.word := context_word[c];
+    if flush_closes() & closing = c then
+      next_lookup3.fill := 0;
+    else
+      next_lookup3.fill := fill[c];
+    end;
+    if result4.valid & result4.pointer & result4.context = c then
+      next_lookup3.read := result4.read;
+    else
+      next_lookup3.read := read_pointer[c];
+    end;
   end;
 
   -- egress: a window read sees the staging words before this edge's write
   egress_cycle(hold);
 
   -- end of I5: staging write
-  if result5.valid & result5.kind = Cell then
+  if result5.valid then
     for i: CellLength do
       if i <= result5.length then
         position := result5.offset + i - 1;
@@ -447,23 +507,47 @@ begin
     end;
   end;
 
-  -- end of I4: context word write-back and next-row link
+  -- end of I4: context word write-back, next-row link and the read pointer
   if result4.valid then
     context_word[result4.context] := result4.word;
-    if result4.kind = Cell & !isundefined(result4.next_row) then
+    if !isundefined(result4.next_row) then
       next_row[result4.row] := result4.next_row;
+    end;
+    if result4.pointer then
+      read_pointer[result4.context] := result4.read;
     end;
   end;
 
-  -- ready queue: the input register moves behind the older entries
-  if queue_input then
-    queue[queue_count] := queue_input_entry;
+  -- ready queue: the input registers move behind the older entries, the cell's entry first
+  if cell_input.valid then
+    queue[queue_count] := cell_input.entry;
     queue_count := queue_count + 1;
-    queue_input := false;
-    undefine queue_input_entry;
+  end;
+  if flush_input.valid then
+    queue[queue_count] := flush_input.entry;
+    queue_count := queue_count + 1;
+  end;
+  undefine cell_input;
+  cell_input.valid := false;
+  undefine flush_input;
+  flush_input.valid := false;
+
+  -- I3, flush close: the entry comes from the context's flops as they were before the edge
+  flushed := flush_closes();
+  if flushed then
+    f := closing;
+    flush_input.valid := true;
+    flush_input.entry.context := f;
+    flush_input.entry.length := closing_fill;
+    flush_input.entry.short := true;
+    flush_input.entry.row := read_before[f].row;
+    flush_input.entry.offset := read_before[f].offset;
+    flush_input.entry.sequence := open_sequence[f];
+    open_sequence[f] := 1 - open_sequence[f];
+    fill[f] := 0;
   end;
 
-  -- I3: pointer loop, with the word of the operation one or two slots ahead
+  -- I3, cell: pointer loop, with the word of the cell one or two slots ahead
   taken := false;
   undefine next_result4;
   next_result4.valid := false;
@@ -479,60 +563,87 @@ begin
       word := lookup3.word;
       level := lookup3.fill;
     end;
+    if result4.valid & result4.context = c & result4.pointer then
+      read := result4.read;
+    else
+      read := lookup3.read;
+    end;
     next_result4.valid := true;
-    next_result4.kind := lookup3.kind;
     next_result4.context := c;
+    next_result4.length := lookup3.length;
+    next_result4.row := word.row;
+    next_result4.offset := word.offset;
+    next_result4.pointer := false;
 
-    if lookup3.kind = Cell then
-      next_result4.length := lookup3.length;
-      next_result4.row := word.row;
-      next_result4.offset := word.offset;
-      next_result4.sequence := word.sequence;
-      next_result4.split := lookup3.length;
-      end_offset := word.offset + lookup3.length;
-      if end_offset >= ROW_BYTES then
-        assert !isundefined(prefetched[0]) "row allocation finds no prefetched row";
-        assert owner[prefetched[0]] = CONTEXTS "prefetched row is owned";
-        taken := true;
-        free[prefetched[0]] := false;
-        owner[prefetched[0]] := c;
-        next_result4.next_row := prefetched[0];
-        word.row := prefetched[0];
-        word.offset := end_offset - ROW_BYTES;
-      else
-        word.offset := end_offset;
-      end;
-      level := level + lookup3.length;
-      if level >= SEGMENT_BYTES then
-        assert queue_before < QUEUE_ENTRIES "ready queue overflow";
-        queue_input := true;
-        queue_input_entry.context := c;
-        queue_input_entry.length := SEGMENT_BYTES;
-        queue_input_entry.sequence := word.sequence;
-        queue_input_entry.flushed := false;
-        next_result4.split := SEGMENT_BYTES - (level - lookup3.length);
-        word.sequence := 1 - word.sequence;
-        level := level - SEGMENT_BYTES;
-      end;
-      expired[c] := false;
-      restarted[c] := true;
-    elsif result4.valid & result4.kind = Cell & result4.context = c then
-      -- cancelled: the accepted cell one slot ahead has restarted the timer
-    elsif level > 0 then
-      assert queue_before < QUEUE_ENTRIES "ready queue overflow";
-      queue_input := true;
-      queue_input_entry.context := c;
-      queue_input_entry.length := level;
-      queue_input_entry.sequence := word.sequence;
-      queue_input_entry.flushed := true;
-      word.sequence := 1 - word.sequence;
+    -- a flush of this context beside the cell has taken the segment, or the cell cuts it
+    if flushed & closing = c then
+      level := 0;
+    elsif cut then
+      cell_input.valid := true;
+      cell_input.entry.context := c;
+      cell_input.entry.length := level;
+      cell_input.entry.short := true;
+      cell_input.entry.row := read.row;
+      cell_input.entry.offset := read.offset;
+      cell_input.entry.sequence := open_sequence[c];
+      open_sequence[c] := 1 - open_sequence[c];
       level := 0;
     end;
 
+    -- a cell into an empty segment starts it at its write pointer
+    if level = 0 then
+      next_result4.pointer := true;
+      next_result4.read.row := word.row;
+      next_result4.read.offset := word.offset;
+    end;
+    next_result4.sequence := open_sequence[c];
+    next_result4.split := lookup3.length;
+
+    end_offset := word.offset + lookup3.length;
+    if end_offset >= ROW_BYTES then
+      assert !isundefined(prefetched[0]) "row allocation finds no prefetched row";
+      assert owner[prefetched[0]] = CONTEXTS "prefetched row is owned";
+      taken := true;
+      free[prefetched[0]] := false;
+      owner[prefetched[0]] := c;
+      next_result4.next_row := prefetched[0];
+      word.row := prefetched[0];
+      word.offset := end_offset - ROW_BYTES;
+    else
+      word.offset := end_offset;
+    end;
+
+    -- full segment: the next one starts inside the cell or at its end
+    level := level + lookup3.length;
+    if level >= SEGMENT_BYTES then
+      cell_input.valid := true;
+      cell_input.entry.context := c;
+      cell_input.entry.length := SEGMENT_BYTES;
+      cell_input.entry.short := false;
+      cell_input.entry.row := read.row;
+      cell_input.entry.offset := read.offset;
+      cell_input.entry.sequence := open_sequence[c];
+      open_sequence[c] := 1 - open_sequence[c];
+      next_result4.split := SEGMENT_BYTES - (level - lookup3.length);
+      level := level - SEGMENT_BYTES;
+      next_result4.pointer := true;
+      position := next_result4.offset + next_result4.split;
+      if position < ROW_BYTES then
+        next_result4.read.row := next_result4.row;
+        next_result4.read.offset := position;
+      else
+        next_result4.read.row := next_result4.next_row;
+        next_result4.read.offset := position - ROW_BYTES;
+      end;
+    end;
+
+    expired[c] := false;
+    restarted[c] := true;
     fill[c] := level;
     next_result4.word := word;
     next_result4.fill := level;
   end;
+  assert queue_used() <= QUEUE_ENTRIES "ready queue overflow";
 
   -- prefetched rows: the first is taken, the second moves up and a free row refills
   if taken then
@@ -560,37 +671,45 @@ begin
     end;
   end;
 
-  -- stage registers
+  -- stage registers, with only what the staging write and the word forwarding need in I5
   result5 := result4;
+  if result5.valid then
+    undefine result5.fill;
+    undefine result5.pointer;
+    undefine result5.read;
+  end;
   result4 := next_result4;
   lookup3 := next_lookup3;
-
-  -- I1: lookup slot, a flush first, then a cell that passes admission
-  flush_context := CONTEXTS;
-  for x: ContextId do
-    if flush_context = CONTEXTS & expired_before[x] & fill_before[x] > 0 & !flushing_before[x] then
-      flush_context := x;
+  picked := next_picked;
+  -- the fill level of a cancelled flush is not used
+  closing := next_closing;
+  undefine closing_fill;
+  undefine closing_cancelled;
+  if closing < CONTEXTS then
+    closing_cancelled := next_closing_cancelled;
+    if !closing_cancelled then
+      closing_fill := next_closing_fill;
     end;
   end;
+
+  -- I1: a cell that passes admission takes the lookup slot
   undefine lookup2;
   lookup2.valid := false;
-  if queue_before + operations_before < QUEUE_ENTRIES then
-    if flush_context < CONTEXTS then
-      lookup2.valid := true;
-      lookup2.kind := Flush;
-      lookup2.context := flush_context;
-    elsif offer > 0 & free_count > cells_before then
-      lookup2.valid := true;
-      lookup2.kind := Cell;
-      lookup2.context := (offer - 1) / CELL_BYTES;
-      lookup2.length := (offer - 1) % CELL_BYTES + 1;
-    end;
+  if room & offer > 0 & free_count > cells_before then
+    lookup2.valid := true;
+    lookup2.context := (offer - 1) / CELL_BYTES;
+    lookup2.length := (offer - 1) % CELL_BYTES + 1;
   end;
 
-  -- flush timers
+  -- flush timers, cleared for an empty context, where an expired timer has no effect
   if expiry < CONTEXTS then
     if !restarted[expiry] then
       expired[expiry] := true;
+    end;
+  end;
+  for x: ContextId do
+    if fill[x] = 0 then
+      expired[x] := false;
     end;
   end;
 
@@ -605,7 +724,10 @@ begin
   if lookup2.valid | lookup3.valid | result4.valid | result5.valid then
     return false;
   end;
-  if queue_input | queue_count > 0 | egress.valid then
+  if picked < CONTEXTS | closing < CONTEXTS then
+    return false;
+  end;
+  if cell_input.valid | flush_input.valid | queue_count > 0 | egress.valid then
     return false;
   end;
   for x: ContextId do
@@ -616,14 +738,15 @@ begin
   return true;
 end;
 
-ruleset offer: Offer; expiry: Expiry; spare: RowId; hold: boolean do
+ruleset offer: Offer; cut: boolean; expiry: Expiry; spare: RowId; hold: boolean do
   rule "clock edge"
     (!hold | (queue_count > 0 & (!egress.valid | egress.window = WINDOWS - 1))) &
+    (!cut | may_cut()) &
     (expiry = CONTEXTS | may_expire(expiry)) &
     spare_allowed(spare)
   ==>
   begin
-    cycle(offer, expiry, spare, hold);
+    cycle(offer, cut, expiry, spare, hold);
   end;
 end;
 
@@ -643,11 +766,11 @@ begin
   result5.valid := false;
   for x: ContextId do
     context_word[x].offset := 0;
-    context_word[x].sequence := 0;
     fill[x] := 0;
     read_pointer[x].offset := 0;
     expired[x] := false;
-    expected_sequence[x] := 0;
+    egress_sequence[x] := 0;
+    open_sequence[x] := 0;
   end;
   for r: RowId do
     free[r] := true;
@@ -675,8 +798,14 @@ begin
       k := k + 1;
     end;
   end;
-  queue_input := false;
-  undefine queue_input_entry;
+  picked := CONTEXTS;
+  closing := CONTEXTS;
+  undefine closing_fill;
+  undefine closing_cancelled;
+  undefine cell_input;
+  cell_input.valid := false;
+  undefine flush_input;
+  flush_input.valid := false;
   undefine queue;
   queue_count := 0;
   undefine egress;
