@@ -8,7 +8,8 @@ flavor (b467d7a), streamed to GDS and signed off with the full
 ``signoff run signoff/cft.toml -j 8 --record`` at commit b467d7a. The run's
 figures are in runs/signoff.csv. It ended SIGNOFF FAIL with 25 checks passed
 and three failed (slack, clocks, electrical). Each failing item now stands in
-``signoff/pending``.
+``signoff/pending``, and a run of those three checks alone on the same
+database, with the rows in place, read OPEN for each.
 
 Detailed route
 --------------

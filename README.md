@@ -28,9 +28,10 @@ the bench, coverage (100% of lines and branches) and mutants (30 of 30, 20 of
 
 Layout and timing figures come from the routed pass: the RTL of fc47975
 through the flow of b467d7a, signed off at b467d7a (runs/routed_pass.rst,
-runs/signoff.csv). RTL checks come from the RTL of 27bbefc. With the rows of
-`signoff/pending`, the failing slack, clocks and electrical checks read OPEN
-and every other check passed, so the run stands as SIGNOFF OPEN.
+runs/signoff.csv). RTL checks come from the RTL of 27bbefc. The full run
+ended SIGNOFF FAIL before `signoff/pending` had rows for its misses; a later
+run of the slack, clocks and electrical checks on the same database, with the
+rows, read OPEN for each, and every other check of the full run passed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
