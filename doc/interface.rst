@@ -288,6 +288,12 @@ cells and drops. Both are clear after a core reset.
      - The packet is split between two destinations. The context is marked
        bad before the segment closes, and again after it closes, so both the
        cut segment and the next one carry the bad flag.
+   * - Cell under other fields while a packet is open, with no bytes in the
+       open segment (it closed full at exactly 236 bytes, or a flush takes it
+       in the same cycle)
+     - The packet is split between two destinations, and its earlier bytes
+       have already closed under the old fields. The context is marked bad,
+       so the next segment carries the bad flag.
    * - Segment closed
      - The new cell's bad flag is the context's bad mark, which is then
        cleared.
@@ -494,7 +500,8 @@ Where requests meet
    * - Map write against an open segment of the entry's context
      - The first cell accepted under the new entry cuts the segment, if the
        destination or template changed. A segment that is flushed first
-       leaves under the old fields. Disabling the entry leaves the segment to
+       leaves under the old fields. If the segment is empty when that cell
+       comes and a packet is open, the next segment carries the bad flag. Disabling the entry leaves the segment to
        its flush, under the old fields.
    * - Flush against a cell of the same context
      - A cell accepted before the flush closes the segment is in that segment;

@@ -230,14 +230,17 @@ module cft_context #(
   wire [6:0] split_room = 7'd64 - {1'b0, remaining};
   wire split_carry = forward ? ({1'b0, previous_offset} >= split_room) : (forward_older ? ({1'b0, older_offset} >= split_room) : ({1'b0, stored[13:8]} >= split_room));
 
-  // packet marks; a cut inside a packet marks both segments
+  // Packet marks. A cut inside a packet marks both segments. A cell under other fields that
+  // meets an open packet with no segment to cut, after an exact full close or a flush, marks the
+  // next segment, since the packet's earlier bytes have already left under the old fields.
   wire bad_mark = accept & (sop == open_packet);
+  wire split = differ & open_packet;
   wire bad_kept = bad & ~flush_same;
   wire [7:0] start = (sop & (current_start == NO_START)) ? fill : current_start;
   wire [7:0] fill_left = fill_sum - SEGMENT;
   wire [7:0] fill_next = restart ? {2'b0, length} : (full ? fill_left : fill_sum);
   wire [7:0] start_next = fresh ? (sop ? 8'd0 : NO_START) : (full ? NO_START : start);
-  wire bad_next = accept ? (cut ? (open_packet | bad_mark) : (~close_full & (bad_kept | bad_mark))) : (bad_kept | open_packet);
+  wire bad_next = accept ? (split | (cut ? bad_mark : (~close_full & (bad_kept | bad_mark)))) : (bad_kept | open_packet);
   wire bad_write = accept | charge;
 
   always @(posedge clock) begin

@@ -86,3 +86,9 @@ min = 1.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 13
+
+# outline at 46% utilization: the frozen netlist, taps and macros give a 166.3 x 216.3 um die
+# (35,970 um2); 2% is left for the netlist changes that reports, reviews or tests still call for
+[[goal]]
+figure = "die_area_um2"
+max = 36700
