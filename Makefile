@@ -1,4 +1,5 @@
 BUILD ?= build/cft
+LOG_FOLDER ?= $(BUILD)/logs
 RTL ?= $(sort $(wildcard rtl/*.v))
 THREADS ?= 8
 PLATFORM := $(FLOW_HOME)/platforms/asap7
@@ -12,13 +13,13 @@ SHELL := /bin/bash
 
 OPENROAD := openroad -no_splash -exit -threads $(THREADS)
 
-.PHONY: all signoff synth floorplan pdn scan place stitch dplace cts grt droute finish ir picture ci signoff-ci ci-flow check-floorplan check-floorplan-case early FORCE
+.PHONY: all signoff synth floorplan pdn scan place stitch dplace cts grt droute eco finish ir picture ci signoff-ci ci-flow check-floorplan check-floorplan-case early FORCE
 all: dplace ir
 
 # run-time copies of the kit's slow and fast Liberty, uncompressed for ABC
 $(BUILD)/lib/.done:
 	mkdir -p $(BUILD)/lib
-	for file in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_[SF][SF]_nldm_*.lib*; do \
+	for file in $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_{[SF][SF],TT}_nldm_*.lib*; do \
 	  name=$$(basename $$file .gz); \
 	  case $$file in *.gz) zcat $$file > $(BUILD)/lib/$$name ;; *) cp $$file $(BUILD)/lib/$$name ;; esac; \
 	done
@@ -35,13 +36,14 @@ endef
 
 define run_stage
 	@echo "== $(1)"
-	@mkdir -p $(BUILD)/logs $(BUILD)/reports; start=$$(date +%s); \
-	$(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }; \
-	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(BUILD)/logs/$(1).time
+	@mkdir -p $(LOG_FOLDER) $(BUILD)/reports; start=$$(date +%s); \
+	$(2) > $(LOG_FOLDER)/$(1).log 2>&1 || { tail -40 $(LOG_FOLDER)/$(1).log; exit 1; }; \
+	echo "$(1): $$(( $$(date +%s) - start )) s" | tee $(LOG_FOLDER)/$(1).time
 endef
 
 FLOW_COMMON := flow/load.tcl flow/rc.tcl flow/read_constraints.tcl flow/check_macros.tcl flow/fanout_trees.tcl
-SDC := $(wildcard constraints/*.sdc)
+# the A0 constraints; the B0 files change no A0 stage
+SDC := $(filter-out constraints/cft_b0_%,$(wildcard constraints/*.sdc))
 
 $(BUILD)/stamps/synth.hash: FORCE
 	$(call stage_hash,flow/synth.tcl $(RTL),synthesis)
@@ -74,7 +76,7 @@ $(BUILD)/5_stitch.odb: $(BUILD)/stamps/stitch.hash
 	$(call run_stage,stitch,$(OPENROAD) flow/stitch.tcl)
 
 $(BUILD)/stamps/dplace.hash: FORCE $(BUILD)/5_stitch.odb
-	$(call stage_hash,$(BUILD)/stamps/stitch.hash flow/dplace.tcl $(FLOW_COMMON) $(SDC),placement)
+	$(call stage_hash,$(BUILD)/stamps/stitch.hash flow/dplace.tcl flow/split_clock_gates.tcl $(FLOW_COMMON) $(SDC),placement)
 $(BUILD)/6_dpl.odb: $(BUILD)/stamps/dplace.hash
 	$(call run_stage,dplace,$(OPENROAD) flow/dplace.tcl)
 
@@ -93,8 +95,19 @@ $(BUILD)/stamps/droute.hash: FORCE $(BUILD)/8_grt.odb
 $(BUILD)/9_route.odb: $(BUILD)/stamps/droute.hash
 	$(call run_stage,droute,$(OPENROAD) flow/droute.tcl)
 
-$(BUILD)/stamps/finish.hash: FORCE $(BUILD)/9_route.odb
-	$(call stage_hash,$(BUILD)/stamps/droute.hash flow/finish.tcl $(FLOW_COMMON),detailed route)
+# The post-route repair times the routed wires with sign-off's own extraction of them.
+$(BUILD)/route_parasitics/parasitics/SS.spef: $(BUILD)/stamps/droute.hash $(BUILD)/9_route.odb
+	signoff run signoff/cft.toml --only parasitics -D routed=$(BUILD)/9_route.odb --out $(BUILD)/route_parasitics \
+	  > $(BUILD)/logs/route_parasitics.log 2>&1 || { tail -20 $(BUILD)/logs/route_parasitics.log; exit 1; }
+	test -s $@
+
+$(BUILD)/stamps/eco.hash: FORCE $(BUILD)/9_route.odb
+	$(call stage_hash,$(BUILD)/stamps/droute.hash flow/eco.tcl flow/repair_hold.tcl $(FLOW_COMMON) $(SDC),post-route repair)
+$(BUILD)/10_eco.odb: $(BUILD)/stamps/eco.hash $(BUILD)/route_parasitics/parasitics/SS.spef
+	$(call run_stage,eco,ECO_PARASITICS=$(BUILD)/route_parasitics/parasitics $(OPENROAD) flow/eco.tcl)
+
+$(BUILD)/stamps/finish.hash: FORCE $(BUILD)/10_eco.odb
+	$(call stage_hash,$(BUILD)/stamps/eco.hash flow/finish.tcl $(FLOW_COMMON),detailed route)
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.hash
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
 
@@ -108,6 +121,7 @@ dplace: $(BUILD)/6_dpl.odb
 cts: $(BUILD)/7_cts.odb
 grt: $(BUILD)/8_grt.odb
 droute: $(BUILD)/9_route.odb
+eco: $(BUILD)/10_eco.odb
 finish: $(BUILD)/final.odb
 
 # static drop estimate on the placed design
@@ -146,6 +160,7 @@ early: $(EARLY_DB)
 	signoff run signoff/cft.toml --early $(EARLY_DB)
 
 include flow/views.mk
+include flow/b0.mk
 include tb/sims.mk
 include scripts/targets.mk
 

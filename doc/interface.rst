@@ -289,8 +289,8 @@ cells and drops. Both are clear after a core reset.
        bad before the segment closes, and again after it closes, so both the
        cut segment and the next one carry the bad flag.
    * - Cell under other fields while a packet is open, with no bytes in the
-       open segment (it closed full at exactly 236 bytes, or a flush takes it
-       in the same cycle)
+       open segment (it closed full at exactly 236 bytes or was flushed, or a
+       flush takes it in the same cycle)
      - The packet is split between two destinations, and its earlier bytes
        have already closed under the old fields. The context is marked bad,
        so the next segment carries the bad flag.

@@ -633,11 +633,7 @@ Clocks and timing budgets
      - The register port's pin side, about 130 flops.
 
 The two clocks are asynchronous. ``clk_core`` enters at the middle of the south
-edge. The macros' clock pins are taken from the tree at a point that arrives
-about 40 ps before the flops that drive the macros. The macros' hold of 50 ps,
-55 ps with the derate, then needs only 55 + 5 - 40 = 20 ps of clock-to-output
-and wire, which a fast-corner SDFHx1 gives with its 35 to 43 ps. Without the
-early clock, each of about 2,500 macro input pins would need a hold delay.
+edge and ``clk_reg`` beside it.
 
 Each staging macro's read and write clocks are gated by its read and write
 enables, and the map and context macros are gated the same way. Clock gates
@@ -645,17 +641,55 @@ also enable the per-context flop banks, the queue entries and the pipeline
 stages. A macro clock pin loads 25 to 31 fF. The RTL instantiates ICGx1, which
 drives that load with a transition of up to 500 ps at SS against the 75 ps
 clock limit, so the flow swaps every macro clock gate for ICGx8DC and every
-other gate for ICGx2 before it builds the tree. The clock tree is to keep
-clock transitions within 60 ps at TT and 75 ps at every corner.
+other gate for ICGx2 before it builds the tree.
 
-The tree is built by the flow's clock-tree synthesis from the placed flops,
-clock gates and macros, with its wires estimated on M5. The macros are not
-hung on the register tree by hand. In the first full pass they arrived 23 ps
-(SS), 46 ps (FF) and 38 ps (TT) before the flops that launch into them, on
-average over the 35 macro clock pins, with the least lead 5 ps at SS. With
-the sized gates of the current flow they arrive level with those flops (1 ps
-at SS at global route), so the planned lead is not met yet. The scan chains
-are ordered again once the tree is built, as the Scan section describes.
+Every macro has its clock and enable pins at the top of its pin edge. The north
+row is therefore mirrored top to bottom, so that those pins face the band and
+the clock gates that sit in it. With the pins at the far end, 34 um of wire lay
+between each north gate and its macro, and the pins saw 84 ps at SS.
+
+A gate's flops spread over the area of the unit that owns the register, up to
+180 um for an input buffer entry. Once placed, a gate whose flops span more
+than 30 um, the tree's cluster diameter, or that drives more than 128 of them
+is copied, one copy for each group of its flops, and each copy is placed at its
+group's centre (78 gates became 534 in the placement run). The tree is then
+built with every gate as a sink beside its flops, and no gated clock net
+crosses the block.
+
+The tree is built to the targets below, with margin on the limits of the
+specification, and read on the routed database by ``make clock-report``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Figure
+     - Target
+     - Derivation
+   * - Clock-pin transition
+     - 65 ps at SS, 55 ps at TT
+     - The limits are 75 ps at every corner and 60 ps at TT. Extraction
+       after routing and the repair that follows it moved clock transitions
+       by up to 10 ps at SS.
+   * - Skew among ``clk_core`` registers
+     - 50 ps at SS
+     - About three quarters of the skew at SS is seen at FF. At 50 ps
+       (37 ps at FF), a path of one gate between two flops, with about 35 ps
+       of clock-to-output and 10 ps of gate at FF, meets its hold against
+       the 5 ps uncertainty without a buffer.
+   * - Port registers from their mean arrival
+     - 47 ps at every corner
+     - 5% of the period, the limit of sign-off's port check.
+
+The macros' clock lead is decided by their slack. At global route of the
+placement run the macro inputs had at least 197 ps of setup slack at SS and
+needed 1,483 of the 3,823 hold buffers, while the macro outputs had at least
+115 ps of hold slack at FF. A lead of 40 ps therefore costs the inputs a fifth
+of their setup margin and the outputs a third of their hold margin, and can
+remove most of the hold buffers at the macro inputs. The lead is to be built
+by taking the macros' clock gates from a point of the tree about 40 ps ahead of
+the launching flops. The current flow does not build it yet, and the macros are
+clocked level with their flops or up to 20 ps after them.
 
 At SS a scan flop (SDFHx1, RVT, 20 ps clock slew, 2.88 fF) has a clock-to-output
 of 98.7 ps, or 103.6 ps with the late derate of 1.05, and a setup of at most 41
@@ -911,7 +945,11 @@ entries.
      - 34,085
 
 The flow sizes the core from the synthesized netlist, before the scan swap, at
-46% utilization over standard cells, taps and macros. The die is 1.3 times as
+46% utilization over standard cells, taps and macros, within the outline that
+the specification fixed at RTL freeze (a die of at most 36,700 um2). The changes
+for the second review grew the synthesized cell area from 10,376 to 10,711 um2,
+so that 46% would give a die of 36,707 um2. The flow therefore takes the core
+that a die of 36,600 um2 allows, 167.6 x 217.9 um, at 46.2% utilization. The die is 1.3 times as
 tall as it is wide with a margin of 2.16 um around the core. At 24 contexts the
 estimated core is 161 x 211 um and the die 166 x 216 um. After the scan swap
 the utilization rises to about (11,472 + 100 + 5,299) / 34,085 = 49.5%. A
@@ -945,7 +983,11 @@ stand in two rows of eight, the A macros along the north edge and the B macros
 along the south edge, lane 0 at the west and lane 7 flush with the east edge of
 the core. Because every macro has its pins on one edge, each row is four
 mirrored pairs whose pins face each other across a pin channel of 10 um. The
-map macro and the context macro are stacked at the west end of the north row,
+north row is also mirrored top to bottom, so that the clock and enable pins at
+the top of each macro's pin edge face the band. Mirrored so, a macro's pins lie
+half an M4 pitch (24 nm) off the tracks, and the row is set 24 nm lower to
+bring them back on. The map macro and the context macro are stacked at the west
+end of the north row,
 42.0 + 16.8 = 58.8 um tall, with their pins on one shared channel. The north row
 is then
 

@@ -44,7 +44,10 @@ source flow/restitch.tcl
 
 # Electrical and setup repair at the slow corner, then hold at the fast one.
 estimate_parasitics -placement
+# the scan enable's tree is repaired with its case analysis lifted, as at placement
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
 source flow/repair_hold.tcl
 detailed_placement

@@ -10,6 +10,8 @@ set block [ord::get_db_block]
 set report_folder $build_folder/reports
 file mkdir $report_folder
 
+source flow/split_clock_gates.tcl
+
 # port buffers; buffer_ports skips scan_en, which case analysis holds
 buffer_ports -buffer_cell BUFx4_ASAP7_75t_L
 insert_buffer -net [[[$block findBTerm scan_en] getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \

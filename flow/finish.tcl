@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/load.tcl
 
-read_db $build_folder/9_route.odb
+read_db $build_folder/10_eco.odb
 source flow/rc.tcl
 
 # filler, supplies

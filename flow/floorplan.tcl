@@ -87,6 +87,7 @@ set staging_height [microns [$staging_master getHeight]]
 set row_height 0.27
 set site_width 0.054
 set track_y 0.048
+set track_y_offset 0.012
 
 # The core is sized from the netlist, the tap cells and the macros at the target utilization, with
 # the die (core plus margin) 1.3 times as tall as it is wide. The tap area is known only after
@@ -98,6 +99,13 @@ proc die_width {core_area} {
   set b [expr {-2.0 * $margin * ($ratio + 1.0)}]
   set c [expr {4.0 * $margin * $margin - $core_area}]
   return [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+}
+
+# The review changes after the outline was frozen grew the netlist by 3%, so the outline goal
+# rather than the target utilization can set the core.
+proc core_area_within {die_area} {
+  set width [expr {sqrt($die_area / $::aspect_ratio)}]
+  return [expr {($width - 2 * $::core_margin) * ($::aspect_ratio * $width - 2 * $::core_margin)}]
 }
 
 proc build_floorplan {core_area} {
@@ -121,7 +129,9 @@ proc build_floorplan {core_area} {
 
   # North row, lane 7 flush with the east edge: the A macros of the eight lanes as four pairs facing
   # each other across their pin channels, then map over context at the west end, sharing one
-  # channel. What is left at the west is the setback for the ingress pins.
+  # channel. What is left at the west is the setback for the ingress pins. Every macro has its
+  # clock and enable pins at the top of its pin edge, so the north row is mirrored top to bottom
+  # to bring them down to the band.
   set north_top [snap_down $core_top $track_y]
   set pair_pitch [expr {2 * $staging_width + $pin_channel}]
   set lane_left [expr {$core_right - 4 * $pair_pitch}]
@@ -129,10 +139,10 @@ proc build_floorplan {core_area} {
   if {$map_left - $core_left < $min_west_setback} {
     error [format "core too narrow: west setback %.2f um, at least %.2f needed" [expr {$map_left - $core_left}] $min_west_setback]
   }
-  place_block [lindex $map_macro 0] $map_left [expr {$north_top - $map_height}] MY
+  place_block [lindex $map_macro 0] $map_left [expr {$north_top - $map_height}] R180
   set context_left [expr {$map_left + $map_width - $context_width}]
   set context_bottom [expr {$north_top - $map_height - $context_height}]
-  place_block [lindex $context_macro 0] $context_left $context_bottom MY
+  place_block [lindex $context_macro 0] $context_left $context_bottom R180
 
   set north_row_bottom [expr {$north_top - $staging_height}]
 
@@ -144,13 +154,15 @@ proc build_floorplan {core_area} {
     set pair [expr {$lane / 2}]
     if {$lane % 2 == 0} {
       set left [expr {$lane_left + $pair * $pair_pitch}]
-      set orient MY
+      set north_orient R180
+      set south_orient MY
     } else {
       set left [expr {$lane_left + $pair * $pair_pitch + $pair_pitch - $staging_width}]
-      set orient R0
+      set north_orient MX
+      set south_orient R0
     }
-    place_block [dict get $staging $lane a] $left $north_row_bottom $orient
-    place_block [dict get $staging $lane b] $left $south_bottom $orient
+    place_block [dict get $staging $lane a] $left $north_row_bottom $north_orient
+    place_block [dict get $staging $lane b] $left $south_bottom $south_orient
   }
 
   # Rows are cut for half a channel beside each macro, so that no cell lands in a pin channel,
@@ -159,10 +171,21 @@ proc build_floorplan {core_area} {
     -halo_width_x [expr {$pin_channel / 2}] -halo_width_y $macro_halo -row_min_width 14
 }
 
+# A macro mirrored top to bottom has its pins half an M4 pitch off the tracks, so every macro is
+# moved down until its pins lie on them.
 proc place_block {inst left bottom orient} {
   $inst setPlacementStatus PLACED
   $inst setOrient $orient
-  $inst setLocation [expr {round($left * $::dbu)}] [expr {round($bottom * $::dbu)}]
+  set x [expr {round($left * $::dbu)}]
+  set y [expr {round($bottom * $::dbu)}]
+  $inst setLocation $x $y
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} break
+  }
+  set box [$iterm getBBox]
+  set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+  set off_track [expr {($centre - round($::track_y_offset * $::dbu)) % round($::track_y * $::dbu)}]
+  $inst setLocation $x [expr {$y - $off_track}]
   $inst setPlacementStatus FIRM
 }
 
@@ -183,7 +206,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   if {$pass > 1} {
     tapcell_ripup
   }
-  build_floorplan [expr {($cell_area + $tap_area + $macro_area) / $target_utilization}]
+  build_floorplan [expr {min(($cell_area + $tap_area + $macro_area) / $target_utilization, [core_area_within $max_die_area])}]
   set tap_area [tap_area]
 }
 

@@ -24,7 +24,10 @@ report_tns
 
 # Repair with the routed wire lengths. The changed nets are routed again incrementally.
 global_route -start_incremental
+# the scan enable's tree is repaired with its case analysis lifted, as at placement
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_last_gasp
 source flow/repair_hold.tcl
 detailed_placement

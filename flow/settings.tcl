@@ -31,6 +31,7 @@ set synthesis_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFAS
 # floorplan
 set target_utilization 0.46
 set utilization_tolerance 0.01
+set max_die_area 36600
 set aspect_ratio 1.3
 set core_margin 2.16
 set site asap7sc7p5t
@@ -49,9 +50,9 @@ set south_layers {M5 M7}
 
 # power grid
 set rail_pitch 0.54
-set core_strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
-set core_strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set core_strap_m7 {width 0.544 spacing 0.16 pitch 5.4 offset 2.0}
+set core_strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
+set core_strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
+set core_strap_m7 {width 0.544 spacing 0.16 pitch 10.8 offset 2.0}
 set core_strap_m8 {width 1.6 spacing 0.4 pitch 10.8 offset 4.0}
 set core_strap_m9 {width 1.6 spacing 0.4 pitch 10.8 offset 4.0}
 set macro_strap_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
@@ -78,6 +79,8 @@ set fanout_tree_threshold 500
 set fanout_tree_size 32
 set placement_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R}
 set max_slvt_share 0.25
+set clock_gate_extent 30
+set clock_gate_max_sinks 128
 set slew_margin 20
 set cap_margin 20
 
@@ -101,3 +104,8 @@ set congestion_iterations 100
 # detailed route
 set last_route_iteration 64
 set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# post-route repair
+set eco_corners {SS TT FF}
+set eco_slew_margin 10
+set eco_hold_margin 3

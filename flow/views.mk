@@ -1,8 +1,8 @@
 VIEW_DB ?= $(BUILD)/final.odb
 VIEW_FOLDER ?= $(BUILD)/views
 GDS_FILE ?= $(BUILD)/final.gds
-VIEW_CORNERS := SS FF
-VIEW_INPUTS := flow/views.tcl flow/settings.tcl flow/load.tcl flow/rc.tcl flow/read_constraints.tcl $(wildcard constraints/*.sdc)
+VIEW_CORNERS := SS TT FF
+VIEW_INPUTS := flow/views.tcl flow/settings.tcl flow/load.tcl flow/rc.tcl flow/read_constraints.tcl $(SDC)
 PYTHON_EXE ?= python3
 
 .PHONY: gds views
@@ -29,3 +29,10 @@ $(GDS_FILE): $(VIEW_FOLDER)/cft.def scripts/gds_merge.py flow/settings.tcl
 	  --allow-empty 'fake.*' --out $@)
 
 gds: $(GDS_FILE)
+
+# The pin table of the integration notes, written from the final database.
+PIN_ORDER_DB ?= $(BUILD)/final.odb
+.PHONY: pin-order
+pin-order: $(PIN_ORDER_DB)
+	DB=$(PIN_ORDER_DB) CSV=doc/pin_order.csv $(OPENROAD) scripts/pin_order.tcl > $(LOG_FOLDER)/pin_order.log 2>&1 \
+	  || { tail -20 $(LOG_FOLDER)/pin_order.log; exit 1; }

@@ -17,6 +17,9 @@ if {$view_corner ne ""} {
 }
 
 read_db $::env(DB)
+if {[info exists ::env(CONSTRAINTS)]} {
+  set constraint_file $::env(CONSTRAINTS)
+}
 source flow/rc.tcl
 set block [ord::get_db_block]
 set view_folder $::env(VIEWS)

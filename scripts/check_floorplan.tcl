@@ -71,9 +71,10 @@ set top_gap [expr {$core_margin + 0.05}]
 for {set lane 0} {$lane < 8} {incr lane} {
   set north [dict get $staging $lane a]
   set south [dict get $staging $lane b]
-  set expected [expr {$lane % 2 == 0 ? "MY" : "R0"}]
-  check {[$north getOrient] eq $expected && [$south getOrient] eq $expected} \
-    "lane $lane macros are $expected, pins toward the lane's partner"
+  set north_expected [expr {$lane % 2 == 0 ? "R180" : "MX"}]
+  set south_expected [expr {$lane % 2 == 0 ? "MY" : "R0"}]
+  check {[$north getOrient] eq $north_expected && [$south getOrient] eq $south_expected} \
+    "lane $lane macros are $north_expected and $south_expected, pins toward the lane's partner, clock pins toward the band"
   check {[[$north getBBox] xMin] == [[$south getBBox] xMin]} "lane $lane macros line up"
   check {[microns [expr {[$die yMax] - [[$north getBBox] yMax]}]] <= $top_gap} "lane $lane macro A on the north edge"
   check {[[$south getBBox] yMin] >= [$core yMin] + round($south_strip * 1000)} \
@@ -91,7 +92,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 set map_box [[lindex $map 0] getBBox]
 set context_box [[lindex $context 0] getBBox]
-check {[[lindex $map 0] getOrient] eq "MY" && [[lindex $context 0] getOrient] eq "MY"} "map and context pins face east"
+check {[[lindex $map 0] getOrient] eq "R180" && [[lindex $context 0] getOrient] eq "R180"} "map and context pins face east, clock pins toward the band"
 check {[$context_box yMax] == [$map_box yMin] && [$context_box xMax] == [$map_box xMax]} "context stacked under the map"
 set gap [microns [expr {[[[dict get $staging 0 a] getBBox] xMin] - [$map_box xMax]}]]
 check {abs($gap - $pin_channel) <= $channel_tolerance} [format "map channel %.2f um wide" $gap]

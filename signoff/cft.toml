@@ -46,9 +46,14 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "rst_*"
 driver = "BUFx4_ASAP7_75t_R"
 
+# The post-route repair reads sign-off's parasitics of the routed database, before fill:
+# signoff run signoff/cft.toml --only parasitics -D routed=build/cft/9_route.odb
+[vars]
+routed = "build/cft/final.odb"
+
 [files]
 synth = "build/cft/synth.v"
-odb = "build/cft/final.odb"
+odb = "$routed"
 gds = "build/cft/final.gds"
 
 [[mode]]

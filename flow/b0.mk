@@ -1,0 +1,35 @@
+# B0: the hold and transition rules of the second revision, applied by an ECO on A0's final
+# database. A0's flow and sources are not changed by it.
+B0 := build/cft_b0
+B0_SDC := constraints/cft_b0_func.sdc constraints/cft_b0_shift.sdc
+
+.PHONY: b0 b0-views b0-signoff
+
+$(B0)/a0_parasitics/parasitics/SS.spef: $(BUILD)/final.odb
+	mkdir -p $(B0)/logs
+	signoff run signoff/cft.toml --only parasitics -D routed=$(BUILD)/final.odb --out $(B0)/a0_parasitics \
+	  > $(B0)/logs/a0_parasitics.log 2>&1 || { tail -20 $(B0)/logs/a0_parasitics.log; exit 1; }
+	test -s $@
+
+$(B0)/10_eco.odb: $(BUILD)/final.odb $(B0)/a0_parasitics/parasitics/SS.spef flow/eco.tcl flow/settings.tcl $(B0_SDC) $(SDC)
+	mkdir -p $(B0)
+	ln -sfn $(realpath $(BUILD)/lib) $(B0)/lib
+	$(MAKE) --no-print-directory b0-stage STAGE=eco LOG_FOLDER=$(B0)/logs \
+	  COMMAND="BUILD=$(B0) ECO_INPUT=$(BUILD)/final.odb ECO_OUTPUT=$@ CONSTRAINTS=constraints/cft_b0_func.sdc \
+	  ECO_PARASITICS=$(B0)/a0_parasitics/parasitics $(OPENROAD) flow/eco.tcl"
+
+$(B0)/final.odb: $(B0)/10_eco.odb flow/finish.tcl
+	$(MAKE) --no-print-directory b0-stage STAGE=finish LOG_FOLDER=$(B0)/logs COMMAND="BUILD=$(B0) $(OPENROAD) flow/finish.tcl"
+
+.PHONY: b0-stage
+b0-stage:
+	$(call run_stage,$(STAGE),$(COMMAND))
+
+b0: $(B0)/final.odb
+
+b0-views: $(B0)/final.odb
+	CONSTRAINTS=constraints/cft_b0_func.sdc $(MAKE) --no-print-directory gds views VIEW_DB=$(B0)/final.odb VIEW_FOLDER=$(B0)/views GDS_FILE=$(B0)/final.gds \
+	  LOG_FOLDER=$(B0)/logs SDC="$(B0_SDC)"
+
+b0-signoff: b0-views
+	signoff run signoff/cft_b0.toml -j $(THREADS) $(SIGNOFF_ARGS)

@@ -1,0 +1,146 @@
+source flow/settings.tcl
+set stage_corners $eco_corners
+source flow/load.tcl
+
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build_folder/9_route.odb"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build_folder/10_eco.odb"}]
+set eco_parasitics $::env(ECO_PARASITICS)
+set eco_name [file rootname [file tail $eco_output]]
+if {[info exists ::env(CONSTRAINTS)]} {
+  set constraint_file $::env(CONSTRAINTS)
+}
+
+read_db $eco_input
+remove_fillers
+source flow/rc.tcl
+set ::clock_tree_built 1
+source flow/read_constraints.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use $placement_dont_use
+set block [ord::get_db_block]
+set report_folder $build_folder/reports
+file mkdir $report_folder
+
+# sign-off's parasitics of the routed wires, one file a corner
+proc read_parasitics {folder} {
+  foreach timing_corner $::stage_corners {
+    read_spef -corner $timing_corner $folder/$timing_corner.spef
+  }
+}
+read_parasitics $eco_parasitics
+
+proc report_stage {label} {
+  global report_folder eco_name
+  puts "$label: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
+    setup TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps,\
+    hold TNS [format %.1f [sta::time_sta_ui [sta::total_negative_slack_cmd min]]] ps"
+  foreach timing_corner $::stage_corners {
+    puts "$label hold at $timing_corner"
+    report_checks -path_delay min -corner $timing_corner -group_path_count 1 -format end
+  }
+  report_check_types -max_slew -max_capacitance -violators > $report_folder/${eco_name}_${label}_electrical.rpt
+  report_checks -path_delay min -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+    > $report_folder/${eco_name}_${label}_hold.rpt
+  report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+    > $report_folder/${eco_name}_${label}_setup.rpt
+}
+report_stage before
+
+# cells and connections before the repair
+proc net_pins {net} {
+  set pins {}
+  foreach term [$net getITerms] {
+    lappend pins [[$term getInst] getName]/[[$term getMTerm] getName]
+  }
+  return [lsort $pins]
+}
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+  dict set masters_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+
+# repair on the extracted wires, slew first, then setup and hold
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -skip_last_gasp
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin
+source flow/read_constraints.tcl
+
+# Only new and resized cells are legalized. Every other cell is locked meanwhile, so that its
+# wires stay valid.
+set locked {}
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters_before $name]} {
+    incr added
+    continue
+  }
+  if {[lindex [dict get $masters_before $name] 0] ne [[$inst getMaster] getName]} {
+    incr resized
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires and are routed again.
+set moved 0
+dict for {name before} $masters_before {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lindex $before 0] eq [[$inst getMaster] getName] && [lindex $before 1] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$changed} {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set before [dict get $masters_before [$inst getName]]
+      if {[lindex $before 0] ne [[$inst getMaster] getName] || [lindex $before 1] ne [$inst getLocation]} {
+        set changed 1
+        break
+      }
+    }
+  }
+  if {$changed} {
+    incr changed_nets
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+set summary [open $report_folder/${eco_name}_changes.txt w]
+puts $summary [format "instances_before %d\ncells_added %d\ncells_resized %d\ncells_moved %d\nnets_rerouted %d" \
+  [dict size $masters_before] $added $resized $moved $changed_nets]
+close $summary
+puts "eco: $added cells added, $resized resized, $moved moved, $changed_nets nets to route again"
+
+global_route -end_incremental -congestion_report_file $report_folder/${eco_name}_congestion.rpt
+detailed_route -output_drc $report_folder/${eco_name}_drc.rpt -droute_end_iter $last_route_iteration -verbose 1
+check_antennas
+
+write_db $eco_output.tmp
+file rename -force $eco_output.tmp $eco_output
