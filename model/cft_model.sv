@@ -347,6 +347,11 @@ package cft_model_pkg;
     // cells sent whole since the last flushed segment, whose expiries may close the next
     stream_item since_flush[$];
 
+    // header fields of the last cell taken from the stream
+    bit last_known;
+    bit [15:0] last_destination;
+    bit [31:0] last_template;
+
     function new();
       clear();
     endfunction
@@ -360,6 +365,9 @@ package cft_model_pkg;
       sequence_number = 0;
       last_cycle = 0;
       since_flush.delete();
+      last_known = 0;
+      last_destination = 0;
+      last_template = 0;
     endfunction
 
     function void mark_bad(longint index);
@@ -404,6 +412,8 @@ package cft_model_pkg;
     int unsigned either_cells;
     int unsigned bad_cells;
     int unsigned started_cells;
+    // segments that only the rule for a split packet requires to be bad
+    int unsigned split_cells;
 
     longint cell_index;
     longint last_full_closing;
@@ -449,6 +459,7 @@ package cft_model_pkg;
       either_cells = 0;
       bad_cells = 0;
       started_cells = 0;
+      split_cells = 0;
       cell_index = 0;
       wait_spread = -1;
       last_item = null;
@@ -729,6 +740,9 @@ package cft_model_pkg;
       longint segment_cycles[$];
       stream_item closing_item;
       stream_item cutting_item;
+      stream_item split_item;
+      bit split_alone;
+      string split_note;
       string flush_verdict;
       close_t close;
       bit cut_bad;
@@ -799,6 +813,8 @@ package cft_model_pkg;
       closing_index = -1;
       closing_cycle = 0;
       closing_item = null;
+      split_item = null;
+      split_alone = 0;
       while (got < target) begin
         stream_item item;
         int take;
@@ -862,6 +878,15 @@ package cft_model_pkg;
             expected_start = got;
           end
         end
+
+        // A cell that starts the segment under other fields than the cell before
+        // it splits its open packet, whether a cut, a full close or a flush emptied the segment.
+        if (got == 0 && stream.head_used == 0 && item.open_before && stream.last_known
+            && (header_destination != stream.last_destination || header_template != stream.last_template)) begin
+          split_alone = (stream.carry != CARRY_MUST);
+          inside_bad = 1;
+          split_item = item;
+        end
         take = item.length - stream.head_used;
         if (take > target - got) begin
           take = target - got;
@@ -892,6 +917,9 @@ package cft_model_pkg;
         closing_cycle = item.cycle;
         if (stream.head_used == item.length) begin
           item.delivered = 1;
+          stream.last_known = 1;
+          stream.last_destination = header_destination;
+          stream.last_template = header_template;
           item.ends_full = !flushed && got == target;
           stream.since_flush.push_back(item);
           if (stream.since_flush.size() > FLUSH_CANDIDATES) begin
@@ -938,9 +966,13 @@ package cft_model_pkg;
       end
 
       // bad flag, with the drop events between a flush and the next cell undecided
+      split_note = "";
+      if (split_item != null) begin
+        split_note = $sformatf("; legacy cell %0d starts it under other fields than the cell before, with the packet open", split_item.index);
+      end
       if (close == CLOSE_FULL) begin
         if (inside_bad && !bad) begin
-          return $sformatf("%s: bad flag 0, expected 1", where);
+          return $sformatf("%s: bad flag 0, expected 1%s", where, split_note);
         end
         if (!inside_bad && bad && stream.carry != CARRY_MAY) begin
           return $sformatf("%s: bad flag 1, expected 0", where);
@@ -951,8 +983,9 @@ package cft_model_pkg;
         cut_fits = (close != CLOSE_FLUSH) && (cut_bad ? bad : (!bad || stream.carry == CARRY_MAY));
         flush_fits = (close != CLOSE_CUT) && (inside_bad ? bad : (!bad || stream.carry == CARRY_MAY || trailing_marks > 0));
         if (!cut_fits && !flush_fits) begin
-          return $sformatf("%s: bad flag %0d, expected %0d (%s)", where, bad, !bad,
-                           (close == CLOSE_CUT) ? $sformatf("cut by legacy cell %0d, packet open %0d", cutting_item.index, cutting_item.open_before) : "flushed");
+          return $sformatf("%s: bad flag %0d, expected %0d (%s)%s", where, bad, !bad,
+                           (close == CLOSE_CUT) ? $sformatf("cut by legacy cell %0d, packet open %0d", cutting_item.index, cutting_item.open_before) : "flushed",
+                           bad ? "" : split_note);
         end
         if (!cut_fits) begin
           close = CLOSE_FLUSH;
@@ -1019,6 +1052,9 @@ package cft_model_pkg;
 
       if (bad) begin
         bad_cells++;
+      end
+      if (split_alone) begin
+        split_cells++;
       end
       if (start != 255) begin
         started_cells++;
