@@ -559,6 +559,12 @@ allows a flush ahead of the cutting cell, the bad flag decides wherever a cut
 would set it and a flush would not. Otherwise the cell counts as either, and
 ``FLUSHES`` may count it or not.
 
+A cell that starts a segment under other fields than the cell before it, with
+its packet open, has split the packet, and that segment must carry the bad
+flag. This holds whether a cut, a full close at exactly 236 bytes or a flush
+emptied the segment before the cell. The fields of both cells are known from
+the headers that carried them.
+
 Every byte of a segment must have been accepted under the destination and
 template in the cell's header. A cell that may meet a map write, because it was
 sent after the request or still waited in the input buffer, may use either
@@ -642,7 +648,10 @@ when its last line is ``BENCH PASS``. Each run starts from power-up, and
        fields. While two entries of one context are rewritten in turn, a cell
        under the old fields that closes a segment at exactly 236 bytes,
        followed in the next cycle by a cell under the new fields, must not
-       cut the empty segment. Then sixteen rounds of random traffic with 1%
+       cut the empty segment. With the packet open across that close, for a
+       new destination and for a new template, the full segment must leave
+       without the bad flag and the next one under the new fields with it.
+       Then sixteen rounds of random traffic with 1%
        drops and 1% packet faults, in which the entries of four contexts are
        rewritten with new fields and the traffic pauses, so that flushes meet
        cuts.

@@ -2951,10 +2951,14 @@ module cft_tb;
   // A cell under entry 35 closes a full segment at exactly 236 bytes, and the
   // next cell, in the next cycle, comes under the new fields of entry 3. The
   // open segment is then empty, so no cell of length 0 and no short cell
-  // under the old fields may leave.
-  task automatic exact_close_retarget(bit [63:0] first, bit [63:0] second);
+  // under the old fields may leave. With the packet open across the close,
+  // the packet is split between the two fields, and the next segment must
+  // carry the bad flag.
+  task automatic exact_close_retarget(bit [63:0] first, bit [63:0] second, bit open_packet);
     bit [31:0] flushes_before;
     bit [31:0] flushes_after;
+    string name;
+    name = open_packet ? "exact close inside a packet before a rewrite" : "exact close before a rewrite";
     set_flush_timeout(0);
     map_write(3, first);
     map_write(35, first);
@@ -2973,8 +2977,8 @@ module cft_tb;
 
     // first half of the rewrite, then the closing cell and the next one back to back
     map_write(3, second);
-    send_cell(35, 0, 1, 30);
-    send_cell(3, 1, 0, 25);
+    send_cell(35, 0, !open_packet, 30);
+    send_cell(3, !open_packet, 0, 25);
     send_cell(3, 0, 1, 31);
     wait_sent();
     wait_credits(IN_CREDITS, 100);
@@ -2985,19 +2989,21 @@ module cft_tb;
     keep_cells = 0;
     reg_read_word(ADDR_FLUSHES, flushes_after);
 
-    require(kept.size() == 2, $sformatf("exact close before a rewrite: %0d new cells of context 3, expected a full segment and a flushed one", kept.size()));
+    require(kept.size() == 2, $sformatf("%s: %0d new cells of context 3, expected a full segment and a flushed one", name, kept.size()));
     foreach (kept[index]) begin
-      require(kept[index][11][4:0] == 3 && kept[index][8] != 0, $sformatf("exact close before a rewrite: new cell %0d of context %0d with length %0d", index, kept[index][11][4:0], kept[index][8]));
+      require(kept[index][11][4:0] == 3 && kept[index][8] != 0, $sformatf("%s: new cell %0d of context %0d with length %0d", name, index, kept[index][11][4:0], kept[index][8]));
     end
     require(!kept[0][10][1] && kept[0][8] == SEGMENT_BYTES && {kept[0][0], kept[0][1]} == first[15:0] && {kept[0][2], kept[0][3], kept[0][4], kept[0][5]} == first[47:16],
-            $sformatf("exact close before a rewrite: first new cell flushed or cut %0d with %0d bytes to 0x%02h%02h, expected a full segment under the first fields", kept[0][10][1], kept[0][8], kept[0][0], kept[0][1]));
+            $sformatf("%s: first new cell flushed or cut %0d with %0d bytes to 0x%02h%02h, expected a full segment under the first fields", name, kept[0][10][1], kept[0][8], kept[0][0], kept[0][1]));
     require(kept[1][10][1] && kept[1][8] == 56 && {kept[1][0], kept[1][1]} == second[15:0] && {kept[1][2], kept[1][3], kept[1][4], kept[1][5]} == second[47:16],
-            $sformatf("exact close before a rewrite: second new cell flushed or cut %0d with %0d bytes to 0x%02h%02h, expected the 56 bytes after the close flushed under the second fields",
-                      kept[1][10][1], kept[1][8], kept[1][0], kept[1][1]));
-    require(kept[0][9] == 0 && kept[1][9] == 0 && kept[0][10][0] == 0 && kept[1][10][0] == 0,
-            $sformatf("exact close before a rewrite: starts %0d and %0d, bad flags %0d and %0d, expected starts 0 and no bad flag", kept[0][9], kept[1][9], kept[0][10][0], kept[1][10][0]));
-    require(flushes_after == flushes_before + 1, $sformatf("exact close before a rewrite: FLUSHES rose by %0d, expected 1", flushes_after - flushes_before));
-    $display("exact close before a rewrite: %0d bytes full under 0x%04h, then %0d flushed under 0x%04h, no cut", kept[0][8], first[15:0], kept[1][8], second[15:0]);
+            $sformatf("%s: second new cell flushed or cut %0d with %0d bytes to 0x%02h%02h, expected the 56 bytes after the close flushed under the second fields",
+                      name, kept[1][10][1], kept[1][8], kept[1][0], kept[1][1]));
+    require(kept[0][9] == 0 && kept[1][9] == (open_packet ? 8'd255 : 8'd0),
+            $sformatf("%s: starts %0d and %0d, expected 0 and %0d", name, kept[0][9], kept[1][9], open_packet ? 255 : 0));
+    require(kept[0][10][0] == 0 && kept[1][10][0] == open_packet,
+            $sformatf("%s: bad flags %0d and %0d, expected 0 on the full segment and %0d on the next", name, kept[0][10][0], kept[1][10][0], open_packet));
+    require(flushes_after == flushes_before + 1, $sformatf("%s: FLUSHES rose by %0d, expected 1", name, flushes_after - flushes_before));
+    $display("%s: %0d bytes full under 0x%04h, then %0d flushed under 0x%04h with bad %0d, no cut", name, kept[0][8], first[15:0], kept[1][8], second[15:0], kept[1][10][0]);
     map_write(35, 64'd0);
   endtask
 
@@ -3051,8 +3057,10 @@ module cft_tb;
     $display("flushed before the first cell under the new entry: 40 bytes to 0x%04h, then 30 to 0x%04h", entry_a[15:0], entry_b[15:0]);
 
     // a full close at exactly 236 bytes right before a cell under new fields
-    exact_close_retarget(entry_a, entry_b);
-    exact_close_retarget(entry_b, entry_c);
+    exact_close_retarget(entry_a, entry_b, 0);
+    exact_close_retarget(entry_b, entry_c, 0);
+    exact_close_retarget(entry_a, entry_b, 1);
+    exact_close_retarget(entry_a, entry_c, 1);
     keep_cells = 1;
 
     // Disabled with the packet closed, the flush sends the bytes under A. With
@@ -3112,8 +3120,8 @@ module cft_tb;
     error_percent = 0;
     protocol_percent = 0;
     drain_all();
-    $display("map changes in random traffic: %0d segments cut, %0d flushed or cut, %0d flushed, %0d full, %0d bad",
-             model.cut_cells, model.either_cells, model.flushed_cells, model.full_cells, model.bad_cells);
+    $display("map changes in random traffic: %0d segments cut, %0d flushed or cut, %0d flushed, %0d full, %0d bad, %0d marked for a packet split without a cut",
+             model.cut_cells, model.either_cells, model.flushed_cells, model.full_cells, model.bad_cells, model.split_cells);
     require(model.cut_cells + model.either_cells - cuts_before >= 40, $sformatf("only %0d segments cut in random traffic", model.cut_cells + model.either_cells - cuts_before));
     finish_run(20);
   endtask
