@@ -670,7 +670,7 @@ when its last line is ``BENCH PASS``. Each run starts from power-up, and
        of it.
 
 Each check below was seen to fail on a scratch copy of the RTL with one known
-fault, built under ``build/bench``. The first two faults are the design as it
+fault, built under ``build/``. The first two faults are the design as it
 was before flushes left the lookup slot and cuts were added.
 
 .. list-table::
@@ -708,6 +708,11 @@ was before flushes left the lookup slot and cuts were added.
      - sent under destination 0x0a0a and template 0xc0c0c0c0, but its payload
        bytes 0 to 53 were accepted under destination 0x0a0a and template
        0xa0a0a0a0
+   * - No bad mark for a packet split without a cut
+     - ``review``
+     - new cell of context 3 sequence 15: bad flag 0, expected 1 (flushed);
+       legacy cell 41 starts it under other fields than the cell before, with
+       the packet open
 
 A flush that closes up to about 70 cycles late cannot be told from a timely
 one at the ports while the egress is busy, because the order of a flushed

@@ -79,7 +79,6 @@ Open, each with its figure in `signoff/pending`:
   north macros' clock pins;
 - one port register 55.6 ps from the mean clock arrival;
 - the macros' clock lead, about 8 ps against the plan's 40 ps;
-- the packet that a map rewrite meets right after an exact full close;
 - the new flush pipeline through the flow, and the B0 ECO.
 
 The block is flat, so its timing is that of one netlist and no timing across
