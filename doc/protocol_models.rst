@@ -559,6 +559,12 @@ allows a flush ahead of the cutting cell, the bad flag decides wherever a cut
 would set it and a flush would not. Otherwise the cell counts as either, and
 ``FLUSHES`` may count it or not.
 
+A cell that starts a segment under other fields than the cell before it, with
+its packet open, has split the packet, and that segment must carry the bad
+flag. This holds whether a cut, a full close at exactly 236 bytes or a flush
+emptied the segment before the cell. The fields of both cells are known from
+the headers that carried them.
+
 Every byte of a segment must have been accepted under the destination and
 template in the cell's header. A cell that may meet a map write, because it was
 sent after the request or still waited in the input buffer, may use either
@@ -642,7 +648,10 @@ when its last line is ``BENCH PASS``. Each run starts from power-up, and
        fields. While two entries of one context are rewritten in turn, a cell
        under the old fields that closes a segment at exactly 236 bytes,
        followed in the next cycle by a cell under the new fields, must not
-       cut the empty segment. Then sixteen rounds of random traffic with 1%
+       cut the empty segment. With the packet open across that close, for a
+       new destination and for a new template, the full segment must leave
+       without the bad flag and the next one under the new fields with it.
+       Then sixteen rounds of random traffic with 1%
        drops and 1% packet faults, in which the entries of four contexts are
        rewritten with new fields and the traffic pauses, so that flushes meet
        cuts.
@@ -661,7 +670,7 @@ when its last line is ``BENCH PASS``. Each run starts from power-up, and
        of it.
 
 Each check below was seen to fail on a scratch copy of the RTL with one known
-fault, built under ``build/bench``. The first two faults are the design as it
+fault, built under ``build/``. The first two faults are the design as it
 was before flushes left the lookup slot and cuts were added.
 
 .. list-table::
@@ -699,6 +708,11 @@ was before flushes left the lookup slot and cuts were added.
      - sent under destination 0x0a0a and template 0xc0c0c0c0, but its payload
        bytes 0 to 53 were accepted under destination 0x0a0a and template
        0xa0a0a0a0
+   * - No bad mark for a packet split without a cut
+     - ``review``
+     - new cell of context 3 sequence 15: bad flag 0, expected 1 (flushed);
+       legacy cell 41 starts it under other fields than the cell before, with
+       the packet open
 
 A flush that closes up to about 70 cycles late cannot be told from a timely
 one at the ports while the egress is busy, because the order of a flushed
