@@ -131,17 +131,19 @@ ir: $(BUILD)/reports/ir_summary.txt
 
 FORCE:
 
-# CI: sign-off's lock, design, bench, coverage and mutant checks, then the flow through global
-# placement, whose stages stop on an unconstrained endpoint, a constraint that matches nothing, an
-# illegal macro or an unconnected supply pin, then the floorplan check, the early sign-off run and
-# the four-state reset simulation, each check with its failing case
-ci: signoff-ci ci-flow check-floorplan check-floorplan-case early reset-x reset-x-case
-ci-flow: place
+# CI: the flow through detailed placement, whose stages stop on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an unconnected supply pin, then sign-off's
+# lock, design, bench, coverage and mutant checks with its placement check on the legalized
+# database (which measures the outline for the goals), the floorplan check, the early sign-off
+# run and the four-state reset simulation, each own check with its failing case
+ci: ci-flow signoff-ci check-floorplan check-floorplan-case early reset-x reset-x-case
+ci-flow: dplace
 
-signoff-ci:
-	signoff run signoff/cft.toml --only lock,design,bench,coverage,mutants,goals -j $(THREADS) --out build/signoff/ci
+signoff-ci: $(BUILD)/6_dpl.odb
+	signoff run signoff/cft.toml --only lock,design,bench,coverage,mutants,placement,goals -D routed=$(BUILD)/6_dpl.odb \
+	  -j $(THREADS) --out build/signoff/ci
 
-CHECK_DB ?= $(BUILD)/4_gpl.odb
+CHECK_DB ?= $(BUILD)/6_dpl.odb
 check-floorplan: $(CHECK_DB)
 	FLOORPLAN_DB=$(BUILD)/1_floorplan.odb DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
