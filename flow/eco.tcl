@@ -139,7 +139,30 @@ close $summary
 puts "eco: $added cells added, $resized resized, $moved moved, $changed_nets nets to route again"
 
 global_route -end_incremental -congestion_report_file $report_folder/${eco_name}_congestion.rpt
-detailed_route -output_drc $report_folder/${eco_name}_drc.rpt -droute_end_iter $last_route_iteration -verbose 1
+
+# The router can stop on a pin of an untouched net that has lost its access point (DRT-1231).
+# Those nets lose their wires too, and the route is run again.
+proc route_changed {} {
+  global report_folder eco_name last_route_iteration
+  detailed_route -output_drc $report_folder/${eco_name}_drc.rpt -droute_end_iter $last_route_iteration -verbose 1
+}
+utl::teeStringBegin
+set route_failed [catch route_changed route_error]
+set route_log [utl::teeStringEnd]
+if {$route_failed} {
+  set pins [regexp -all -inline {No access point for (\S+)/(\S+) } $route_log]
+  if {![string match *DRT-1231* "$route_error $route_log"] || [llength $pins] == 0} {
+    error $route_error
+  }
+  foreach {line inst_name pin_name} $pins {
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: wires of [$net getName] removed for the pin without access $inst_name/$pin_name"
+  }
+  route_changed
+}
 check_antennas
 
 write_db $eco_output.tmp

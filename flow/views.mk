@@ -15,7 +15,10 @@ $(VIEW_FOLDER)/cft.def $(VIEW_FOLDER)/cft.v $(VIEW_FOLDER)/cft_power.v $(VIEW_FO
 $(VIEW_FOLDER)/cft_%.lib $(VIEW_FOLDER)/cft_%.spef: $(VIEW_DB) $(VIEW_INPUTS)
 	$(call run_stage,views_$*,DB=$(VIEW_DB) VIEWS=$(VIEW_FOLDER) CORNER=$* $(OPENROAD) flow/views.tcl)
 
-views: $(addprefix $(VIEW_FOLDER)/,cft.v cft_power.v cft.lef cft_func.sdc) \
+$(VIEW_FOLDER)/cft_shift.sdc: $(VIEW_DB) $(VIEW_INPUTS)
+	$(call run_stage,views_shift,DB=$(VIEW_DB) VIEWS=$(VIEW_FOLDER) VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
+
+views: $(addprefix $(VIEW_FOLDER)/,cft.v cft_power.v cft.lef cft_func.sdc cft_shift.sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEW_FOLDER)/cft_$(corner).lib $(VIEW_FOLDER)/cft_$(corner).spef)
 
 # The stream takes the technology's, cells' and macros' LEF and the cells' GDS of every flavor in

@@ -36,6 +36,17 @@ foreach net [$block getNets] {
 }
 set clock_tree_built $routed
 
+# constraints of the other mode, in a session of their own
+if {[info exists ::env(VIEW_MODE)]} {
+  if {![info exists constraint_file]} {
+    set constraint_file constraints/cft_func.sdc
+  }
+  set constraint_file [string map [list _func.sdc _$::env(VIEW_MODE).sdc] $constraint_file]
+  source flow/read_constraints.tcl
+  write_sdc -no_timestamp $view_folder/${top_module}_$::env(VIEW_MODE).sdc
+  exit
+}
+
 # layout, netlists and constraints
 if {$view_corner eq ""} {
   source flow/read_constraints.tcl
