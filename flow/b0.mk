@@ -15,7 +15,7 @@ $(B0)/10_eco.odb: $(BUILD)/final.odb $(B0)/a0_parasitics/parasitics/SS.spef flow
 	mkdir -p $(B0)
 	ln -sfn $(realpath $(BUILD)/lib) $(B0)/lib
 	$(MAKE) --no-print-directory b0-stage STAGE=eco LOG_FOLDER=$(B0)/logs \
-	  COMMAND="BUILD=$(B0) ECO_INPUT=$(BUILD)/final.odb ECO_OUTPUT=$@ CONSTRAINTS=constraints/cft_b0_func.sdc \
+	  COMMAND="BUILD=$(B0) ECO_FROZEN_CLOCKS=1 ECO_INPUT=$(BUILD)/final.odb ECO_OUTPUT=$@ CONSTRAINTS=constraints/cft_b0_func.sdc \
 	  ECO_PARASITICS=$(B0)/a0_parasitics/parasitics $(OPENROAD) flow/eco.tcl"
 
 $(B0)/final.odb: $(B0)/10_eco.odb flow/finish.tcl

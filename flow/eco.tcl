@@ -70,6 +70,50 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
+
+# A register clock pin above the tree's transition target at SS gets a leaf buffer of its own,
+# halfway along the wire from its driver, so that neither half is long. B0 keeps A0's tree and
+# skips this.
+proc clock_pin_slew {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set scene [list [sta::find_scene SS]]
+  return [expr {max([$vertex slew_scenes_string rise $scene max 0 3], [$vertex slew_scenes_string fall $scene max 0 3])}]
+}
+set leaf_buffers 0
+if {![info exists ::env(ECO_FROZEN_CLOCKS)]} {
+  for {set pass 0} {$pass < 2} {incr pass} {
+    sta::worst_slack_cmd max
+    foreach clock {clk_core clk_reg} {
+      foreach pin [all_registers -edge_triggered -clock $clock -clock_pins] {
+        if {[clock_pin_slew $pin] <= $eco_clock_slew_ps} continue
+        set iterm [sta::sta_to_db_pin $pin]
+        set box [[$iterm getInst] getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        foreach other [[$iterm getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [[$other getInst] getBBox]
+            set x [expr {($x + [$driver xMin]) / 2}]
+            set y [expr {($y + [$driver yMin]) / 2}]
+          }
+        }
+        # insert_buffer stops with SIGFPE on a clock net, so the buffer is put in by hand
+        incr leaf_buffers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_clock_leaf_buffer] clock_leaf_$leaf_buffers]
+        set leaf_net [odb::dbNet_create $block clock_leaf_net_$leaf_buffers]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm A] connect [$iterm getNet]
+        [$buffer findITerm Y] connect $leaf_net
+        $iterm disconnect
+        $iterm connect $leaf_net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      }
+    }
+  }
+  global_connect
+}
+puts "eco: $leaf_buffers clock pins above $eco_clock_slew_ps ps given a leaf buffer"
 repair_timing -setup -skip_last_gasp
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]

@@ -107,5 +107,7 @@ set filler_masters {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # post-route repair
 set eco_corners {SS TT FF}
-set eco_slew_margin 10
+set eco_slew_margin 20
 set eco_hold_margin 3
+set eco_clock_slew_ps 65
+set eco_clock_leaf_buffer BUFx4_ASAP7_75t_L
