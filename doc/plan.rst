@@ -652,7 +652,7 @@ A gate's flops spread over the area of the unit that owns the register, up to
 180 um for an input buffer entry. Once placed, a gate whose flops span more
 than 30 um, the tree's cluster diameter, or that drives more than 128 of them
 is copied, one copy for each group of its flops, and each copy is placed at its
-group's centre (78 gates became 534 in the placement run). The tree is then
+group's centre (79 gates became 581 in the closure pass). The tree is then
 built with every gate as a sink beside its flops, and no gated clock net
 crosses the block.
 
@@ -682,14 +682,16 @@ specification, and read on the routed database by ``make clock-report``.
      - 5% of the period, the limit of sign-off's port check.
 
 The macros' clock lead is decided by their slack. At global route of the
-placement run the macro inputs had at least 197 ps of setup slack at SS and
-needed 1,483 of the 3,823 hold buffers, while the macro outputs had at least
-115 ps of hold slack at FF. A lead of 40 ps therefore costs the inputs a fifth
-of their setup margin and the outputs a third of their hold margin, and can
-remove most of the hold buffers at the macro inputs. The lead is to be built
-by taking the macros' clock gates from a point of the tree about 40 ps ahead of
-the launching flops. The current flow does not build it yet, and the macros are
-clocked level with their flops or up to 20 ps after them.
+closure pass the macro inputs had at least 188 ps of setup slack at SS and
+needed 1,644 of the 4,293 hold buffers, while the macro outputs had at least
+131 ps of hold slack at FF and 75 ps of setup slack at SS. A lead of 40 ps
+therefore costs the inputs a fifth of their setup margin and the outputs a
+third of their hold margin, and can remove most of the hold buffers at the
+macro inputs. The macro outputs' setup margin of 75 ps grows by the lead. The
+lead is to be built by taking the macros' clock gates from a point of the tree
+about 40 ps ahead of the launching flops. The current flow does not build it
+yet, and the macros are clocked level with their flops or up to 20 ps after
+them.
 
 At SS a scan flop (SDFHx1, RVT, 20 ps clock slew, 2.88 fF) has a clock-to-output
 of 98.7 ps, or 103.6 ps with the late derate of 1.05, and a setup of at most 41
@@ -1063,3 +1065,32 @@ Under full traffic the clock gates let about 8 read and 8 write clocks of the
 32 staging clock pins run in each cycle, at most, so the activity-based figure
 is lower. The standard-cell power and the measured drop come from the sign-off
 power and IR run at SS with the activity of the sustained workload.
+
+The core straps on M5, M6 and M7 stand 10.8 um apart, as the M8 and M9 straps
+do. At 5.4 um, sign-off measured a drop of 1.08%, while each M5 strap's via
+stacks down to the M2 rails took M3 and M4 tracks that the router needed. The
+flow's own estimate, with every macro clock running in every cycle and a
+toggle rate of 0.2 on every cell, rose from 2.46% to 5.85% with the wider pitch,
+so the measured drop at the sustained workload is the figure that decides it.
+
+Repair after routing
+--------------------
+
+Hold and transition are repaired again once the block is routed, because the
+last legalization and incremental global route of the flow move clock wires
+and lose up to 15 ps of hold. The repair stage times the routed database with
+the parasitics that sign-off itself extracts from it, at SS, TT and FF. It
+repairs transitions with the flow's margin of 20%, then setup, then hold with a
+margin of 3 ps at every corner. Only the new and resized cells are legalized,
+with every other cell locked, and only the nets whose pins were added, moved or
+resized lose their wires and are routed again.
+
+The B0 revision
+---------------
+
+B0 applies the rules that aging calls for, a hold uncertainty of 10 ps and a
+signal transition limit of 75 ps, by the same repair on A0's final database,
+with A0's constraints changed in those two rules alone. The clock tree, the
+macros, the pins and every register stay as they are, and the ECO changes at
+most 3% of A0's instances, so that the B0 netlist is proved against A0's with
+registers paired by name. No RTL or test changes, so the ECO has no patch.

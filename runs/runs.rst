@@ -110,3 +110,21 @@ from the routes.
      - 0
      - 0 router, 0 DRC
      - 13,807 (19,105 with macros)
+   * - `Map change after an exact close inside a packet <exact_close_split.rst>`_
+     - 829b775 RTL, f5230cd bench
+     - bench, coverage and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10,711 at synthesis
+   * - `Closure pass <closure_pass.rst>`_
+     - 829b775 RTL, c3998ae flow
+     - global route; detailed route stopped in iteration 1
+     - -6.2
+     - -6.2
+     - -11.7
+     - 0
+     - 33,904 router violations after iteration 0
+     - 14,624 (19,923 with macros)

@@ -11,55 +11,59 @@ clock of 1.0625 GHz (941 ps) and 18 SRAM macros.
 
 ![Routed layout: staging macros in red along the north and south edges, flops in blue, other cells in green](runs/cft_routed.png)
 
-The design is not signed off. The first full pass has been routed without a
-router or DRC violation and run through the full `signoff` (runs/routed_pass.rst),
-which ended SIGNOFF FAIL on hold at FF and TT, on signal slew and on the clocks
-of a few registers. Every failing item stands in `signoff/pending`. The RTL was
-frozen at commit 9d513f1, so a later RTL change needs a reason from a report, a
-review finding or a failing test. Two have come since: the egress output
-registers are gated in slices for a setup report (runs/out_ready_gates.rst),
-and a flush now closes beside the cell instead of taking the lookup slot, with
-a segment cut on a map change, for two review findings (S4 and S5 in the
-design review). The routed pass predates the second change, which has passed
-the bench, coverage (100% of lines and branches) and mutants (30 of 30, 20 of
-20) at 27bbefc, but has not been through the flow yet.
+The design is not signed off. The routed figures below come from the routed
+pass of an earlier RTL (fc47975, runs/routed_pass.rst), which ended SIGNOFF
+FAIL on hold, signal slew and the clocks of a few registers. The current RTL
+(829b775) adds the flush beside the cell, the segment cut on a map change and
+the bad mark of a packet split with no bytes to cut (runs/exact_close_split.rst).
+It has been through the flow to global route with a mirrored north row, split
+clock gates and the outline cap (runs/closure_pass.rst), where it needs 45%
+fewer hold buffers. Its detailed route was stopped in the second iteration,
+running at half the earlier pace. A post-route repair stage and the B0 ECO
+stage are in the flow. The repair has been tried on the earlier routed
+database only (runs/post_route_repair.rst). Every failing item stands in
+`signoff/pending`. The RTL was frozen at commit 9d513f1, so a later RTL change
+needs a reason from a report, a review finding or a failing test.
 
 ## Targets
 
-Layout and timing figures come from the routed pass: the RTL of fc47975
-through the flow of b467d7a, signed off at b467d7a (runs/routed_pass.rst,
-runs/signoff.csv). RTL checks come from the RTL of 27bbefc. The full run
-ended SIGNOFF FAIL before `signoff/pending` had rows for its misses; a later
-run of the slack, clocks and electrical checks on the same database, with the
-rows, read OPEN for each, and every other check of the full run passed.
+The routed column comes from the routed pass: the RTL of fc47975 through the
+flow of b467d7a, signed off at b467d7a (runs/routed_pass.rst,
+runs/signoff.csv). Its full run ended SIGNOFF FAIL before `signoff/pending`
+had rows for its misses; a later run of the slack, clocks and electrical checks
+on the same database, with the rows, read OPEN for each, and every other check
+of the full run passed. The current column is the flow's own figure at global
+route for the RTL of 829b775 and the flow of c3998ae (runs/closure_pass.rst),
+and RTL checks at f5230cd. A dash means not measured at that stage.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock | 941 ps at SS with OCV | setup +17.6 ps, TNS 0 | `signoff`, runs/routed_pass.rst |
-| Register port clock | 5 ns | met within the run above; worst `clk_reg` path not read separately | `signoff` |
-| Scan shift | 10 ns | setup +382.7 ps at SS in `shift` | `signoff` |
-| Hold | 5 ps uncertainty | -11.7 ps at FF (49 endpoints), -3.0 ps at TT, +2.8 ps at SS | `signoff`, listed in `signoff/pending` |
-| Signal transition | 100 ps | 223 pins over at SS, worst 140 ps | `signoff`, listed |
-| Clock transition | 75 ps, 60 ps at TT | 68.9 ps at TT on 9 register clock pins; 83.6 ps at SS at a macro clock pin | `signoff`, `make clock-report`, listed |
-| Macro clock lead | about 40 ps | 9.5 ps at SS, 6.7 ps at FF, 7.6 ps at TT, mean of 35 pins | `make clock-report`, listed |
-| Port-register skew | within 47.05 ps (5%) of the mean arrival | 55.6 ps on 1 of 1,059 port registers | `signoff`, listed |
-| SLVT share | at most 25% of instances | 0.39% | `make check-targets` |
-| Hold-buffer area | under 10% of cell area after the ECO | 4.11% (7,742 buffers) before any ECO | `make check-targets` |
-| Placed cells | about 48,000 planned, at most 96,000 | 91,662 | `make check-targets` |
-| B0 headroom | B0 changes within 3% of instances | 1.62% (1,315 nets of 75 to 100 ps, 169 hold endpoints under 5 ps at FF) | `make check-targets` |
-| Outline | 1.3 times as tall as wide | 166.32 x 216.27 um die, core 162.0 x 211.95 um, ratio 1.3003 | `make check-targets`, `signoff` |
-| Utilization | 46% | 45.94% at the floorplan, 55.93% in the final database | `make check-targets` |
-| Pin sides | ingress west, egress east, the rest south | 0 of 1,147 pins misplaced | `make check-targets` |
-| Routing layers | signals M1 to M7, supply M8 and M9 | 0 signal nets above M7, straps on M8 and M9 | `make check-targets` |
-| Global-route overflow | none | 0 | runs/out_ready_gates.rst |
-| Router and DRC | none | 0 router violations after 13 iterations, 0 DRC violations | `signoff` |
-| Power and static IR drop | 3% per rail at SS | 93.7 mW, 1.08% (6.8 mV) | `signoff` |
-| Sustained rate | 1.0 legacy cells per cycle | 1.0000, the lowest of the sign-off bench runs, `flush_rate` included | bench |
-| Latency | at most 13 cycles | 11 cycles | bench |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | 100% of lines and branches | `signoff run --only coverage` |
-| Scan chains | 16 on `clk_core`, one on `clk_reg` | 17 chains, 0 mismatches in the shift simulation of the final database | `make scan-shift` |
-| Four-state reset | no control output unknown after reset | passes | `make reset-x` |
+| Target | Specification | Routed pass | Current RTL at global route | Run |
+|---|---|---|---|---|
+| Core clock | 941 ps at SS with OCV | setup +17.6 ps, TNS 0 | -6.2 ps, TNS -6.2 ps | `signoff`; flow report |
+| Register port clock | 5 ns | met within the run above | - | `signoff` |
+| Scan shift | 10 ns | setup +382.7 ps at SS in `shift` | - | `signoff` |
+| Hold | 5 ps uncertainty | -11.7 ps at FF (49 endpoints), -3.0 ps at TT, +2.8 ps at SS | -11.7 ps at FF | `signoff`, listed in `signoff/pending`; flow report |
+| Signal transition | 100 ps | 223 pins over at SS, worst 140 ps | 1 net over 100 ps | `signoff`, listed; `make check-targets` |
+| Clock transition | 75 ps, 60 ps at TT (tree target 65 ps at SS, 55 ps at TT) | 68.9 ps at TT on 9 register clock pins; 83.6 ps at SS at a macro clock pin | 84.9 ps at SS on 2 `clk_core` register pins, 103.0 ps on one `clk_reg` pin, 52.1 ps at the macros | `signoff`, `make clock-report`, listed |
+| Register skew | tree target 50 ps at SS among `clk_core` registers | 100 ps | 88.8 ps | `make clock-report` |
+| Macro clock lead | about 40 ps | 9.5 ps at SS, mean of 35 pins | -4.2 ps at SS | `make clock-report`, listed |
+| Port-register skew | within 47.05 ps (5%) of the mean arrival | 55.6 ps on 1 of 1,059 port registers | 25.8 ps at most from the mean at SS, the clock report's estimate | `signoff`, listed; `make clock-report` |
+| SLVT share | at most 25% of instances | 0.39% | 0.48% | `make check-targets` |
+| Hold-buffer area | under 10% of cell area after the ECO | 4.11% (7,742 buffers) | 2.16% (4,293 buffers) | `make check-targets` |
+| Placed cells | about 48,000 planned, at most 96,000 | 91,662 | 95,613 | `make check-targets` |
+| B0 headroom | B0 changes within 3% of instances | 1.62% (1,315 nets of 75 to 100 ps, 169 hold endpoints under 5 ps at FF) | 0.82% (633 nets over 75 ps, 151 endpoints) | `make check-targets` |
+| Outline | 1.3 times as tall as wide, die at most 36,700 um2 | 166.32 x 216.27 um (35,970 um2), ratio 1.3003 | 167.62 x 217.89 um (36,522 um2), ratio 1.2999 | `make check-targets`, `signoff` placement |
+| Utilization | 46% | 45.94% at the floorplan, 55.93% in the final database | 46.19% at the floorplan, 57.13% at global route | `make check-targets` |
+| Pin sides | ingress west, egress east, the rest south | 0 of 1,147 pins misplaced | 0 of 1,147 | `make check-targets` |
+| Routing layers | signals M1 to M7, supply M8 and M9 | 0 signal nets above M7, straps on M8 and M9 | - | `make check-targets` |
+| Global-route overflow | none | 0 | 0 | flow report |
+| Router and DRC | none | 0 router violations after 13 iterations, 0 DRC violations | stopped in iteration 1 | `signoff`; runs/closure_pass.rst |
+| Power and static IR drop | 3% per rail at SS | 93.7 mW, 1.08% (6.8 mV) | - (flow estimate 5.85% with every macro clock running) | `signoff`; `make ir` |
+| Sustained rate | 1.0 legacy cells per cycle | 1.0000 | 1.0000, the lowest of the sign-off bench runs | bench |
+| Latency | at most 13 cycles | 11 cycles | 11 cycles | bench |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | `signoff run --only mutants` |
+| Coverage | 90% of lines and branches | 100% of lines and branches | 100% (491 of 491 lines, 292 of 292 branches) | `signoff run --only coverage` |
+| Scan chains | 16 on `clk_core`, one on `clk_reg` | 17 chains, 0 mismatches in the shift simulation of the final database | 17 chains stitched, 0 flops off a chain (floorplan check) | `make scan-shift`; `make check-floorplan` |
+| Four-state reset | no control output unknown after reset | passes | passes | `make reset-x` |
 
 ## Status
 
@@ -71,15 +75,22 @@ project's own checks: the scan shift simulation, the four-state reset
 simulation, the targets that sign-off does not measure and the clock report by
 group, each seen to fail on a case in `tests/cases/`.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where sign-off measured it:
+- the current RTL through detailed routing. Its router ran at half the earlier
+  pace on a denser placement, and the run was stopped; the next run returns
+  the straps to a 5.4 um pitch and spreads the placement;
 - hold at FF and TT, lost in the flow's last legalization and incremental
-  global route, with no ECO on the routed database yet;
+  global route. The post-route repair stage that is to take it back has been
+  tried on the earlier routed database only;
 - signal slew at SS on long shift nets and clock-gate test enables;
-- clock slew at TT behind the input buffer's entry clock gates, and at the
-  north macros' clock pins;
-- one port register 55.6 ps from the mean clock arrival;
-- the macros' clock lead, about 8 ps against the plan's 40 ps;
-- the new flush pipeline through the flow, and the B0 ECO.
+- the clock tree: 88.8 ps of register skew at global route against the tree's
+  50 ps, from the two north corners, a `clk_reg` clock pin at 103 ps, and one
+  port register 55.6 ps from the mean in the routed pass;
+- the macros' clock lead, decided for (Design, Clocks and timing budgets) but
+  not built;
+- 95,613 placed cells at global route against the ceiling of 96,000;
+- the B0 ECO run, the B0 sign-off and the hand-off views of both revisions,
+  which wait for a routed database of the current RTL.
 
 The block is flat, so its timing is that of one netlist and no timing across
 levels is needed.
@@ -91,8 +102,10 @@ levels is needed.
 | `make ci` | The CI test: sign-off's lock, design, bench, coverage, mutants and goals checks, the flow through global placement, the floorplan and scan check, the early sign-off run and the four-state reset simulation, each own check with its failing case. `.ci/run` calls it. |
 | `make signoff` | Everything from a clean checkout: the flow to the final database, the GDS and the hand-off views, the full `signoff` run, the scan shift simulation, the four-state simulation, the target check and the clock report. |
 | `make bench` | Builds the testbench with Verilator and runs its twelve sign-off runs. |
-| `make finish` | The flow to the final database; each stage reruns only when the content of its inputs changes. `make dplace`, `cts`, `grt` and `droute` stop earlier. |
-| `make gds views` | The GDS and the hand-off views (netlists, LEF abstract, SDC, and Liberty and SPEF at SS and FF) of the final database. |
+| `make finish` | The flow to the final database; each stage reruns only when the content of its inputs changes. `make dplace`, `cts`, `grt`, `droute` and `eco` stop earlier. The `eco` stage repairs hold and transition on the routed database with sign-off's extraction of it. |
+| `make gds views` | The GDS and the hand-off views (netlists, LEF abstract, SDC of both modes, and Liberty and SPEF at SS, TT and FF) of the final database, in `build/cft/views` and `build/cft/final.gds`. |
+| `make b0`, `make b0-views`, `make b0-signoff` | The B0 ECO on A0's final database, its GDS and views (`build/cft_b0/`), and its sign-off run with `signoff/cft_b0.toml`. |
+| `make pin-order` | The pin table of the integration notes (`doc/pin_order.csv`), written from the final database. |
 | `make scan-shift`, `make reset-x` | The scan shift simulation of every chain of the final database, and the four-state reset simulation of the RTL. |
 | `make check-targets`, `make clock-report` | The specification's targets that sign-off does not measure, and clock latency and skew by group. |
 | `make scan-shift-case reset-x-case check-targets-case check-floorplan-case` | Each own check on a database or RTL made wrong for it, which it must fail. |
