@@ -128,3 +128,12 @@ from the routes.
      - 0
      - 33,904 router violations after iteration 0
      - 14,624 (19,923 with macros)
+   * - `Post-route repair, trial <post_route_repair.rst>`_
+     - fc47975 RTL, 679ba5b repair stage
+     - repair and detailed route of the routed pass
+     - +16.8 before
+     - 0 before
+     - -11.7 before, +3.1 in the repair's estimate
+     - n/a
+     - 0 router violations
+     - 706 cells added, 182 resized

@@ -21,7 +21,8 @@ clock gates and the outline cap (runs/closure_pass.rst), where it needs 45%
 fewer hold buffers. Its detailed route was stopped in the second iteration,
 running at half the earlier pace. A post-route repair stage and the B0 ECO
 stage are in the flow. The repair has been tried on the earlier routed
-database only (runs/post_route_repair.rst). Every failing item stands in
+database only (runs/post_route_repair.rst), where it routed clean in 1 h 57 min.
+Every failing item stands in
 `signoff/pending`. The RTL was frozen at commit 9d513f1, so a later RTL change
 needs a reason from a report, a review finding or a failing test.
 
