@@ -81,7 +81,7 @@ $(BUILD)/6_dpl.odb: $(BUILD)/stamps/dplace.hash
 	$(call run_stage,dplace,$(OPENROAD) flow/dplace.tcl)
 
 $(BUILD)/stamps/cts.hash: FORCE $(BUILD)/6_dpl.odb
-	$(call stage_hash,$(BUILD)/stamps/dplace.hash flow/cts.tcl flow/restitch.tcl flow/repair_hold.tcl $(FLOW_COMMON) $(SDC),clock tree)
+	$(call stage_hash,$(BUILD)/stamps/dplace.hash flow/cts.tcl flow/macro_lead.tcl flow/restitch.tcl flow/repair_hold.tcl $(FLOW_COMMON) $(SDC),clock tree)
 $(BUILD)/7_cts.odb: $(BUILD)/stamps/cts.hash
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
 

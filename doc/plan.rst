@@ -688,10 +688,12 @@ needed 1,644 of the 4,293 hold buffers, while the macro outputs had at least
 therefore costs the inputs a fifth of their setup margin and the outputs a
 third of their hold margin, and can remove most of the hold buffers at the
 macro inputs. The macro outputs' setup margin of 75 ps grows by the lead. The
-lead is to be built by taking the macros' clock gates from a point of the tree
-about 40 ps ahead of the launching flops. The current flow does not build it
-yet, and the macros are clocked level with their flops or up to 20 ps after
-them.
+lead is built by taking each macro's clock gate from a point of the tree
+higher up, past up to three clock repeaters, until the macro pin is clocked
+about 40 ps ahead of the mean of the ``clk_core`` registers at SS
+(``flow/macro_lead.tcl``, after the tree is built and before any repair). The
+clock report gives the lead of each macro clock pin against the flops that
+launch into it.
 
 At SS a scan flop (SDFHx1, RVT, 20 ps clock slew, 2.88 fF) has a clock-to-output
 of 98.7 ps, or 103.6 ps with the late derate of 1.05, and a setup of at most 41
@@ -1019,8 +1021,12 @@ the strip of south pins, ``in_valid`` and ``in_credit`` at the north end, then
 run down the east edge between the two macro rows in the same order, starting
 with ``out_valid``, ``out_ready`` and ``out_first``. The south edge holds the
 register port west of the middle, the clocks and resets in the middle and the
-scan pins east of it, on M5 and M7. Signals route on M2 to M7. The floorplan
-script places every macro and pin by query.
+scan pins east of it, on M5 and M7. Signals route on M2 to M7, and clock nets
+on M4 to M7, so that the tree leaves M2 and M3 to the cells' pins. Each cell is
+placed with one free site on its right, so that neighbouring cells' pins on
+M2 do not abut: most of the router's first-pass violations in the closure pass
+were M2 end-of-line keep-outs beside cell pins. The floorplan script places
+every macro and pin by query.
 
 Power grid and power
 --------------------
@@ -1066,12 +1072,13 @@ Under full traffic the clock gates let about 8 read and 8 write clocks of the
 is lower. The standard-cell power and the measured drop come from the sign-off
 power and IR run at SS with the activity of the sustained workload.
 
-The core straps on M5, M6 and M7 stand 10.8 um apart, as the M8 and M9 straps
-do. At 5.4 um, sign-off measured a drop of 1.08%, while each M5 strap's via
-stacks down to the M2 rails took M3 and M4 tracks that the router needed. The
-flow's own estimate, with every macro clock running in every cycle and a
-toggle rate of 0.2 on every cell, rose from 2.46% to 5.85% with the wider pitch,
-so the measured drop at the sustained workload is the figure that decides it.
+The core straps on M5, M6 and M7 stand 5.4 um apart, and the M8 and M9 straps
+10.8 um. At 5.4 um sign-off measured a drop of 1.08% in the routed pass. A
+trial at 10.8 um, to give the router back the M3 and M4 tracks that each M5
+strap's via stacks take down to the M2 rails, raised the flow's own estimate
+(every macro clock running in every cycle, a toggle rate of 0.2 on every cell)
+from 2.46% to 5.85%, over the 3% limit, and did not make routing faster
+(runs/closure_pass.rst), so the pitch went back to 5.4 um.
 
 Repair after routing
 --------------------
@@ -1081,7 +1088,10 @@ last legalization and incremental global route of the flow move clock wires
 and lose up to 15 ps of hold. The repair stage times the routed database with
 the parasitics that sign-off itself extracts from it, at SS, TT and FF. It
 repairs transitions with the flow's margin of 20%, then setup, then hold with a
-margin of 3 ps at every corner. Only the new and resized cells are legalized,
+margin of 3 ps at every corner. Hold buffers, here and in the flow, are the
+kit's delay cells HB1xp67 to HB4xp67: HB4xp67 gives 32 ps at FF for 0.102 um2
+against 14 ps for 0.073 um2 from BUFx2, and on the closure pass's tree the
+repair needed 2,242 of them against 4,483 buffers. Only the new and resized cells are legalized,
 with every other cell locked, and only the nets whose pins were added, moved or
 resized lose their wires and are routed again.
 

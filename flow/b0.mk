@@ -3,7 +3,7 @@
 B0 := build/cft_b0
 B0_SDC := constraints/cft_b0_func.sdc constraints/cft_b0_shift.sdc
 
-.PHONY: b0 b0-views b0-signoff
+.PHONY: b0 b0-views b0-targets b0-signoff
 
 $(B0)/a0_parasitics/parasitics/SS.spef: $(BUILD)/final.odb
 	mkdir -p $(B0)/logs
@@ -31,5 +31,13 @@ b0-views: $(B0)/final.odb
 	CONSTRAINTS=constraints/cft_b0_func.sdc $(MAKE) --no-print-directory gds views VIEW_DB=$(B0)/final.odb VIEW_FOLDER=$(B0)/views GDS_FILE=$(B0)/final.gds \
 	  LOG_FOLDER=$(B0)/logs SDC="$(B0_SDC)"
 
+# the targets that sign-off does not measure, the hold-buffer share among them, on B0's database;
+# check-targets-case shows the same script failing on added hold buffers
+b0-targets: $(B0)/final.odb
+	$(MAKE) --no-print-directory check-targets TARGETS_DB=$(B0)/final.odb TARGETS_FOLDER=$(B0)/targets
+
 b0-signoff: b0-views
-	signoff run signoff/cft_b0.toml -j $(THREADS) $(SIGNOFF_ARGS)
+	status=0; \
+	signoff run signoff/cft_b0.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory b0-targets || status=1; \
+	exit $$status

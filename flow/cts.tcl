@@ -5,8 +5,9 @@ source flow/load.tcl
 read_db $build_folder/6_dpl.odb
 source flow/rc.tcl
 source flow/read_constraints.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_dont_use $placement_dont_use
+set_placement_padding -global -right $cell_padding_sites
 set block [ord::get_db_block]
 set report_folder $build_folder/reports
 
@@ -33,6 +34,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 # Port budgets count from the tree's mean arrival, so the constraints are read again once it is built.
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
+source flow/macro_lead.tcl
 source flow/read_constraints.tcl
 estimate_parasitics -placement
 report_clock_skew > $report_folder/clock_skew_cts.rpt

@@ -4,8 +4,9 @@ source flow/load.tcl
 read_db $build_folder/5_stitch.odb
 source flow/rc.tcl
 source flow/read_constraints.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_dont_use $placement_dont_use
+set_placement_padding -global -right $cell_padding_sites
 set block [ord::get_db_block]
 set report_folder $build_folder/reports
 file mkdir $report_folder

@@ -16,8 +16,9 @@ source flow/rc.tcl
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_dont_use $placement_dont_use
+set_placement_padding -global -right $cell_padding_sites
 set block [ord::get_db_block]
 set report_folder $build_folder/reports
 file mkdir $report_folder
@@ -115,10 +116,8 @@ if {![info exists ::env(ECO_FROZEN_CLOCKS)]} {
 }
 puts "eco: $leaf_buffers clock pins above $eco_clock_slew_ps ps given a leaf buffer"
 repair_timing -setup -skip_last_gasp
-unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin
-source flow/read_constraints.tcl
+set hold_margin $eco_hold_margin
+source flow/repair_hold.tcl
 
 # Only new and resized cells are legalized. Every other cell is locked meanwhile, so that its
 # wires stay valid.

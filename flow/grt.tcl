@@ -7,8 +7,9 @@ source flow/rc.tcl
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_dont_use $placement_dont_use
+set_placement_padding -global -right $cell_padding_sites
 set block [ord::get_db_block]
 set report_folder $build_folder/reports
 

@@ -4,7 +4,7 @@ source flow/load.tcl
 read_db $build_folder/3_scan.odb
 source flow/rc.tcl
 source flow/read_constraints.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
 set_dont_use $placement_dont_use
 set block [ord::get_db_block]
 set report_folder $build_folder/reports
@@ -21,7 +21,7 @@ remove_buffers
 # A first placement gives the loads of the high-fanout nets their places, and each such net gets a
 # buffer tree clustered by location. Timing-driven placement, with the functional constraints and
 # their derates, then starts afresh.
-global_placement -density $placement_density
+global_placement -density $placement_density -pad_right $cell_padding_sites
 source flow/fanout_trees.tcl
 set fanout_buffers 0
 foreach net [$block getNets] {
@@ -30,7 +30,7 @@ foreach net [$block getNets] {
   }
 }
 puts "fanout trees: $fanout_buffers buffers"
-global_placement -timing_driven -density $placement_density
+global_placement -timing_driven -density $placement_density -pad_right $cell_padding_sites
 
 # macros legal and every supply pin on the grid
 source flow/check_macros.tcl

@@ -50,9 +50,9 @@ set south_layers {M5 M7}
 
 # power grid
 set rail_pitch 0.54
-set core_strap_m5 {width 0.12 spacing 0.072 pitch 10.8 offset 0.3}
-set core_strap_m6 {width 0.288 spacing 0.096 pitch 10.8 offset 0.513}
-set core_strap_m7 {width 0.544 spacing 0.16 pitch 10.8 offset 2.0}
+set core_strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
+set core_strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set core_strap_m7 {width 0.544 spacing 0.16 pitch 5.4 offset 2.0}
 set core_strap_m8 {width 1.6 spacing 0.4 pitch 10.8 offset 4.0}
 set core_strap_m9 {width 1.6 spacing 0.4 pitch 10.8 offset 4.0}
 set macro_strap_m5 {width 0.12 spacing 0.072 pitch 1.08 offset 0.3}
@@ -74,7 +74,11 @@ set reset_ports {rst_core_n rst_reg_n}
 # placement
 set min_routing_layer M2
 set max_routing_layer M7
+# clock nets keep off M2 and M3, where the cells' pins are
+set min_clock_routing_layer M4
 set placement_density 0.60
+# one free site right of every cell, for the router's access to neighbouring pins on M2
+set cell_padding_sites 1
 set fanout_tree_threshold 500
 set fanout_tree_size 32
 set placement_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* *_ASAP7_75t_R}
@@ -96,6 +100,8 @@ set macro_clock_gate_master ICGx8DC_ASAP7_75t_L
 set restitch_band_ps 15
 set restitch_strip 5.4
 set hold_margin 5
+# the macros' clock ahead of the registers' mean arrival at SS (the plan's clocking chapter)
+set macro_clock_lead 40
 
 # global route
 set layer_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1}

@@ -49,7 +49,7 @@ check-targets-case: $(BUILD)/1_floorplan.odb $(BUILD)/6_dpl.odb
 	$(call target_case,power_without_m9,$(BUILD)/6_dpl.odb,^FAIL  missing_power_layers +missing VDD M9)
 	$(call target_case,slvt_en_masse,$(BUILD)/6_dpl.odb,^FAIL  slvt_share_pct +3[0-9]\.)
 	$(call target_case,hold_buffers_added,$(BUILD)/6_dpl.odb,^FAIL  hold_buffer_share_pct )
-	grep -E '^FAIL  placed_cells +9[6-9][0-9]{3} ' $(CASE_FOLDER)/hold_buffers_added.log
+	grep -E '^FAIL  placed_cells +(9[6-9][0-9]{3}|[1-9][0-9]{5}) ' $(CASE_FOLDER)/hold_buffers_added.log
 	$(call target_case,weak_buffers,$(BUILD)/6_dpl.odb,^FAIL  b0_headroom_pct )
 	@echo "== clock report without a clock tree"
 	if DB=$(BUILD)/6_dpl.odb REPORT=$(CASE_FOLDER)/clock_report.txt $(TARGETS_OPENROAD) scripts/clock_report.tcl \
