@@ -222,6 +222,42 @@ views built by ``make``, together with the ECO script and its limits. The B0
 ECO changes no pin, flop, macro or clock-tree cell, so the views differ only in
 timing and in the cells that the ECO touched.
 
+A0 and B0
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - A0
+     - B0
+   * - Hold uncertainty, every corner
+     - 5 ps
+     - 10 ps
+   * - Signal transition limit
+     - 100 ps
+     - 75 ps (clock nets 75 ps in both)
+   * - Constraints
+     - ``constraints/cft_func.sdc``, ``cft_shift.sdc``
+     - ``constraints/cft_b0_func.sdc``, ``cft_b0_shift.sdc``
+   * - Pins, macros, flops and clock tree
+     - as built
+     - A0's, unchanged; registers keep their names
+   * - Instances changed
+     - none
+     - at most 3% of A0's, added, resized or moved by the ECO
+   * - Databases and views (``make``)
+     - ``build/cft/final.odb``, ``final.gds``, ``views/``
+     - ``build/cft_b0/final.odb``, ``final.gds``, ``views/``
+   * - Sign-off configuration
+     - ``signoff/cft.toml``
+     - ``signoff/cft_b0.toml``
+
+The port budgets, clocks, resets, latency and credit count are the same in
+both revisions. B0's views differ from A0's in the timing arcs and in the cells
+that the ECO touched.
+
 Still to be filled
 ------------------
 

@@ -137,3 +137,12 @@ from the routes.
      - n/a
      - 0 router violations
      - 706 cells added, 182 resized
+   * - `Hold cells, macro lead and pin spacing <hold_cells_lead.rst>`_
+     - 829b775 RTL, 9355688 flow
+     - global route, detailed route
+     - -10.1
+     - -35.4
+     - -5.1
+     - 0
+     - 18 router violations after iteration 5
+     - 14,544 with taps (19,843 with macros)

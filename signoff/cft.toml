@@ -48,13 +48,15 @@ driver = "BUFx4_ASAP7_75t_R"
 
 # The post-route repair reads sign-off's parasitics of the routed database, before fill:
 # signoff run signoff/cft.toml --only parasitics -D routed=build/cft/9_route.odb
+# A routed database before the repair is judged with -D routed=... -D layout=... and its own --out.
 [vars]
 routed = "build/cft/final.odb"
+layout = "build/cft/final.gds"
 
 [files]
 synth = "build/cft/synth.v"
 odb = "$routed"
-gds = "build/cft/final.gds"
+gds = "$layout"
 
 [[mode]]
 name = "func"

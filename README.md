@@ -16,15 +16,18 @@ pass of an earlier RTL (fc47975, runs/routed_pass.rst), which ended SIGNOFF
 FAIL on hold, signal slew and the clocks of a few registers. The current RTL
 (829b775) adds the flush beside the cell, the segment cut on a map change and
 the bad mark of a packet split with no bytes to cut (runs/exact_close_split.rst).
-It has been through the flow to global route with a mirrored north row, split
-clock gates and the outline cap (runs/closure_pass.rst), where it needs 45%
-fewer hold buffers. Its detailed route was stopped in the second iteration,
-running at half the earlier pace. A post-route repair stage and the B0 ECO
-stage are in the flow. The repair has been tried on the earlier routed
-database only (runs/post_route_repair.rst), where it routed clean in 1 h 57 min.
-Every failing item stands in
-`signoff/pending`. The RTL was frozen at commit 9d513f1, so a later RTL change
-needs a reason from a report, a review finding or a failing test.
+Its latest pass (flow of 9355688, runs/hold_cells_lead.rst) builds the macros'
+clock lead, takes hold buffers from the kit's delay cells (1,711 at global
+route, against 4,293 in the closure pass and 7,742 in the routed pass), keeps
+clock nets off M2 and M3 and pads every cell by one site. It went through
+detailed routing; the router's last iterations worked on one spot, where the
+copies of the ready queue's entry clock gates and their clock nets stand
+together. That database has not yet had the post-route repair or a full
+sign-off run. The repair stage and the B0 ECO stage are in the flow; the repair
+has been tried on the earlier routed database only (runs/post_route_repair.rst).
+Every failing item of the last sign-off run stands in `signoff/pending`. The
+RTL was frozen at commit 9d513f1, so a later RTL change needs a reason from a
+report, a review finding or a failing test.
 
 ## Targets
 
@@ -34,31 +37,32 @@ runs/signoff.csv). Its full run ended SIGNOFF FAIL before `signoff/pending`
 had rows for its misses; a later run of the slack, clocks and electrical checks
 on the same database, with the rows, read OPEN for each, and every other check
 of the full run passed. The current column is the flow's own figure at global
-route for the RTL of 829b775 and the flow of c3998ae (runs/closure_pass.rst),
+route for the RTL of 829b775 and the flow of 9355688 (runs/hold_cells_lead.rst),
+with clock figures from `make clock-report` on that global-routed database,
 and RTL checks at f5230cd. A dash means not measured at that stage.
 
 | Target | Specification | Routed pass | Current RTL at global route | Run |
 |---|---|---|---|---|
-| Core clock | 941 ps at SS with OCV | setup +17.6 ps, TNS 0 | -6.2 ps, TNS -6.2 ps | `signoff`; flow report |
+| Core clock | 941 ps at SS with OCV | setup +17.6 ps, TNS 0 | -10.1 ps, TNS -35.4 ps | `signoff`; flow report |
 | Register port clock | 5 ns | met within the run above | - | `signoff` |
 | Scan shift | 10 ns | setup +382.7 ps at SS in `shift` | - | `signoff` |
-| Hold | 5 ps uncertainty | -11.7 ps at FF (49 endpoints), -3.0 ps at TT, +2.8 ps at SS | -11.7 ps at FF | `signoff`, listed in `signoff/pending`; flow report |
-| Signal transition | 100 ps | 223 pins over at SS, worst 140 ps | 1 net over 100 ps | `signoff`, listed; `make check-targets` |
-| Clock transition | 75 ps, 60 ps at TT (tree target 65 ps at SS, 55 ps at TT) | 68.9 ps at TT on 9 register clock pins; 83.6 ps at SS at a macro clock pin | 84.9 ps at SS on 2 `clk_core` register pins, 103.0 ps on one `clk_reg` pin, 52.1 ps at the macros | `signoff`, `make clock-report`, listed |
-| Register skew | tree target 50 ps at SS among `clk_core` registers | 100 ps | 88.8 ps | `make clock-report` |
-| Macro clock lead | about 40 ps | 9.5 ps at SS, mean of 35 pins | -4.2 ps at SS | `make clock-report`, listed |
-| Port-register skew | within 47.05 ps (5%) of the mean arrival | 55.6 ps on 1 of 1,059 port registers | 25.8 ps at most from the mean at SS, the clock report's estimate | `signoff`, listed; `make clock-report` |
-| SLVT share | at most 25% of instances | 0.39% | 0.48% | `make check-targets` |
-| Hold-buffer area | under 10% of cell area after the ECO | 4.11% (7,742 buffers) | 2.16% (4,293 buffers) | `make check-targets` |
-| Placed cells | about 48,000 planned, at most 96,000 | 91,662 | 95,613 | `make check-targets` |
-| B0 headroom | B0 changes within 3% of instances | 1.62% (1,315 nets of 75 to 100 ps, 169 hold endpoints under 5 ps at FF) | 0.82% (633 nets over 75 ps, 151 endpoints) | `make check-targets` |
+| Hold | 5 ps uncertainty | -11.7 ps at FF (49 endpoints), -3.0 ps at TT, +2.8 ps at SS | -5.1 ps at FF (18 endpoints) | `signoff`, listed in `signoff/pending`; flow report |
+| Signal transition | 100 ps | 223 pins over at SS, worst 140 ps | 1 net over 100 ps (the clock root buffer's input, 106 ps) | `signoff`, listed; `make check-targets` |
+| Clock transition | 75 ps, 60 ps at TT (tree target 65 ps at SS, 55 ps at TT) | 68.9 ps at TT on 9 register clock pins; 83.6 ps at SS at a macro clock pin | 74.0 ps at SS and 65.2 ps at TT on `clk_core` register pins, 83.6 ps at SS on one `clk_reg` pin, 40.0 ps at the macros | `signoff`, `make clock-report`, listed |
+| Register skew | tree target 50 ps at SS among `clk_core` registers | 100 ps | 91.5 ps | `make clock-report` |
+| Macro clock lead | about 40 ps | 9.5 ps at SS, mean of 35 pins | 43.7 ps at SS, mean of 35 pins (21.9 to 66.8) | `make clock-report`, listed |
+| Port-register skew | within 47.05 ps (5%) of the mean arrival | 55.6 ps on 1 of 1,059 port registers | 42.8 ps first to last at SS, the clock report's estimate | `signoff`, listed; `make clock-report` |
+| SLVT share | at most 25% of instances | 0.39% | 0.49% | `make check-targets` |
+| Hold-buffer area | under 10% of cell area after the ECO | 4.11% (7,742 buffers) | 1.21% (1,711 delay cells) | `make check-targets` |
+| Placed cells | about 48,000 planned, at most 96,000 | 91,662 | 93,483 | `make check-targets` |
+| B0 headroom | B0 changes within 3% of instances | 1.62% (1,315 nets of 75 to 100 ps, 169 hold endpoints under 5 ps at FF) | 0.89% (757 nets over 75 ps, 73 endpoints) | `make check-targets` |
 | Outline | 1.3 times as tall as wide, die at most 36,700 um2 | 166.32 x 216.27 um (35,970 um2), ratio 1.3003 | 167.62 x 217.89 um (36,522 um2), ratio 1.2999 | `make check-targets`, `signoff` placement |
-| Utilization | 46% | 45.94% at the floorplan, 55.93% in the final database | 46.19% at the floorplan, 57.13% at global route | `make check-targets` |
+| Utilization | 46% | 45.94% at the floorplan, 55.93% in the final database | 46.19% at the floorplan, 57% at global route | `make check-targets` |
 | Pin sides | ingress west, egress east, the rest south | 0 of 1,147 pins misplaced | 0 of 1,147 | `make check-targets` |
 | Routing layers | signals M1 to M7, supply M8 and M9 | 0 signal nets above M7, straps on M8 and M9 | - | `make check-targets` |
 | Global-route overflow | none | 0 | 0 | flow report |
-| Router and DRC | none | 0 router violations after 13 iterations, 0 DRC violations | stopped in iteration 1 | `signoff`; runs/closure_pass.rst |
-| Power and static IR drop | 3% per rail at SS | 93.7 mW, 1.08% (6.8 mV) | - (flow estimate 5.85% with every macro clock running) | `signoff`; `make ir` |
+| Router and DRC | none | 0 router violations after 13 iterations, 0 DRC violations | 18 router violations after iteration 5 (see the runs record) | `signoff`; runs/hold_cells_lead.rst |
+| Power and static IR drop | 3% per rail at SS | 93.7 mW, 1.08% (6.8 mV) | - (straps back at the routed pass's 5.4 um) | `signoff`; `make ir` |
 | Sustained rate | 1.0 legacy cells per cycle | 1.0000 | 1.0000, the lowest of the sign-off bench runs | bench |
 | Latency | at most 13 cycles | 11 cycles | 11 cycles | bench |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | `signoff run --only mutants` |
@@ -77,21 +81,23 @@ simulation, the targets that sign-off does not measure and the clock report by
 group, each seen to fail on a case in `tests/cases/`.
 
 Open, each with its figure in `signoff/pending` where sign-off measured it:
-- the current RTL through detailed routing. Its router ran at half the earlier
-  pace on a denser placement, and the run was stopped; the next run returns
-  the straps to a 5.4 um pitch and spreads the placement;
+- the post-route repair and a full sign-off run of the current RTL's routed
+  database;
+- the router's run time: about 4 hours on 12 threads, against the 2-hour
+  target. Its last iterations work on the ready queue's gate copies and their
+  clock nets (runs/hold_cells_lead.rst), which the next run is to change;
 - hold at FF and TT, lost in the flow's last legalization and incremental
-  global route. The post-route repair stage that is to take it back has been
-  tried on the earlier routed database only;
-- signal slew at SS on long shift nets and clock-gate test enables;
-- the clock tree: 88.8 ps of register skew at global route against the tree's
-  50 ps, from the two north corners, a `clk_reg` clock pin at 103 ps, and one
-  port register 55.6 ps from the mean in the routed pass;
-- the macros' clock lead, decided for (Design, Clocks and timing budgets) but
-  not built;
-- 95,613 placed cells at global route against the ceiling of 96,000;
+  global route (-5.1 ps at FF at global route), for the repair to take back;
+- signal slew at SS, repaired at global route with a 20% margin but never yet
+  on extracted wires;
+- the clock tree: 91.5 ps of register skew at global route against the tree's
+  50 ps, register clock pins up to 74.0 ps at SS and 65.2 ps at TT, and the
+  `clk_reg` reset synchronizer's clock pin at 83.6 ps, the last two for the
+  repair's leaf buffers;
+- 93,483 placed cells at global route against the ceiling of 96,000, before
+  the repair;
 - the B0 ECO run, the B0 sign-off and the hand-off views of both revisions,
-  which wait for a routed database of the current RTL.
+  which wait for the repaired A0 database.
 
 The block is flat, so its timing is that of one netlist and no timing across
 levels is needed.
@@ -114,9 +120,12 @@ levels is needed.
 | `make model` | The Murphi protocol models (outside CI). |
 
 `build/` may be a link to a scratch folder. `make ci` took 16 minutes on 8
-threads from a clean checkout. In the routed pass the flow to global route took
-about 21 minutes on 12 threads, detailed routing 3 h 58 min on 10 threads
-(34.8 GB at its peak), and the full `signoff` run 51 minutes with `-j 8`.
+threads from a clean checkout. In the latest pass (9355688, 12 threads) the
+stages took: power grid 66 s, scan 8 s, placement 262 s, stitching 6 s,
+detailed placement 56 s, clock tree 318 s, global route 403 s; synthesis took
+158 s in the closure pass. Detailed routing of the routed pass took 3 h 58 min
+on 10 threads (34.8 GB at its peak), and its full `signoff` run 51 minutes
+with `-j 8`.
 
 ## Tools
 
