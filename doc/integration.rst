@@ -49,10 +49,12 @@ Byte ``k`` of ``in_data`` and ``out_data`` is bits ``8k`` to ``8k+7``, so byte 0
 is at the north end of both edges. Every pin's edge, order, layer and centre
 are listed in the table below, which ``make pin-order`` writes from the final
 database (``scripts/pin_order.tcl``). The table is generated and is not edited
-by hand. West and east pins are counted from the north, south pins from the
+by hand. The committed table was written from the routed database of the
+latest pass (flow of 9355688); the pins are placed at the floorplan and no
+later stage moves them. West and east pins are counted from the north, south pins from the
 west.
 
-.. csv-table:: Pin order, generated from the final database by scripts/pin_order.tcl
+.. csv-table:: Pin order, generated from the database by scripts/pin_order.tcl (make pin-order)
    :file: pin_order.csv
    :header-rows: 1
    :widths: 10 8 22 10 8 12 12

@@ -112,10 +112,11 @@ registers run from 338.4 to 438.1 ps, with 98% of them between 343.2 and
 the earliest are the input buffer's port registers at the west edge. The
 ``clk_reg`` pin over 75 ps is still the reset synchronizer's first flop.
 
-Two slew entries of the flow's report are not sign-off's: the context macro's
-write-data pins that are tied low (33 pins on one TIELOx1 cell, up to 828 ps,
-not a switching signal), and the clock root buffer's input at 106 ps,
-driven from the ``clk_core`` pin.
+The flow's report has two slew entries beyond the repair: the context macro's
+write-data pins that are tied low (33 pins on one TIELOx1 cell, up to 828 ps),
+and the clock root buffer's input at 106 ps, driven from the ``clk_core`` pin.
+Sign-off counts the first as a slew miss too (below); the flow has no tie-fanout
+repair, which is its cause.
 
 Detailed route
 --------------
@@ -133,6 +134,9 @@ The router ran on 12 threads with a violation report after each iteration
      - 3
      - 4
      - 5
+     - 6
+     - 7
+     - 8
    * - Violations, this pass
      - 32,799
      - 5,576
@@ -140,6 +144,9 @@ The router ran on 12 threads with a violation report after each iteration
      - 448
      - 119
      - 18
+     - 14
+     - 14
+     - 0
    * - Elapsed (min)
      - 34.7
      - 58.3
@@ -147,6 +154,9 @@ The router ran on 12 threads with a violation report after each iteration
      - 34.5
      - 15.4
      - 10.2
+     - 23.2
+     - 12.9
+     - 18.1
    * - Violations, routed pass
      - 29,724
      - 4,927
@@ -154,6 +164,17 @@ The router ran on 12 threads with a violation report after each iteration
      - 432
      - 132
      - 82
+     - 28
+     - 30
+     - 13
+
+The router ended clean after nine iterations, in 4 h 14 min on 12 threads (39
+h 9 min of CPU, 36.2 GB at its peak), against 3 h 58 min on 10 threads for the
+routed pass, with no antenna violation (``check_antennas``). Iterations 6 and
+7 ran on one thread (CPU time equal to elapsed time) on 14 violations, 13 of
+which involved a clock net of an entry gate copy. Wire
+length is 876,893 um (M2 125,146, M3 324,952, M4 153,502, M5 177,075, M6 28,555,
+M7 67,661 um).
 
 Iteration 0 took 34.7 min and 6 h 45 min of CPU against 41 min and 7 h 55
 min in the closure pass, with 32,799 violations against 33,904: M2 metal
@@ -193,7 +214,83 @@ gates was copied per 30 um group of its flops, and the entries' flops share
 one region, so the 319 copies of the entries' gates stand together there,
 each with a subtree of its own. The tree builder gave 1,834 clock nets its
 non-default rule (double spacing), 638 of them the entries' gated clock nets.
-That region is what the router's last iterations work on. The next run is to
-build the tree with ``-apply_ndr none`` on the gated subtrees' nets, or to
-stop copying the entries' gates, whose flops share one region anyway; either
-is to be judged by the router's iteration 3 report, not run here.
+That region is what the router's last iterations work on.
+
+A trial built the same tree with ``-apply_ndr none`` (no non-default rule on
+any clock net) from this pass's detailed placement and took it to global route
+in a scratch folder, with the flow otherwise unchanged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route
+     - This pass
+     - Without the rule
+   * - Global-route demand, M4 demand
+     - 1,513,462, 238,492
+     - 1,483,863, 227,771
+   * - Setup WNS and TNS at SS
+     - -10.1, -35.4 ps
+     - -10.3, -26.6 ps
+   * - Hold WNS at FF
+     - -5.1 ps
+     - -4.1 ps
+   * - Hold buffers
+     - 1,711
+     - 1,689
+
+Timing did not suffer. Whether the router's tail goes away is to be judged by
+its iteration 3 report in the next run; the other way, not tried, is to stop
+copying the entries' gates, whose flops share one region anyway. The flow is
+not changed by the trial.
+
+Sign-off's timing checks before the repair
+------------------------------------------
+
+Sign-off's parasitics, slack, clocks and electrical checks ran on the routed
+database before the post-route repair and before fill, in a folder of their
+own (``signoff run signoff/cft.toml --only parasitics,slack,clocks,electrical
+-D routed=build/cft/9_route.odb``, 3 min for extraction, 15 min for clocks). It
+ended SIGNOFF FAIL, with the misses that the repair is for:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Routed pass (full run)
+     - This pass, before the repair
+   * - Setup at SS, ``func``
+     - +17.6 ps
+     - -9.4 ps on 1 endpoint, a gate copy's enable
+       (``scheduler.entry[15].gate.gate_split6``)
+   * - Setup at SS, ``shift``
+     - +382.7 ps
+     - met
+   * - Hold at FF, TT
+     - -11.7 ps (49 endpoints), -3.0 ps (3)
+     - -4.8 ps (11 endpoints, 0.020 ns in all), -1.1 ps (1), worst
+       ``write_rotator.write_data_reg[111]`` to ``reg_port.read_data_reg[9]/SI``
+   * - Signal pins over 100 ps at SS, TT, FF
+     - 223, 27, 14 (worst 140 ps)
+     - 60, 32, 32: the context macro's 32 write-data pins tied low by one
+       TIELOx1 cell (814 ps), and at SS 28 others up to 117.8 ps
+   * - Register clock pins over 60 ps at TT
+     - 9 (worst 68.9 ps)
+     - 2 (worst 72.9 ps, ``reg_reset_sync.first_stage_reg``)
+   * - Port registers against their mean (47.05 ps allowed)
+     - 55.6 ps on 1 register
+     - met; sign-off asked for the pending row to be removed
+
+The tied write-data pins are new to this RTL's context macro, and the flow
+lacks a tie-fanout repair (``repair_tie_fanout``), which gives each tied pin a
+tie cell beside it; this is for the next run. The rest is for the post-route
+repair stage, which has not been run on this database.
+
+``make clock-report`` on the routed database, with its own extraction, gives at
+SS: ``clk_core`` register skew 96.9 ps (mean latency 326.1 ps), register clock
+pins up to 74.8 ps at SS and 66.3 ps at TT, macro clock pins up to 36.8 ps at
+SS and 25.9 ps at TT, port registers 46.9 ps first to last, the ``clk_reg``
+reset synchronizer's first flop at 78.4 ps, and a macro lead of 40.1 ps at SS,
+25.7 ps at FF and 30.9 ps at TT on average over the 35 macro clock pins. The
+macro clock slew and the macro lead are met, and their pending rows are
+removed; the register skew against the tree's 50 ps target stays open.

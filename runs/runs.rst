@@ -144,5 +144,5 @@ from the routes.
      - -35.4
      - -5.1
      - 0
-     - 18 router violations after iteration 5
+     - 0 router violations after 9 iterations (4 h 14 min)
      - 14,544 with taps (19,843 with macros)

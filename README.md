@@ -19,11 +19,16 @@ the bad mark of a packet split with no bytes to cut (runs/exact_close_split.rst)
 Its latest pass (flow of 9355688, runs/hold_cells_lead.rst) builds the macros'
 clock lead, takes hold buffers from the kit's delay cells (1,711 at global
 route, against 4,293 in the closure pass and 7,742 in the routed pass), keeps
-clock nets off M2 and M3 and pads every cell by one site. It went through
-detailed routing; the router's last iterations worked on one spot, where the
+clock nets off M2 and M3 and pads every cell by one site. It routed clean
+in 4 h 14 min on 12 threads; the router's last iterations worked on one spot, where the
 copies of the ready queue's entry clock gates and their clock nets stand
 together. That database has not yet had the post-route repair or a full
-sign-off run. The repair stage and the B0 ECO stage are in the flow; the repair
+sign-off run. Sign-off's timing checks alone on it, before the repair, read
+setup -9.4 ps at SS on one clock-gate enable, hold -4.8 ps at FF on 11
+endpoints and -1.1 ps at TT on one, 60 signal pins over 100 ps at SS (32 of
+them macro pins tied low by one tie cell, which the flow does not yet repair),
+two register clock pins over 60 ps at TT, and the port registers within their
+limit. The repair stage and the B0 ECO stage are in the flow; the repair
 has been tried on the earlier routed database only (runs/post_route_repair.rst).
 Every failing item of the last sign-off run stands in `signoff/pending`. The
 RTL was frozen at commit 9d513f1, so a later RTL change needs a reason from a
@@ -49,8 +54,8 @@ and RTL checks at f5230cd. A dash means not measured at that stage.
 | Hold | 5 ps uncertainty | -11.7 ps at FF (49 endpoints), -3.0 ps at TT, +2.8 ps at SS | -5.1 ps at FF (18 endpoints) | `signoff`, listed in `signoff/pending`; flow report |
 | Signal transition | 100 ps | 223 pins over at SS, worst 140 ps | 1 net over 100 ps (the clock root buffer's input, 106 ps) | `signoff`, listed; `make check-targets` |
 | Clock transition | 75 ps, 60 ps at TT (tree target 65 ps at SS, 55 ps at TT) | 68.9 ps at TT on 9 register clock pins; 83.6 ps at SS at a macro clock pin | 74.0 ps at SS and 65.2 ps at TT on `clk_core` register pins, 83.6 ps at SS on one `clk_reg` pin, 40.0 ps at the macros | `signoff`, `make clock-report`, listed |
-| Register skew | tree target 50 ps at SS among `clk_core` registers | 100 ps | 91.5 ps | `make clock-report` |
-| Macro clock lead | about 40 ps | 9.5 ps at SS, mean of 35 pins | 43.7 ps at SS, mean of 35 pins (21.9 to 66.8) | `make clock-report`, listed |
+| Register skew | tree target 50 ps at SS among `clk_core` registers | 100 ps | 91.5 ps; routed: 96.9 ps | `make clock-report` |
+| Macro clock lead | about 40 ps | 9.5 ps at SS, mean of 35 pins | 43.7 ps at SS, mean of 35 pins (21.9 to 66.8); routed: 40.1 ps at SS, 25.7 ps at FF, 30.9 ps at TT | `make clock-report` |
 | Port-register skew | within 47.05 ps (5%) of the mean arrival | 55.6 ps on 1 of 1,059 port registers | 42.8 ps first to last at SS, the clock report's estimate | `signoff`, listed; `make clock-report` |
 | SLVT share | at most 25% of instances | 0.39% | 0.49% | `make check-targets` |
 | Hold-buffer area | under 10% of cell area after the ECO | 4.11% (7,742 buffers) | 1.21% (1,711 delay cells) | `make check-targets` |
@@ -61,7 +66,7 @@ and RTL checks at f5230cd. A dash means not measured at that stage.
 | Pin sides | ingress west, egress east, the rest south | 0 of 1,147 pins misplaced | 0 of 1,147 | `make check-targets` |
 | Routing layers | signals M1 to M7, supply M8 and M9 | 0 signal nets above M7, straps on M8 and M9 | - | `make check-targets` |
 | Global-route overflow | none | 0 | 0 | flow report |
-| Router and DRC | none | 0 router violations after 13 iterations, 0 DRC violations | 18 router violations after iteration 5 (see the runs record) | `signoff`; runs/hold_cells_lead.rst |
+| Router and DRC | none | 0 router violations after 13 iterations, 0 DRC violations | 0 router violations after 9 iterations (4 h 14 min on 12 threads); sign-off's DRC not run | `signoff`; runs/hold_cells_lead.rst |
 | Power and static IR drop | 3% per rail at SS | 93.7 mW, 1.08% (6.8 mV) | - (straps back at the routed pass's 5.4 um) | `signoff`; `make ir` |
 | Sustained rate | 1.0 legacy cells per cycle | 1.0000 | 1.0000, the lowest of the sign-off bench runs | bench |
 | Latency | at most 13 cycles | 11 cycles | 11 cycles | bench |
@@ -83,7 +88,7 @@ group, each seen to fail on a case in `tests/cases/`.
 Open, each with its figure in `signoff/pending` where sign-off measured it:
 - the post-route repair and a full sign-off run of the current RTL's routed
   database;
-- the router's run time: about 4 hours on 12 threads, against the 2-hour
+- the router's run time: 4 h 14 min on 12 threads, against the 2-hour
   target. Its last iterations work on the ready queue's gate copies and their
   clock nets (runs/hold_cells_lead.rst), which the next run is to change;
 - hold at FF and TT, lost in the flow's last legalization and incremental
@@ -116,7 +121,7 @@ levels is needed.
 | `make scan-shift`, `make reset-x` | The scan shift simulation of every chain of the final database, and the four-state reset simulation of the RTL. |
 | `make check-targets`, `make clock-report` | The specification's targets that sign-off does not measure, and clock latency and skew by group. |
 | `make scan-shift-case reset-x-case check-targets-case check-floorplan-case` | Each own check on a database or RTL made wrong for it, which it must fail. |
-| `make picture` | A layout picture of the final database, or of `PICTURE_DB`; the one above is of the routed pass. |
+| `make picture` | A layout picture of the final database, or of `PICTURE_DB`; the one above is the latest pass's routed database, before the post-route repair. |
 | `make model` | The Murphi protocol models (outside CI). |
 
 `build/` may be a link to a scratch folder. `make ci` took 16 minutes on 8
