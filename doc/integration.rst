@@ -164,7 +164,9 @@ Flow control and latency
    * - Sustained input rate
      - 1 cell per cycle
      - With ``out_ready`` high and no register access, flushes included,
-       for a ``FLUSH_TIMEOUT`` of at least 50 times ``CONTEXTS``.
+       for a ``FLUSH_TIMEOUT`` of at least 50 times ``CONTEXTS``. The
+       ``workload`` and ``adversarial`` bench runs at 24 contexts measure
+       1.0000 accepted cells per cycle.
 
 A credit returned in one cycle may be used in the next. The four beats of a new
 cell leave in consecutive cycles while ``out_ready`` is high.
@@ -176,9 +178,11 @@ The register port is a four-phase handshake on ``clk_reg``. The requester
 drives ``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` from
 ``clk_reg`` and keeps them stable while ``reg_req`` is high. Each access crosses
 into the core clock and back through two-flop synchronizers, and a map access
-also waits for one lookup slot in the core. The time from ``reg_req`` to
-``reg_ack`` is measured by the ``registers`` bench run. The register map is in
-the Interface chapter (Register port).
+also waits for one lookup slot in the core. ``reg_ack`` rises at most 12
+``clk_reg`` cycles after ``reg_req`` (Interface chapter, Register port). Every
+bench run of ``make bench`` at the RTL of 829b775 saw at most 5 cycles; the
+``registers`` run made 354 accesses. The register map is in the Interface
+chapter (Register port).
 
 Power
 -----
@@ -277,7 +281,3 @@ Still to be filled
      - Clock tree run, in the Liberty view
    * - Standard-cell and total power, measured IR drop
      - Sign-off power and IR run at SS
-   * - Lowest rate at 24 contexts
-     - ``workload`` and ``adversarial`` bench runs
-   * - Time from ``reg_req`` to ``reg_ack``
-     - ``registers`` bench run

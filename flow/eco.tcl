@@ -68,6 +68,30 @@ foreach net [$block getNets] {
 
 # repair on the extracted wires, slew first, then setup and hold
 global_route -start_incremental
+
+# Synthesis maps every constant to one tie cell of each polarity (hilomap -singleton), and
+# repair_design leaves nets driven by tie cells alone, so one TIELOx1 drove 32 macro data pins at
+# 814 ps. Each tied pin gets a tie cell of its own beside it.
+# A master is repaired only where one of its cells drives more than one pin, so that a database
+# already repaired (B0 starts from A0's) is left as it is.
+set tie_cells {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match TIE* $master] || [lsearch $tie_cells $master] >= 0} continue
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal] && [$term getNet] ne "NULL" && [llength [[$term getNet] getITerms]] > 2} {
+      lappend tie_cells $master
+    }
+  }
+}
+puts "eco: tie cells to repair: $tie_cells"
+foreach master $tie_cells {
+  set lib_cell [lindex [get_lib_cells */$master] 0]
+  set library [get_name [get_property $lib_cell library]]
+  set port [expr {[string match TIEHI* $master] ? "H" : "L"}]
+  repair_tie_fanout -separation $eco_tie_separation $library/$master/$port
+}
+
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
 set_case_analysis 0 [get_ports scan_en]
@@ -193,11 +217,14 @@ utl::teeStringBegin
 set route_failed [catch route_changed route_error]
 set route_log [utl::teeStringEnd]
 if {$route_failed} {
-  set pins [regexp -all -inline {No access point for (\S+)/(\S+) } $route_log]
+  # The router names the pin as "Pin INST/PIN does not have access point", with the brackets of
+  # the instance's name escaped.
+  set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $route_log]
   if {![string match *DRT-1231* "$route_error $route_log"] || [llength $pins] == 0} {
     error $route_error
   }
   foreach {line inst_name pin_name} $pins {
+    set inst_name [string map {\\ {}} $inst_name]
     set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]

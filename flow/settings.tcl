@@ -117,3 +117,5 @@ set eco_slew_margin 20
 set eco_hold_margin 3
 set eco_clock_slew_ps 65
 set eco_clock_leaf_buffer BUFx4_ASAP7_75t_L
+# distance in um from a tied pin to its own tie cell
+set eco_tie_separation 2
