@@ -211,7 +211,8 @@ global_route -end_incremental -congestion_report_file $report_folder/${eco_name}
 # Those nets lose their wires too, and the route is run again.
 proc route_changed {} {
   global report_folder eco_name last_route_iteration
-  detailed_route -output_drc $report_folder/${eco_name}_drc.rpt -droute_end_iter $last_route_iteration -verbose 1
+  detailed_route -output_drc $report_folder/${eco_name}_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter $last_route_iteration -verbose 1
 }
 utl::teeStringBegin
 set route_failed [catch route_changed route_error]

@@ -146,3 +146,12 @@ from the routes.
      - 0
      - 0 router violations after 9 iterations (4 h 14 min)
      - 14,544 with taps (19,843 with macros)
+   * - `Post-route repair of the current pass, stopped <route_repair_stop.rst>`_
+     - 829b775 RTL, 9355688 flow, 40c0a38 repair stage less its retry fix
+     - repair; detailed route stopped in iteration 2 (DRT-1231)
+     - -9.4 before (sign-off), +5.4 in the repair's estimate
+     - -9.4 before
+     - -4.8 before (sign-off), +3.0 in the repair's estimate
+     - n/a
+     - 3,309 router violations after iteration 1
+     - 481 cells added, 62 resized

@@ -22,14 +22,21 @@ route, against 4,293 in the closure pass and 7,742 in the routed pass), keeps
 clock nets off M2 and M3 and pads every cell by one site. It routed clean
 in 4 h 14 min on 12 threads; the router's last iterations worked on one spot, where the
 copies of the ready queue's entry clock gates and their clock nets stand
-together. That database has not yet had the post-route repair or a full
-sign-off run. Sign-off's timing checks alone on it, before the repair, read
+together. The post-route repair ran on that database and stopped in its
+detailed route after 2 h 07 min, on a pin-access stop (DRT-1231) that its retry
+did not catch (runs/route_repair_stop.rst), so no repaired database and no full
+sign-off run exist yet. The same record shows that the router, run again on
+the clean routed database with nothing changed, makes about 3,000 M2 and M1
+spacing violations of its own in a first iteration of 42 to 47 minutes, and these
+are most of what the repair's route was left fixing. 3,031 of those 3,045
+violations involve the clock nets that carry the tree's double-spacing rule. Sign-off's timing checks
+alone on the routed database, before the repair, read
 setup -9.4 ps at SS on one clock-gate enable, hold -4.8 ps at FF on 11
 endpoints and -1.1 ps at TT on one, 60 signal pins over 100 ps at SS (32 of
-them macro pins tied low by one tie cell, which the flow does not yet repair),
+them macro pins tied low by one tie cell, which the repair stage now splits),
 two register clock pins over 60 ps at TT, and the port registers within their
 limit. The repair stage and the B0 ECO stage are in the flow; the repair
-has been tried on the earlier routed database only (runs/post_route_repair.rst).
+routed clean only on the earlier routed database (runs/post_route_repair.rst).
 Every failing item of the last sign-off run stands in `signoff/pending`. The
 RTL was frozen at commit 9d513f1, so a later RTL change needs a reason from a
 report, a review finding or a failing test.
@@ -87,7 +94,10 @@ group, each seen to fail on a case in `tests/cases/`.
 
 Open, each with its figure in `signoff/pending` where sign-off measured it:
 - the post-route repair and a full sign-off run of the current RTL's routed
-  database;
+  database: the repair's route stopped in iteration 2 on DRT-1231 (the retry's
+  match is fixed), and the router's own spacing violations on reloading a
+  routed database make each repair route cost about 50 minutes an iteration
+  (runs/route_repair_stop.rst);
 - the router's run time: 4 h 14 min on 12 threads, against the 2-hour
   target. Its last iterations work on the ready queue's gate copies and their
   clock nets (runs/hold_cells_lead.rst), which the next run is to change;
