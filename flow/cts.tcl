@@ -27,7 +27,10 @@ foreach inst [$block getInsts] {
 
 # The platform estimates clock wires at 51 ohm/um, while the trunks run on M5 at 19.
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+
+# No double-spacing rule on clock nets. With it, the router left about 3,000 M1 and M2 spacing
+# violations next to clock pins each time a routed database was routed again.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -apply_ndr none \
   -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter -balance_levels -repair_clock_nets
 
