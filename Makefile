@@ -103,11 +103,22 @@ $(BUILD)/route_parasitics/parasitics/SS.spef: $(BUILD)/stamps/droute.hash $(BUIL
 
 $(BUILD)/stamps/eco.hash: FORCE $(BUILD)/9_route.odb
 	$(call stage_hash,$(BUILD)/stamps/droute.hash flow/eco.tcl flow/repair_hold.tcl $(FLOW_COMMON) $(SDC),post-route repair)
-$(BUILD)/10_eco.odb: $(BUILD)/stamps/eco.hash $(BUILD)/route_parasitics/parasitics/SS.spef
+$(BUILD)/10_eco_placed.odb: $(BUILD)/stamps/eco.hash $(BUILD)/route_parasitics/parasitics/SS.spef
 	$(call run_stage,eco,ECO_PARASITICS=$(BUILD)/route_parasitics/parasitics $(OPENROAD) flow/eco.tcl)
 
+# The repair's route. A route that stops on a pin without access (DRT-1231) lists the pin and is
+# run again in a new session, at most three times in all.
+eco_route = { rm -f $(1).retry; routed=1; for attempt in 1 2 3; do \
+  if BUILD=$(3) ECO_PLACED=$(1) ECO_OUTPUT=$(2) $(OPENROAD) flow/eco_route.tcl; then routed=0; break; fi; \
+  test -f $(1).retry || break; done; test $$routed = 0; }
+
+$(BUILD)/stamps/eco_route.hash: FORCE $(BUILD)/10_eco_placed.odb
+	$(call stage_hash,$(BUILD)/stamps/eco.hash flow/eco_route.tcl flow/load.tcl,detailed route)
+$(BUILD)/10_eco.odb: $(BUILD)/stamps/eco_route.hash
+	$(call run_stage,eco_route,$(call eco_route,$(BUILD)/10_eco_placed.odb,$@,$(BUILD)))
+
 $(BUILD)/stamps/finish.hash: FORCE $(BUILD)/10_eco.odb
-	$(call stage_hash,$(BUILD)/stamps/eco.hash flow/finish.tcl $(FLOW_COMMON),detailed route)
+	$(call stage_hash,$(BUILD)/stamps/eco_route.hash flow/finish.tcl $(FLOW_COMMON),detailed route)
 $(BUILD)/final.odb: $(BUILD)/stamps/finish.hash
 	$(call run_stage,finish,$(OPENROAD) flow/finish.tcl)
 

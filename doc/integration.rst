@@ -12,8 +12,8 @@ Outline and supplies
 --------------------
 
 The block is a rectangle 1.3 times as tall as it is wide. With ``CONTEXTS`` = 24
-its estimated size is 166 x 216 um (Design, Area). The exact outline comes from
-the floorplan run and is given in the LEF view. Signals inside the block use M1
+the floorplan makes the die 167.616 x 217.890 um (36,522 um2) with the core
+2.16 um inside each edge, which the LEF view gives as the block's size. Signals inside the block use M1
 to M7. M8 and M9 carry power, and the block's supply pins are its VDD and VSS
 straps on M9.
 
@@ -273,8 +273,6 @@ Still to be filled
 
    * - Figure
      - Source
-   * - Outline and pin coordinates
-     - Floorplan run
    * - Placed cell count
      - Placement run
    * - Clock insertion delay of ``clk_core`` and ``clk_reg``

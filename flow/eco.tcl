@@ -3,9 +3,9 @@ set stage_corners $eco_corners
 source flow/load.tcl
 
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "$build_folder/9_route.odb"}]
-set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "$build_folder/10_eco.odb"}]
+set eco_placed [expr {[info exists ::env(ECO_PLACED)] ? $::env(ECO_PLACED) : "$build_folder/10_eco_placed.odb"}]
 set eco_parasitics $::env(ECO_PARASITICS)
-set eco_name [file rootname [file tail $eco_output]]
+set eco_name [regsub {_placed$} [file rootname [file tail $eco_placed]] ""]
 if {[info exists ::env(CONSTRAINTS)]} {
   set constraint_file $::env(CONSTRAINTS)
 }
@@ -144,7 +144,8 @@ set hold_margin $eco_hold_margin
 source flow/repair_hold.tcl
 
 # Only new and resized cells are legalized. Every other cell is locked meanwhile, so that its
-# wires stay valid.
+# wires stay valid. The moved cells are padded on both sides, so that none of them takes the
+# free site beside a locked cell, which the pins' access relies on.
 set locked {}
 set added 0
 set resized 0
@@ -152,10 +153,12 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters_before $name]} {
     incr added
+    dpl::set_padding_inst $inst $cell_padding_sites $cell_padding_sites
     continue
   }
   if {[lindex [dict get $masters_before $name] 0] ne [[$inst getMaster] getName]} {
     incr resized
+    dpl::set_padding_inst $inst $cell_padding_sites $cell_padding_sites
     continue
   }
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -207,34 +210,5 @@ puts "eco: $added cells added, $resized resized, $moved moved, $changed_nets net
 
 global_route -end_incremental -congestion_report_file $report_folder/${eco_name}_congestion.rpt
 
-# The router can stop on a pin of an untouched net that has lost its access point (DRT-1231).
-# Those nets lose their wires too, and the route is run again.
-proc route_changed {} {
-  global report_folder eco_name last_route_iteration
-  detailed_route -output_drc $report_folder/${eco_name}_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter $last_route_iteration -verbose 1
-}
-utl::teeStringBegin
-set route_failed [catch route_changed route_error]
-set route_log [utl::teeStringEnd]
-if {$route_failed} {
-  # The router names the pin as "Pin INST/PIN does not have access point", with the brackets of
-  # the instance's name escaped.
-  set pins [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} $route_log]
-  if {![string match *DRT-1231* "$route_error $route_log"] || [llength $pins] == 0} {
-    error $route_error
-  }
-  foreach {line inst_name pin_name} $pins {
-    set inst_name [string map {\\ {}} $inst_name]
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    puts "eco: wires of [$net getName] removed for the pin without access $inst_name/$pin_name"
-  }
-  route_changed
-}
-check_antennas
-
-write_db $eco_output.tmp
-file rename -force $eco_output.tmp $eco_output
+write_db $eco_placed.tmp
+file rename -force $eco_placed.tmp $eco_placed
