@@ -107,7 +107,10 @@ nothing to do.
 
 The first route of the repair stopped in iteration 0, at 60% of the die, on
 DRT-1231 for ``egress.code_data_reg[205]/SE``, a flop that the repair had not
-moved and whose neighbours had not changed. A second ``detailed_route`` in the
+moved and whose neighbours had not changed. The same stop came first in a run
+in which the moved cells had no padding of their own. They were then padded on
+both sides as a guess at the cause, and the stop came again at the same pin,
+so the padding did not cause it. The padding stays. A second ``detailed_route`` in the
 same session, after the wires of that pin's net were removed, went through but
 then stayed at 2,588 violations from iteration 4 to the end, each iteration
 taking no time, and wrote that database. Two changes followed:
