@@ -11,12 +11,12 @@ $(B0)/a0_parasitics/parasitics/SS.spef: $(BUILD)/final.odb
 	  > $(B0)/logs/a0_parasitics.log 2>&1 || { tail -20 $(B0)/logs/a0_parasitics.log; exit 1; }
 	test -s $@
 
-$(B0)/10_eco_placed.odb $(B0)/10_eco.odb: LOG_FOLDER := $(B0)/logs
+$(B0)/10_eco_placed.odb $(B0)/10_eco.odb: private LOG_FOLDER := $(B0)/logs
 
 $(B0)/10_eco_placed.odb: $(BUILD)/final.odb $(B0)/a0_parasitics/parasitics/SS.spef flow/eco.tcl flow/settings.tcl $(B0_SDC) $(SDC)
 	mkdir -p $(B0)/reports
 	ln -sfn $(realpath $(BUILD)/lib) $(B0)/lib
-	$(call run_stage,eco,BUILD=$(B0) ECO_FROZEN_CLOCKS=1 ECO_INPUT=$(BUILD)/final.odb ECO_PLACED=$@ \
+	$(call run_stage,eco,BUILD=$(B0) ECO_REVISION=B0 ECO_FROZEN_CLOCKS=1 ECO_INPUT=$(BUILD)/final.odb ECO_PLACED=$@ \
 	  CONSTRAINTS=constraints/cft_b0_func.sdc ECO_PARASITICS=$(B0)/a0_parasitics/parasitics $(OPENROAD) flow/eco.tcl)
 
 $(B0)/10_eco.odb: $(B0)/10_eco_placed.odb flow/eco_route.tcl

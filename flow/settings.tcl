@@ -119,3 +119,10 @@ set eco_clock_slew_ps 65
 set eco_clock_leaf_buffer BUFx4_ASAP7_75t_L
 # distance in um from a tied pin to its own tie cell
 set eco_tie_separation 2
+
+# B0 ECO
+# B0's 75 ps limit is repaired with no margin. A0's own repair left about 1,900 pins between 75 and
+# 80 ps, and a margin of 20% made 6,126 repairs, near 10% of A0's instances against the 3% allowed.
+if {[info exists ::env(ECO_REVISION)] && $::env(ECO_REVISION) eq "B0"} {
+  set eco_slew_margin 0
+}

@@ -144,3 +144,62 @@ then ran in two sessions:
 
 Peak memory was 17.6 GB. The stage took 29 min in all, against two iterations
 of about 48 min each and no result with the rule (runs/route_repair_stop.rst).
+
+Sign-off of the final database
+------------------------------
+
+``make signoff THREADS=6`` ran on the final database (fill added, 22 s), after
+the GDS and the views. Sign-off's lines for what failed::
+
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 4 pins over; worst wire31511/A 0.1473 ns (at most 0.1),
+         place24399/A 0.1473 ns (at most 0.1)
+   FAIL  slack        36 of 38 items passed
+         fail pending/setup/func/SS: nothing fails under the pending row
+         cft:slack:setup/func/SS: remove the row
+         fail pending/hold/*: nothing fails under the pending row cft:slack:hold/*:
+         remove the row
+   OPEN  clocks       14 of 16 items passed
+         fail slew/func/TT: 61.48 ps (at most 60), reg_reset_sync.first_stage_reg/CLK;
+         1 of 16418 pins over
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Routed database before the repair, with the rule (route_repair_stop.rst)
+     - Final database, without the rule
+   * - Setup at SS, ``func``
+     - -9.4 ps
+     - +8.1 ps, TNS 0
+   * - Setup at SS, ``shift``
+     - 
+     - +338.4 ps
+   * - Hold at FF, TT, SS
+     - -4.8, -1.1 ps
+     - +2.8, +4.7, +6.1 ps
+   * - Signal pins over 100 ps at SS
+     - 60
+     - 4
+   * - Clock pins over 60 ps at TT
+     - 2 (72.9 ps)
+     - 1 (61.5 ps)
+   * - Static IR drop, VDD and VSS
+     - 
+     - 1.01%, 1.08% (96.8 mW in all)
+
+The slack rows were removed from ``signoff/pending``. Three of the four slew
+pins sit on the net of ``hold34426``, an HB4xp67 delay cell that the repair's
+hold step put at the output of ``write_rotator.write_data_reg[111]`` for its
+scan hop to ``reg_port.read_data_reg[9]/SI``, 85 um away. The cell drives both
+of the flop's loads, one 20 um above it and one 20 um below, at 147 ps. The
+repair does not repair slew again after its hold step, which is the next
+change to the stage. The fourth pin (place23505/A, 101.8 ps) is the far end of
+a 52 um wire. The clock pin is the ``clk_reg`` reset synchronizer's, which the
+repair gave a BUFx4 leaf buffer of its own; where that buffer stands against
+the pin was not examined.
+
+The other checks passed: lock, size, structure, design, equiv, placement,
+crossings, grid, coverage, lvs, bench, power, parasitics, corners, ir, macros,
+gatesim, routing, drc (75 of the die's 374 windows, 79,743 markers in rules
+that stock blocks break too), mutants, exceptions, constrained and sdc.

@@ -155,3 +155,21 @@ from the routes.
      - n/a
      - 3,309 router violations after iteration 1
      - 481 cells added, 62 resized
+   * - `Route without the clock spacing rule, and the post-route repair <clock_rule_route.rst>`_
+     - 829b775 RTL, 6db79d8 flow
+     - final database, full sign-off run
+     - +8.1 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 0
+     - 0 router violations after 7 iterations (35 min); sign-off's DRC passed
+     - not read
+   * - `B0 repair <b0_eco.rst>`_
+     - 6db79d8 flow on A0's final database, B0 constraints
+     - repair; route not finished
+     - +6.5 before
+     - 0 before
+     - -2.1 before at FF with 10 ps, +3.0 in the repair's estimate
+     - n/a
+     - 405 router violations after iteration 1, then DRT-1231
+     - 1,018 cells added, 83 resized

@@ -11,108 +11,75 @@ clock of 1.0625 GHz (941 ps) and 18 SRAM macros.
 
 ![Routed layout: staging macros in red along the north and south edges, flops in blue, other cells in green](runs/cft_routed.png)
 
-The design is not signed off. The routed figures below come from the routed
-pass of an earlier RTL (fc47975, runs/routed_pass.rst), which ended SIGNOFF
-FAIL on hold, signal slew and the clocks of a few registers. The current RTL
-(829b775) adds the flush beside the cell, the segment cut on a map change and
-the bad mark of a packet split with no bytes to cut (runs/exact_close_split.rst).
-Its latest pass (flow of 9355688, runs/hold_cells_lead.rst) builds the macros'
-clock lead, takes hold buffers from the kit's delay cells (1,711 at global
-route, against 4,293 in the closure pass and 7,742 in the routed pass), keeps
-clock nets off M2 and M3 and pads every cell by one site. It routed clean
-in 4 h 14 min on 12 threads; the router's last iterations worked on one spot, where the
-copies of the ready queue's entry clock gates and their clock nets stand
-together. The post-route repair ran on that database and stopped in its
-detailed route after 2 h 07 min, on a pin-access stop (DRT-1231) that its retry
-did not catch (runs/route_repair_stop.rst), so no repaired database and no full
-sign-off run exist yet. The same record shows that the router, run again on
-the clean routed database with nothing changed, makes about 3,000 M2 and M1
-spacing violations of its own in a first iteration of 42 to 47 minutes, and these
-are most of what the repair's route was left fixing. 3,031 of those 3,045
-violations involve the clock nets that carry the tree's double-spacing rule. Sign-off's timing checks
-alone on the routed database, before the repair, read
-setup -9.4 ps at SS on one clock-gate enable, hold -4.8 ps at FF on 11
-endpoints and -1.1 ps at TT on one, 60 signal pins over 100 ps at SS (32 of
-them macro pins tied low by one tie cell, which the repair stage now splits),
-two register clock pins over 60 ps at TT, and the port registers within their
-limit. The repair stage and the B0 ECO stage are in the flow; the repair
-routed clean only on the earlier routed database (runs/post_route_repair.rst).
-Every failing item of the last sign-off run stands in `signoff/pending`. The
-RTL was frozen at commit 9d513f1, so a later RTL change needs a reason from a
-report, a review finding or a failing test.
+The design is not signed off. Its latest pass (RTL of 829b775, flow of
+6db79d8, runs/clock_rule_route.rst) builds the clock tree without the
+double-spacing rule on clock nets, routes clean in 35 minutes on 12 threads
+(4 h 14 min with the rule), and repairs the routed database on sign-off's own
+parasitics in a post-route stage whose route took 15 minutes. The full
+`signoff` run of its final database ended with setup and hold met at every
+corner in both modes, the DRC, LVS, routing, IR and function checks passed,
+and three items open: four signal pins over 100 ps at SS, one clock pin at
+61.5 ps at TT against 60 ps, and two pending rows to remove, which the run
+found met. The B0 ECO was started on that database and did not finish in the
+working session: its repair changed 1.13% of A0's instances, and its route
+was stopped. The RTL was frozen at commit 9d513f1, so a later RTL change needs
+a reason from a report, a review finding or a failing test.
 
 ## Targets
 
-The routed column comes from the routed pass: the RTL of fc47975 through the
-flow of b467d7a, signed off at b467d7a (runs/routed_pass.rst,
-runs/signoff.csv). Its full run ended SIGNOFF FAIL before `signoff/pending`
-had rows for its misses; a later run of the slack, clocks and electrical checks
-on the same database, with the rows, read OPEN for each, and every other check
-of the full run passed. The current column is the flow's own figure at global
-route for the RTL of 829b775 and the flow of 9355688 (runs/hold_cells_lead.rst),
-with clock figures from `make clock-report` on that global-routed database,
-and RTL checks at f5230cd. A dash means not measured at that stage.
+The A0 column is the full `signoff` run of the final database of the flow of
+6db79d8 (RTL of 829b775), run on 6 threads, with the project's target check
+and clock report on the same database. Timing is sign-off's, with 5% OCV and
+its own extraction. The B0 column is the B0 repair's own figures on A0's
+final database, before its route; B0 has no sign-off run yet.
 
-| Target | Specification | Routed pass | Current RTL at global route | Run |
+| Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
-| Core clock | 941 ps at SS with OCV | setup +17.6 ps, TNS 0 | -10.1 ps, TNS -35.4 ps | `signoff`; flow report |
-| Register port clock | 5 ns | met within the run above | - | `signoff` |
-| Scan shift | 10 ns | setup +382.7 ps at SS in `shift` | - | `signoff` |
-| Hold | 5 ps uncertainty | -11.7 ps at FF (49 endpoints), -3.0 ps at TT, +2.8 ps at SS | -5.1 ps at FF (18 endpoints) | `signoff`, listed in `signoff/pending`; flow report |
-| Signal transition | 100 ps | 223 pins over at SS, worst 140 ps | 1 net over 100 ps (the clock root buffer's input, 106 ps) | `signoff`, listed; `make check-targets` |
-| Clock transition | 75 ps, 60 ps at TT (tree target 65 ps at SS, 55 ps at TT) | 68.9 ps at TT on 9 register clock pins; 83.6 ps at SS at a macro clock pin | 74.0 ps at SS and 65.2 ps at TT on `clk_core` register pins, 83.6 ps at SS on one `clk_reg` pin, 40.0 ps at the macros | `signoff`, `make clock-report`, listed |
-| Register skew | tree target 50 ps at SS among `clk_core` registers | 100 ps | 91.5 ps; routed: 96.9 ps | `make clock-report` |
-| Macro clock lead | about 40 ps | 9.5 ps at SS, mean of 35 pins | 43.7 ps at SS, mean of 35 pins (21.9 to 66.8); routed: 40.1 ps at SS, 25.7 ps at FF, 30.9 ps at TT | `make clock-report` |
-| Port-register skew | within 47.05 ps (5%) of the mean arrival | 55.6 ps on 1 of 1,059 port registers | 42.8 ps first to last at SS, the clock report's estimate | `signoff`, listed; `make clock-report` |
-| SLVT share | at most 25% of instances | 0.39% | 0.49% | `make check-targets` |
-| Hold-buffer area | under 10% of cell area after the ECO | 4.11% (7,742 buffers) | 1.21% (1,711 delay cells) | `make check-targets` |
-| Placed cells | about 48,000 planned, at most 96,000 | 91,662 | 93,483 | `make check-targets` |
-| B0 headroom | B0 changes within 3% of instances | 1.62% (1,315 nets of 75 to 100 ps, 169 hold endpoints under 5 ps at FF) | 0.89% (757 nets over 75 ps, 73 endpoints) | `make check-targets` |
-| Outline | 1.3 times as tall as wide, die at most 36,700 um2 | 166.32 x 216.27 um (35,970 um2), ratio 1.3003 | 167.62 x 217.89 um (36,522 um2), ratio 1.2999 | `make check-targets`, `signoff` placement |
-| Utilization | 46% | 45.94% at the floorplan, 55.93% in the final database | 46.19% at the floorplan, 57% at global route | `make check-targets` |
-| Pin sides | ingress west, egress east, the rest south | 0 of 1,147 pins misplaced | 0 of 1,147 | `make check-targets` |
-| Routing layers | signals M1 to M7, supply M8 and M9 | 0 signal nets above M7, straps on M8 and M9 | - | `make check-targets` |
-| Global-route overflow | none | 0 | 0 | flow report |
-| Router and DRC | none | 0 router violations after 13 iterations, 0 DRC violations | 0 router violations after 9 iterations (4 h 14 min on 12 threads); sign-off's DRC not run | `signoff`; runs/hold_cells_lead.rst |
-| Power and static IR drop | 3% per rail at SS | 93.7 mW, 1.08% (6.8 mV) | - (straps back at the routed pass's 5.4 um) | `signoff`; `make ir` |
-| Sustained rate | 1.0 legacy cells per cycle | 1.0000 | 1.0000, the lowest of the sign-off bench runs | bench |
-| Latency | at most 13 cycles | 11 cycles | 11 cycles | bench |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | `signoff run --only mutants` |
-| Coverage | 90% of lines and branches | 100% of lines and branches | 100% (491 of 491 lines, 292 of 292 branches) | `signoff run --only coverage` |
-| Scan chains | 16 on `clk_core`, one on `clk_reg` | 17 chains, 0 mismatches in the shift simulation of the final database | 17 chains stitched, 0 flops off a chain (floorplan check) | `make scan-shift`; `make check-floorplan` |
-| Four-state reset | no control output unknown after reset | passes | passes | `make reset-x` |
+| Core clock | 941 ps at SS with OCV | setup +8.1 ps, TNS 0 (`out_ready` into an output slice's clock-gate enable) | +6.5 ps before the repair, no setup repair needed | `signoff` slack |
+| Register port clock | 5 ns | met within the run above | - | `signoff` slack |
+| Scan shift | 10 ns | setup +338.4 ps at SS in `shift` | - | `signoff` slack |
+| Hold | 5 ps uncertainty in A0, 10 ps in B0 | +2.8 ps at FF, +4.7 ps at TT, +6.1 ps at SS, both modes | -2.1 ps at FF before the repair, +3.0 ps in the repair's estimate after it (365 delay cells) | `signoff` slack; the B0 repair's report |
+| Signal transition | 100 ps in A0, 75 ps in B0 | 4 pins over at SS, worst 147.3 ps; none at TT or FF | 495 nets repaired for 75 ps with no margin | `signoff` electrical, listed |
+| Clock transition | 75 ps, 60 ps at TT | 61.5 ps at TT on 1 of 16,418 clock pins | frozen | `signoff` clocks, listed |
+| SLVT share | at most 25% of instances | see `make check-targets` | - | `make check-targets` |
+| B0 changes | at most 3% of A0's instances | - | 1,018 added, 83 resized, 0 moved of 97,352 (1.13%) | B0 repair |
+| Outline | 1.3 times as tall as wide, die at most 36,700 um2 | 167.62 x 217.89 um (36,522 um2), ratio 1.2999 | A0's | `signoff` placement |
+| Utilization | 46% | 45.9% at the floorplan | - | floorplan |
+| Global-route overflow | none | 0 | - | flow report |
+| Router and DRC | none | 0 router violations after 7 iterations (35 min), 0 after the repair's route; sign-off's DRC passed | - | `signoff` routing, drc |
+| Power and static IR drop | 3% per rail at SS | 96.8 mW; 1.01% on VDD (6.4 mV), 1.08% on VSS (6.8 mV) | - | `signoff` ir |
+| LVS, equivalence | clean | passed | - | `signoff` lvs, equiv |
+| Sustained rate | 1.0 legacy cells per cycle | 1.0000 | - | bench |
+| Latency | at most 13 cycles | 11 cycles | - | bench |
+| Mutants | 26 of 30, 14 of 20 | passed | - | `signoff` mutants |
+| Coverage | 90% of lines and branches | passed | - | `signoff` coverage |
+| Gate-level simulation | the bench on the netlists | 24 of 24 items passed | - | `signoff` gatesim |
 
 ## Status
 
 Closed: the specification (`doc/`), the Murphi models (`make model`), the
 reference model and the self-checking testbench with directed runs for the
 cases of the second review, the RTL, the constraints for both modes, the flow
-from synthesis to GDS with the hand-off views and `make signoff`, and the
-project's own checks: the scan shift simulation, the four-state reset
-simulation, the targets that sign-off does not measure and the clock report by
-group, each seen to fail on a case in `tests/cases/`.
+from synthesis to GDS with the post-route repair, the hand-off views and
+`make signoff`, and the project's own checks: the scan shift simulation, the
+four-state reset simulation, the targets that sign-off does not measure and
+the clock report by group, each seen to fail on a case in `tests/cases/`.
+Setup and hold at every corner of both modes, and the router's run time
+against its 2-hour target, are met in the latest pass.
 
-Open, each with its figure in `signoff/pending` where sign-off measured it:
-- the post-route repair and a full sign-off run of the current RTL's routed
-  database: the repair's route stopped in iteration 2 on DRT-1231 (the retry's
-  match is fixed), and the router's own spacing violations on reloading a
-  routed database make each repair route cost about 50 minutes an iteration
-  (runs/route_repair_stop.rst);
-- the router's run time: 4 h 14 min on 12 threads, against the 2-hour
-  target. Its last iterations work on the ready queue's gate copies and their
-  clock nets (runs/hold_cells_lead.rst), which the next run is to change;
-- hold at FF and TT, lost in the flow's last legalization and incremental
-  global route (-5.1 ps at FF at global route), for the repair to take back;
-- signal slew at SS, repaired at global route with a 20% margin but never yet
-  on extracted wires;
-- the clock tree: 91.5 ps of register skew at global route against the tree's
-  50 ps, register clock pins up to 74.0 ps at SS and 65.2 ps at TT, and the
-  `clk_reg` reset synchronizer's clock pin at 83.6 ps, the last two for the
-  repair's leaf buffers;
-- 93,483 placed cells at global route against the ceiling of 96,000, before
-  the repair;
-- the B0 ECO run, the B0 sign-off and the hand-off views of both revisions,
-  which wait for the repaired A0 database.
+Open, each with its figure in `signoff/pending`:
+- four signal pins over 100 ps at SS. Three sit on the output of one delay
+  cell that the repair's hold step put at a flop's output for a long scan
+  hop, and the repair does not repair slew again after its hold step;
+- one clock pin, the `clk_reg` reset synchronizer's, at 61.5 ps at TT after
+  its own leaf buffer;
+- the two pending rows for setup and hold, which the run found met and
+  which are removed in this commit; the run that found them met read them as
+  rows to remove, so its slack check failed on that alone;
+- the B0 ECO: its repair ran (1.13% of A0's instances changed), and its
+  route stopped once on a pin without access (DRT-1231) and was restarting
+  when the working session ended. The B0 database, its views and its sign-off
+  run, and `signoff run --release` for both revisions, are still to come.
 
 The block is flat, so its timing is that of one netlist and no timing across
 levels is needed.
@@ -131,16 +98,18 @@ levels is needed.
 | `make scan-shift`, `make reset-x` | The scan shift simulation of every chain of the final database, and the four-state reset simulation of the RTL. |
 | `make check-targets`, `make clock-report` | The specification's targets that sign-off does not measure, and clock latency and skew by group. |
 | `make scan-shift-case reset-x-case check-targets-case check-floorplan-case` | Each own check on a database or RTL made wrong for it, which it must fail. |
-| `make picture` | A layout picture of the final database, or of `PICTURE_DB`; the one above is the latest pass's routed database, before the post-route repair. |
+| `make picture` | A layout picture of the final database, or of `PICTURE_DB`; the one above is the latest pass's final database. |
 | `make model` | The Murphi protocol models (outside CI). |
 
-`build/` may be a link to a scratch folder. `make ci` took 16 minutes on 8
-threads from a clean checkout. In the latest pass (9355688, 12 threads) the
-stages took: power grid 66 s, scan 8 s, placement 262 s, stitching 6 s,
-detailed placement 56 s, clock tree 318 s, global route 403 s; synthesis took
-158 s in the closure pass. Detailed routing of the routed pass took 3 h 58 min
-on 10 threads (34.8 GB at its peak), and its full `signoff` run 51 minutes
-with `-j 8`.
+`build/` may be a link to a scratch folder. A clean-checkout `make ci`
+took 28 minutes at low priority beside a detailed route, and 16 minutes alone
+on 8 threads. In the latest pass (6db79d8, 12 threads) the stages took:
+synthesis 265 s, floorplan 20 s, power grid 133 s, scan 16 s, placement 519
+s, stitching 16 s, detailed placement 115 s, clock tree 521 s, global route
+781 s, detailed route 2,344 s, the repair 773 s and its route 1,745 s (two
+sessions, the first stopped on DRT-1231), finish 22 s; the views took 15
+minutes and the full `signoff` run on 6 threads, beside the B0 repair, over
+80 minutes.
 
 ## Tools
 
