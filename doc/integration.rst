@@ -13,7 +13,9 @@ Outline and supplies
 
 The block is a rectangle 1.3 times as tall as it is wide. With ``CONTEXTS`` = 24
 the floorplan makes the die 167.616 x 217.890 um (36,522 um2) with the core
-2.16 um inside each edge, which the LEF view gives as the block's size. Signals inside the block use M1
+2.16 um inside each edge, which the LEF view gives as the block's size. The
+final database of the flow of 6db79d8 holds 93,894 placed cells and 18
+macros, at 57.0% utilization of the core. Signals inside the block use M1
 to M7. M8 and M9 carry power, and the block's supply pins are its VDD and VSS
 straps on M9.
 
@@ -86,8 +88,31 @@ enable of every clock gate, so the macro contents are lost during shift.
 
 The port figures below are measured from the mean arrival of the clock at the
 block's registers. The chip's clock tree must deliver each clock to the block's
-pin early by the block's insertion delay, which the Liberty view states after
-the clock tree run. Every port has a minimum delay of 0, so the chip may change
+pin early by the block's insertion delay, which the Liberty view states. On the
+final database of the flow of 6db79d8 (``make clock-report``) the mean
+insertion delay is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, sinks
+     - SS
+     - TT
+     - FF
+   * - ``clk_core``, 16,287 registers
+     - 330.6 ps
+     - 243.9 ps
+     - 196.1 ps
+   * - ``clk_core``, 1,026 port registers
+     - 317.6 ps
+     - 234.6 ps
+     - 188.8 ps
+   * - ``clk_reg``, 131 registers
+     - 199.3 ps
+     - 149.5 ps
+     - 122.1 ps
+
+Every port has a minimum delay of 0, so the chip may change
 an input right at the clock edge.
 
 .. list-table::
@@ -190,7 +215,8 @@ Power
 Static IR drop inside the block is held within 3% per rail at SS (18.9 mV at
 0.63 V), measured from the block's M9 straps. The drop of the chip's grid up to
 those straps adds to it, so the chip's own budget must leave room for the
-block's.
+block's. On the final database of the flow of 6db79d8 sign-off measured
+1.01% (6.4 mV) on VDD and 1.08% (6.8 mV) on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -215,9 +241,9 @@ block's.
    * - Standard cells at the sustained workload
      - to be filled
      - Sign-off power run at SS
-   * - Block total
-     - to be filled
-     - Sign-off power run at SS
+   * - Block total, sustained workload
+     - 96.8 mW
+     - Sign-off power and IR run at SS, final database of the flow of 6db79d8
 
 Deliverables
 ------------
@@ -273,9 +299,5 @@ Still to be filled
 
    * - Figure
      - Source
-   * - Placed cell count
-     - Placement run
-   * - Clock insertion delay of ``clk_core`` and ``clk_reg``
-     - Clock tree run, in the Liberty view
-   * - Standard-cell and total power, measured IR drop
-     - Sign-off power and IR run at SS
+   * - Standard-cell power apart from the macros
+     - Sign-off power run at SS

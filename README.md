@@ -41,10 +41,16 @@ final database, before its route; B0 has no sign-off run yet.
 | Hold | 5 ps uncertainty in A0, 10 ps in B0 | +2.8 ps at FF, +4.7 ps at TT, +6.1 ps at SS, both modes | -2.1 ps at FF before the repair, +3.0 ps in the repair's estimate after it (365 delay cells) | `signoff` slack; the B0 repair's report |
 | Signal transition | 100 ps in A0, 75 ps in B0 | 4 pins over at SS, worst 147.3 ps; none at TT or FF | 495 nets repaired for 75 ps with no margin | `signoff` electrical, listed |
 | Clock transition | 75 ps, 60 ps at TT | 61.5 ps at TT on 1 of 16,418 clock pins | frozen | `signoff` clocks, listed |
-| SLVT share | at most 25% of instances | see `make check-targets` | - | `make check-targets` |
+| Register skew | tree target 50 ps at SS among `clk_core` registers | 102.3 ps at SS, 75.4 ps at TT, 59.7 ps at FF; register clock pins up to 60.1 ps at SS | frozen | `make clock-report` |
+| Macro clock lead | about 40 ps | 43.5 ps at SS, mean of 35 pins (19.4 to 64.1) | frozen | `make clock-report` |
+| Port-register skew | within 47.05 ps (5%) of the mean arrival | 45.6 ps first to last at SS (1,026 registers); sign-off's check passed | frozen | `signoff` clocks; `make clock-report` |
+| SLVT share | at most 25% of instances | 0.70% (659 of 93,894) | - | `make check-targets` |
+| Hold-buffer area | under 10% of cell area after the ECO | 1.24% (1,757 delay cells) | - | `make check-targets` |
+| Placed cells | about 48,000 planned, at most 96,000 | 93,894 (1.96 times the plan), 57.0% utilization | - | `make check-targets` |
+| Pin sides, routing layers | ingress west, egress east, the rest south; signals M1 to M7 | 0 of 1,147 pins misplaced; 0 nets above M7 | - | `make check-targets` |
 | B0 changes | at most 3% of A0's instances | - | 1,018 added, 83 resized, 0 moved of 97,352 (1.13%) | B0 repair |
 | Outline | 1.3 times as tall as wide, die at most 36,700 um2 | 167.62 x 217.89 um (36,522 um2), ratio 1.2999 | A0's | `signoff` placement |
-| Utilization | 46% | 45.9% at the floorplan | - | floorplan |
+| Utilization | 46% | 46.19% at the floorplan | - | `make check-targets` |
 | Global-route overflow | none | 0 | - | flow report |
 | Router and DRC | none | 0 router violations after 7 iterations (35 min), 0 after the repair's route; sign-off's DRC passed | - | `signoff` routing, drc |
 | Power and static IR drop | 3% per rail at SS | 96.8 mW; 1.01% on VDD (6.4 mV), 1.08% on VSS (6.8 mV) | - | `signoff` ir |
@@ -73,6 +79,9 @@ Open, each with its figure in `signoff/pending`:
   hop, and the repair does not repair slew again after its hold step;
 - one clock pin, the `clk_reg` reset synchronizer's, at 61.5 ps at TT after
   its own leaf buffer;
+- the clock tree's own targets: 102.3 ps of skew among `clk_core` registers
+  at SS against 50 ps, and the reset synchronizer's pin at 72.7 ps at SS
+  against 65 ps (`make clock-report`);
 - the two pending rows for setup and hold, which the run found met and
   which are removed in this commit; the run that found them met read them as
   rows to remove, so its slack check failed on that alone;
