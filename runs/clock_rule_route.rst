@@ -149,7 +149,10 @@ Sign-off of the final database
 ------------------------------
 
 ``make signoff THREADS=6`` ran on the final database (fill added, 22 s), after
-the GDS and the views. Sign-off's lines for what failed::
+the GDS and the views. Every check but the RTL check had reported after 61
+minutes; the RTL check was still running when the working session ended, so
+the run has no verdict line, and the target check and clock report were run
+on the same database beside it. Sign-off's lines for what failed::
 
    OPEN  electrical   11 of 13 items passed
          fail slew/func/SS: 4 pins over; worst wire31511/A 0.1473 ns (at most 0.1),

@@ -16,9 +16,10 @@ The design is not signed off. Its latest pass (RTL of 829b775, flow of
 double-spacing rule on clock nets, routes clean in 35 minutes on 12 threads
 (4 h 14 min with the rule), and repairs the routed database on sign-off's own
 parasitics in a post-route stage whose route took 15 minutes. The full
-`signoff` run of its final database ended with setup and hold met at every
-corner in both modes, the DRC, LVS, routing, IR and function checks passed,
-and three items open: four signal pins over 100 ps at SS, one clock pin at
+`signoff` run of its final database reported every check but its RTL check,
+which was still running when the working session ended, so the run has no
+verdict line. Setup and hold are met at every corner in both modes, the DRC,
+LVS, routing, IR and function checks passed, and three items are open: four signal pins over 100 ps at SS, one clock pin at
 61.5 ps at TT against 60 ps, and two pending rows to remove, which the run
 found met. The B0 ECO was started on that database and did not finish in the
 working session: its repair changed 1.13% of A0's instances, and its route
@@ -117,8 +118,8 @@ synthesis 265 s, floorplan 20 s, power grid 133 s, scan 16 s, placement 519
 s, stitching 16 s, detailed placement 115 s, clock tree 521 s, global route
 781 s, detailed route 2,344 s, the repair 773 s and its route 1,745 s (two
 sessions, the first stopped on DRT-1231), finish 22 s; the views took 15
-minutes and the full `signoff` run on 6 threads, beside the B0 repair, over
-80 minutes.
+minutes, and the full `signoff` run on 6 threads, beside the B0 repair, had
+reported every check but its RTL check after 61 minutes.
 
 ## Tools
 
