@@ -101,7 +101,7 @@ levels is needed.
 | `make ci` | The CI test: sign-off's lock, design, bench, coverage, mutants and goals checks, the flow through global placement, the floorplan and scan check, the early sign-off run and the four-state reset simulation, each own check with its failing case. `.ci/run` calls it. |
 | `make signoff` | Everything from a clean checkout: the flow to the final database, the GDS and the hand-off views, the full `signoff` run, the scan shift simulation, the four-state simulation, the target check and the clock report. |
 | `make bench` | Builds the testbench with Verilator and runs its twelve sign-off runs. |
-| `make finish` | The flow to the final database; each stage reruns only when the content of its inputs changes. `make dplace`, `cts`, `grt`, `droute` and `eco` stop earlier. The `eco` stage repairs hold and transition on the routed database with sign-off's extraction of it. |
+| `make finish` | The flow to the final database; each stage reruns only when the content of its inputs changes. `make dplace`, `cts`, `grt`, `droute` and `eco` stop earlier. The `eco` stage repairs hold and transition on the routed database with sign-off's extraction of it, and `eco_route` routes the changed nets in a session of its own, restarted when the router stops on a pin without access. |
 | `make gds views` | The GDS and the hand-off views (netlists, LEF abstract, SDC of both modes, and Liberty and SPEF at SS, TT and FF) of the final database, in `build/cft/views` and `build/cft/final.gds`. |
 | `make b0`, `make b0-views`, `make b0-signoff` | The B0 ECO on A0's final database, its GDS and views (`build/cft_b0/`), and its sign-off run with `signoff/cft_b0.toml`. |
 | `make pin-order` | The pin table of the integration notes (`doc/pin_order.csv`), written from the final database. |
