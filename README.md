@@ -18,12 +18,14 @@ double-spacing rule on clock nets, routes clean in 35 minutes on 12 threads
 parasitics in a post-route stage whose route took 15 minutes. The full
 `signoff` run of its final database reported every check but its RTL check,
 which was still running when the working session ended, so the run has no
-verdict line. Setup and hold are met at every corner in both modes, the DRC,
-LVS, routing, IR and function checks passed, and three items are open: four signal pins over 100 ps at SS, one clock pin at
-61.5 ps at TT against 60 ps, and two pending rows to remove, which the run
-found met. The B0 ECO was started on that database and did not finish in the
-working session: its repair changed 1.13% of A0's instances, and its route
-was stopped. The RTL was frozen at commit 9d513f1, so a later RTL change needs
+verdict line. Setup and hold are met at every corner in both modes, and the
+DRC, LVS, routing, IR and function checks passed. Two items are open: four
+signal pins over 100 ps at SS, and one clock pin at 61.5 ps at TT against
+60 ps. The setup and hold rows of `signoff/pending`, which the run found met,
+are removed. The clock tree also misses its own skew target (102.3 ps among
+`clk_core` registers at SS against 50 ps). The B0 ECO was started on that
+database and did not finish in the working session: its repair changed 1.13%
+of A0's instances, and its route was stopped. The RTL was frozen at commit 9d513f1, so a later RTL change needs
 a reason from a report, a review finding or a failing test.
 
 ## Targets
