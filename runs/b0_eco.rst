@@ -5,8 +5,8 @@ B0 repair on A0's final database
 the flow of 6db79d8 with the B0 constraints (10 ps hold uncertainty, 75 ps
 signal transition), sign-off's parasitics of that database at SS, TT and FF,
 and the clock tree frozen (no leaf buffers), on 8 threads beside A0's sign-off
-run. The route did not finish in the working session, so there is no B0
-database, view or sign-off run yet.
+run. Its route ended clean and the B0 final database was written, but its
+views and its sign-off run were not run in the working session.
 
 First run, with A0's slew margin
 --------------------------------
@@ -69,9 +69,24 @@ The route of the 2,151 nets ran on 8 threads. Its first session stopped in
 iteration 2, at 405 violations after iteration 1, on DRT-1231 for
 ``egress.trailer_data_reg[313]/D``, the pin at which the earlier repair of
 runs/route_repair_stop.rst also stopped. The stage listed the pin and started a
-second session with that net's wires removed, which was still routing when the
-working session ended.
+second session with that net's wires removed, which ended clean:
 
-Not run: the finish of the B0 database, its views, sign-off's extraction and
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - Violations after each iteration
+     - Elapsed
+   * - 1
+     - 6,506, 405, then the stop in iteration 2
+     - about 26 min
+   * - 2
+     - 6,506, 403, 263, 11, 1, 1, 0
+     - 23.4 min for the route (peak 16.7 GB)
+
+The stage took 54 min in all, on 8 threads beside A0's sign-off run and CI.
+The finish stage then added fill (29 s).
+
+Not run: the B0 views, sign-off's extraction and
 checks of it (hold at 10 ps and slew at 75 ps at every corner, setup after the
 repair), and the hold-buffer share after the ECO in ``make b0-targets``.

@@ -166,10 +166,10 @@ from the routes.
      - not read
    * - `B0 repair <b0_eco.rst>`_
      - 6db79d8 flow on A0's final database, B0 constraints
-     - repair; route not finished
+     - repair and route, final database; no sign-off run
      - +6.5 before
      - 0 before
      - -2.1 before at FF with 10 ps, +3.0 in the repair's estimate
      - n/a
-     - 405 router violations after iteration 1, then DRT-1231
+     - 0 router violations after a restart on DRT-1231
      - 1,018 cells added, 83 resized

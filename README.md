@@ -24,8 +24,9 @@ signal pins over 100 ps at SS, and one clock pin at 61.5 ps at TT against
 60 ps. The setup and hold rows of `signoff/pending`, which the run found met,
 are removed. The clock tree also misses its own skew target (102.3 ps among
 `clk_core` registers at SS against 50 ps). The B0 ECO was started on that
-database and did not finish in the working session: its repair changed 1.13%
-of A0's instances, and its route was stopped. The RTL was frozen at commit 9d513f1, so a later RTL change needs
+database: its repair changed 1.13% of A0's instances, and its route ended
+clean after one restart, but its views and sign-off run were not run in the
+working session. The RTL was frozen at commit 9d513f1, so a later RTL change needs
 a reason from a report, a review finding or a failing test.
 
 ## Targets
@@ -34,7 +35,7 @@ The A0 column is the full `signoff` run of the final database of the flow of
 6db79d8 (RTL of 829b775), run on 6 threads, with the project's target check
 and clock report on the same database. Timing is sign-off's, with 5% OCV and
 its own extraction. The B0 column is the B0 repair's own figures on A0's
-final database, before its route; B0 has no sign-off run yet.
+final database; B0 has no sign-off run yet.
 
 | Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
@@ -88,10 +89,10 @@ Open, each with its figure in `signoff/pending`:
 - the two pending rows for setup and hold, which the run found met and
   which are removed in this commit; the run that found them met read them as
   rows to remove, so its slack check failed on that alone;
-- the B0 ECO: its repair ran (1.13% of A0's instances changed), and its
-  route stopped once on a pin without access (DRT-1231) and was restarting
-  when the working session ended. The B0 database, its views and its sign-off
-  run, and `signoff run --release` for both revisions, are still to come.
+- B0: its repair (1.13% of A0's instances changed) and route ran, the
+  route clean after one restart on a pin without access (DRT-1231), and the
+  B0 final database was written (runs/b0_eco.rst). Its views, its sign-off
+  run, and `signoff run --release` for both revisions are still to come.
 
 The block is flat, so its timing is that of one netlist and no timing across
 levels is needed.
