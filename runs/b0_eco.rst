@@ -87,6 +87,10 @@ second session with that net's wires removed, which ended clean:
 The stage took 54 min in all, on 8 threads beside A0's sign-off run and CI.
 The finish stage then added fill (29 s).
 
+``make b0-targets`` on the B0 final database passed: hold buffers are 1.49% of
+cell area (2,122 delay cells, 216.3 of 14,565.8 um2) against 10%, 94,912 placed
+cells, SLVT 0.90%.
+
 Not run: the B0 views, sign-off's extraction and
 checks of it (hold at 10 ps and slew at 75 ps at every corner, setup after the
 repair), and the hold-buffer share after the ECO in ``make b0-targets``.

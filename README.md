@@ -49,7 +49,7 @@ final database; B0 has no sign-off run yet.
 | Macro clock lead | about 40 ps | 43.5 ps at SS, mean of 35 pins (19.4 to 64.1) | frozen | `make clock-report` |
 | Port-register skew | within 47.05 ps (5%) of the mean arrival | 45.6 ps first to last at SS (1,026 registers); sign-off's check passed | frozen | `signoff` clocks; `make clock-report` |
 | SLVT share | at most 25% of instances | 0.70% (659 of 93,894) | - | `make check-targets` |
-| Hold-buffer area | under 10% of cell area after the ECO | 1.24% (1,757 delay cells) | - | `make check-targets` |
+| Hold-buffer area | under 10% of cell area after the ECO | 1.24% (1,757 delay cells) | 1.49% (2,122 delay cells) | `make check-targets`, `make b0-targets` |
 | Placed cells | about 48,000 planned, at most 96,000 | 93,894 (1.96 times the plan), 57.0% utilization | - | `make check-targets` |
 | Pin sides, routing layers | ingress west, egress east, the rest south; signals M1 to M7 | 0 of 1,147 pins misplaced; 0 nets above M7 | - | `make check-targets` |
 | B0 changes | at most 3% of A0's instances | - | 1,018 added, 83 resized, 0 moved of 97,352 (1.13%) | B0 repair |
