@@ -93,4 +93,4 @@ cells, SLVT 0.90%.
 
 Not run: the B0 views, sign-off's extraction and
 checks of it (hold at 10 ps and slew at 75 ps at every corner, setup after the
-repair), and the hold-buffer share after the ECO in ``make b0-targets``.
+repair).
