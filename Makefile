@@ -177,14 +177,15 @@ include flow/b0.mk
 include tb/sims.mk
 include scripts/targets.mk
 
-# Everything from a clean checkout: the flow to GDS and the hand-off views, the full sign-off run,
-# then the project's own checks of what sign-off does not measure. Every part runs, and the target
-# fails if any of them failed.
+# Everything from a clean checkout: A0's flow to GDS and the hand-off views, its full sign-off run
+# and the project's own checks of what sign-off does not measure, then the same for B0, whose ECO
+# starts from A0's final database. Every part runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS=--release applies the release bars to both runs.
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.odb gds views
 	status=0; \
 	signoff run signoff/cft.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for target in scan-shift reset-x check-targets clock-report; do $(MAKE) $$target || status=1; done; \
+	for target in scan-shift reset-x check-targets clock-report b0-signoff; do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
 ifneq ($(wildcard tb/bench.mk),)

@@ -23,13 +23,24 @@ set block [ord::get_db_block]
 set report_folder $build_folder/reports
 file mkdir $report_folder
 
-# sign-off's parasitics of the routed wires, one file a corner
+# Sign-off's parasitics of the routed wires, one file a corner. The parasitics' source is then set
+# to placement estimates, so that the repairs estimate each net they change and keep the
+# extraction on the rest (the internal est::set_parasitics_src; estimate_parasitics before
+# read_spef stops the repair with EST-0104). With the extraction alone a changed net had no
+# parasitics at all (EST-0027): one hold cell's new net read 41 ps there and 147 ps at SS in
+# sign-off, so slew was never repaired on it. The estimates' wire capacitance is raised to what
+# sign-off extracts on nine routed nets in ten (make wire-cap-ratio).
+set scene [sta::find_scene [lindex $stage_corners 0]]
+set signal_r [sta::resistance_sta_ui [expr {[est::wire_signal_resistance $scene] * [sta::distance_ui_sta 1.0]}]]
+set signal_c [sta::capacitance_sta_ui [expr {[est::wire_signal_capacitance $scene] * [sta::distance_ui_sta 1.0]}]]
+set_wire_rc -signal -resistance $signal_r -capacitance [expr {$signal_c * $eco_wire_cap_scale}]
 proc read_parasitics {folder} {
   foreach timing_corner $::stage_corners {
     read_spef -corner $timing_corner $folder/$timing_corner.spef
   }
 }
 read_parasitics $eco_parasitics
+est::set_parasitics_src placement
 
 proc report_stage {label} {
   global report_folder eco_name
@@ -92,13 +103,18 @@ foreach master $tie_cells {
   repair_tie_fanout -separation $eco_tie_separation $library/$master/$port
 }
 
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $eco_slew_margin -cap_margin $cap_margin
-set_case_analysis 0 [get_ports scan_en]
+# Slew and capacitance are repaired with the scan enable free, so that shift nets are seen too.
+proc repair_slew {} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin $::eco_slew_margin -cap_margin $::cap_margin
+  set_case_analysis 0 [get_ports scan_en]
+}
+repair_slew
 
-# A register clock pin above the tree's transition target at SS gets a leaf buffer of its own,
-# halfway along the wire from its driver, so that neither half is long. B0 keeps A0's tree and
-# skips this.
+# A register clock pin above the tree's transition target at SS gets leaf buffers of its own,
+# spread evenly along the line from its driver, so that no leg is longer than
+# eco_clock_leaf_span. A single buffer halfway along 137 um left 68 um legs, and the pin read
+# 72.7 ps at SS in sign-off against the 65 ps target. B0 keeps A0's tree and skips this.
 proc clock_pin_slew {pin} {
   set vertex [lindex [$pin vertices] 0]
   set scene [list [sta::find_scene SS]]
@@ -106,6 +122,8 @@ proc clock_pin_slew {pin} {
 }
 set leaf_buffers 0
 if {![info exists ::env(ECO_FROZEN_CLOCKS)]} {
+  set span [ord::microns_to_dbu $eco_clock_leaf_span]
+  set leaf_master [[ord::get_db] findMaster $eco_clock_leaf_buffer]
   for {set pass 0} {$pass < 2} {incr pass} {
     sta::worst_slack_cmd max
     foreach clock {clk_core clk_reg} {
@@ -113,34 +131,46 @@ if {![info exists ::env(ECO_FROZEN_CLOCKS)]} {
         if {[clock_pin_slew $pin] <= $eco_clock_slew_ps} continue
         set iterm [sta::sta_to_db_pin $pin]
         set box [[$iterm getInst] getBBox]
-        set x [$box xMin]
-        set y [$box yMin]
+        set x1 [$box xMin]
+        set y1 [$box yMin]
+        set x0 $x1
+        set y0 $y1
         foreach other [[$iterm getNet] getITerms] {
           if {[$other isOutputSignal]} {
             set driver [[$other getInst] getBBox]
-            set x [expr {($x + [$driver xMin]) / 2}]
-            set y [expr {($y + [$driver yMin]) / 2}]
+            set x0 [$driver xMin]
+            set y0 [$driver yMin]
           }
         }
-        # insert_buffer stops with SIGFPE on a clock net, so the buffer is put in by hand
-        incr leaf_buffers
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_clock_leaf_buffer] clock_leaf_$leaf_buffers]
-        set leaf_net [odb::dbNet_create $block clock_leaf_net_$leaf_buffers]
-        $leaf_net setSigType CLOCK
-        [$buffer findITerm A] connect [$iterm getNet]
-        [$buffer findITerm Y] connect $leaf_net
+        set legs [expr {max(2, int(ceil(double(abs($x1 - $x0) + abs($y1 - $y0)) / $span)))}]
+        # insert_buffer stops with SIGFPE on a clock net, so the buffers are put in by hand
+        set net [$iterm getNet]
         $iterm disconnect
-        $iterm connect $leaf_net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        for {set leg 1} {$leg < $legs} {incr leg} {
+          incr leaf_buffers
+          set buffer [odb::dbInst_create $block $leaf_master clock_leaf_$leaf_buffers]
+          set leaf_net [odb::dbNet_create $block clock_leaf_net_$leaf_buffers]
+          $leaf_net setSigType CLOCK
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $leaf_net
+          $buffer setLocation [expr {$x0 + ($x1 - $x0) * $leg / $legs}] [expr {$y0 + ($y1 - $y0) * $leg / $legs}]
+          $buffer setPlacementStatus PLACED
+          set net $leaf_net
+        }
+        $iterm connect $net
       }
     }
   }
   global_connect
 }
-puts "eco: $leaf_buffers clock pins above $eco_clock_slew_ps ps given a leaf buffer"
+puts "eco: $leaf_buffers leaf buffers added for clock pins above $eco_clock_slew_ps ps"
 repair_timing -setup -skip_last_gasp
 set hold_margin $eco_hold_margin
+source flow/repair_hold.tcl
+# Hold repair puts its delay cells, weak drivers, at the driver's end of a net. One HB4xp67
+# drove 42 um to two loads at 147 ps at SS in sign-off. Slew is repaired again on the changed
+# nets' estimates, and the few hold misses that this reopens are repaired once more.
+repair_slew
 source flow/repair_hold.tcl
 
 # Only new and resized cells are legalized. Every other cell is locked meanwhile, so that its

@@ -117,6 +117,12 @@ set eco_slew_margin 20
 set eco_hold_margin 3
 set eco_clock_slew_ps 65
 set eco_clock_leaf_buffer BUFx4_ASAP7_75t_L
+# the longest wire in um that a leaf buffer of the repair drives or is driven by
+set eco_clock_leaf_span 50
+# Estimated wire capacitance of the nets that the repair changes, against the platform's figure.
+# Over 17,335 nets above 2 fF of the routed pass, sign-off's extracted capacitance was 1.09 times
+# the placement estimate at the median and 1.30 times at the 90th percentile.
+set eco_wire_cap_scale 1.3
 # distance in um from a tied pin to its own tie cell
 set eco_tie_separation 2
 

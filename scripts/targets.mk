@@ -56,3 +56,14 @@ check-targets-case: $(BUILD)/1_floorplan.odb $(BUILD)/6_dpl.odb
 	  > $(CASE_FOLDER)/clock_report.log 2>&1; then \
 	  echo "clock report ran without a clock tree"; exit 1; fi
 	grep "FAIL: no clock tree" $(CASE_FOLDER)/clock_report.log
+
+# Extracted against estimated wire capacitance on a routed database, the source of the post-route
+# repair's eco_wire_cap_scale. EXTRACTED is sign-off's SS extraction of the same database.
+RATIO_DB ?= $(BUILD)/final.odb
+EXTRACTED ?= build/signoff/cft/parasitics/SS.spef
+.PHONY: wire-cap-ratio
+wire-cap-ratio: $(RATIO_DB)
+	mkdir -p $(TARGETS_FOLDER)
+	DB=$(RATIO_DB) SPEF=$(TARGETS_FOLDER)/estimate_SS.spef $(TARGETS_OPENROAD) scripts/estimate_spef.tcl \
+	  > $(TARGETS_FOLDER)/estimate_spef.log 2>&1 || { tail -20 $(TARGETS_FOLDER)/estimate_spef.log; exit 1; }
+	python3 scripts/wire_cap_ratio.py $(TARGETS_FOLDER)/estimate_SS.spef $(EXTRACTED) | tee $(TARGETS_FOLDER)/wire_cap_ratio.txt
