@@ -173,3 +173,12 @@ from the routes.
      - n/a
      - 0 router violations after a restart on DRT-1231
      - 1,018 cells added, 83 resized
+   * - `Post-route repair on estimates of the nets it changes <repair_estimates.rst>`_
+     - 829b775 RTL, 6db79d8 route, 6573e8e repair
+     - final database, full sign-off run: SIGNOFF PASS
+     - +8.4 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     - 0
+     - 0 after the repair's route (second session); sign-off's DRC passed
+     - 624 cells added, 53 resized; 14,499 cell area
