@@ -5,8 +5,7 @@ The CFT is delivered as a hard block for the column between a legacy link
 layer on its west side and the new fabric's east neighbour across a channel.
 The chip carries twelve of them, one per legacy link group. This chapter gives
 what the chip needs to place, connect, clock and supply the block. Figures that
-only layout can give are marked as still to be filled, and the table at the end
-lists them.
+only layout can give are those of A0's final database, and each names its run.
 
 Outline and supplies
 --------------------
@@ -215,8 +214,9 @@ Power
 Static IR drop inside the block is held within 3% per rail at SS (18.9 mV at
 0.63 V), measured from the block's M9 straps. The drop of the chip's grid up to
 those straps adds to it, so the chip's own budget must leave room for the
-block's. On the final database of the flow of 6db79d8 sign-off measured
-1.01% (6.4 mV) on VDD and 1.08% (6.8 mV) on VSS.
+block's. On A0's final database (route of the flow of 6db79d8, post-route
+repair of 6573e8e) sign-off measured 1.01% (6.4 mV) on VDD and 1.08% (6.8 mV)
+on VSS.
 
 .. list-table::
    :header-rows: 1
@@ -238,12 +238,17 @@ block's. On the final database of the flow of 6db79d8 sign-off measured
    * - All 18 macros
      - 127.9 mW
      - Estimate, upper bound
-   * - Standard cells at the sustained workload
-     - to be filled
-     - Sign-off power run at SS
+   * - Macros as sign-off reads them, sustained workload
+     - 58.9 mW
+     - Sign-off power run at SS, A0's final database
+   * - Standard cells at the sustained workload: clock tree 11.1 mW,
+       registers 10.1 mW, logic 16.9 mW
+     - 38.0 mW
+     - Sign-off power run at SS, A0's final database
    * - Block total, sustained workload
-     - 96.8 mW
-     - Sign-off power and IR run at SS, final database of the flow of 6db79d8
+     - 96.9 mW
+     - Sign-off power and IR run at SS, A0's final database (route of the flow
+       of 6db79d8, post-route repair of 6573e8e)
 
 Deliverables
 ------------
@@ -289,15 +294,3 @@ A0 and B0
 The port budgets, clocks, resets, latency and credit count are the same in
 both revisions. B0's views differ from A0's in the timing arcs and in the cells
 that the ECO touched.
-
-Still to be filled
-------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - Figure
-     - Source
-   * - Standard-cell power apart from the macros
-     - Sign-off power run at SS

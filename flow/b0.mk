@@ -33,7 +33,7 @@ b0: $(B0)/final.odb
 
 b0-views: $(B0)/final.odb
 	CONSTRAINTS=constraints/cft_b0_func.sdc $(MAKE) --no-print-directory gds views VIEW_DB=$(B0)/final.odb VIEW_FOLDER=$(B0)/views GDS_FILE=$(B0)/final.gds \
-	  LOG_FOLDER=$(B0)/logs SDC="$(B0_SDC)"
+	  LOG_FOLDER=$(B0)/logs VIEW_SDC="$(B0_SDC)"
 
 # the targets that sign-off does not measure, the hold-buffer share among them, on B0's database;
 # check-targets-case shows the same script failing on added hold buffers

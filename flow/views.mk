@@ -2,7 +2,10 @@ VIEW_DB ?= $(BUILD)/final.odb
 VIEW_FOLDER ?= $(BUILD)/views
 GDS_FILE ?= $(BUILD)/final.gds
 VIEW_CORNERS := SS TT FF
-VIEW_INPUTS := flow/views.tcl flow/settings.tcl flow/load.tcl flow/rc.tcl flow/read_constraints.tcl $(SDC)
+# the constraints the views are written under; B0 names its own here and leaves SDC, which A0's
+# stage hashes read, as it is
+VIEW_SDC ?= $(SDC)
+VIEW_INPUTS := flow/views.tcl flow/settings.tcl flow/load.tcl flow/rc.tcl flow/read_constraints.tcl $(VIEW_SDC)
 PYTHON_EXE ?= python3
 
 .PHONY: gds views
