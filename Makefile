@@ -185,7 +185,7 @@ SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final.odb gds views
 	status=0; \
 	signoff run signoff/cft.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	for target in scan-shift reset-x check-targets clock-report b0-signoff; do $(MAKE) $$target || status=1; done; \
+	for target in scan-shift reset-x check-targets clock-report clock-net-slew b0-signoff; do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
 ifneq ($(wildcard tb/bench.mk),)

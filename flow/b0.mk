@@ -3,7 +3,7 @@
 B0 := build/cft_b0
 B0_SDC := constraints/cft_b0_func.sdc constraints/cft_b0_shift.sdc
 
-.PHONY: b0 b0-views b0-targets b0-signoff
+.PHONY: b0 b0-views b0-targets b0-signoff b0-clock-net-slew
 
 $(B0)/a0_parasitics/parasitics/SS.spef: $(BUILD)/final.odb
 	mkdir -p $(B0)/logs
@@ -13,11 +13,12 @@ $(B0)/a0_parasitics/parasitics/SS.spef: $(BUILD)/final.odb
 
 $(B0)/10_eco_placed.odb $(B0)/10_eco.odb: private LOG_FOLDER := $(B0)/logs
 
-$(B0)/10_eco_placed.odb: $(BUILD)/final.odb $(B0)/a0_parasitics/parasitics/SS.spef flow/eco.tcl flow/settings.tcl $(B0_SDC) $(SDC)
+$(B0)/10_eco_placed.odb: $(BUILD)/final.odb $(B0)/a0_parasitics/parasitics/SS.spef flow/eco_b0.tcl flow/eco.tcl \
+  flow/repair_hold.tcl flow/settings.tcl $(B0_SDC) $(SDC)
 	mkdir -p $(B0)/reports
 	ln -sfn $(realpath $(BUILD)/lib) $(B0)/lib
 	$(call run_stage,eco,BUILD=$(B0) ECO_REVISION=B0 ECO_FROZEN_CLOCKS=1 ECO_INPUT=$(BUILD)/final.odb ECO_PLACED=$@ \
-	  CONSTRAINTS=constraints/cft_b0_func.sdc ECO_PARASITICS=$(B0)/a0_parasitics/parasitics $(OPENROAD) flow/eco.tcl)
+	  CONSTRAINTS=constraints/cft_b0_func.sdc ECO_PARASITICS=$(B0)/a0_parasitics/parasitics $(OPENROAD) flow/eco_b0.tcl)
 
 $(B0)/10_eco.odb: $(B0)/10_eco_placed.odb flow/eco_route.tcl
 	$(call run_stage,eco_route,$(call eco_route,$<,$@,$(B0)))
@@ -40,8 +41,14 @@ b0-views: $(B0)/final.odb
 b0-targets: $(B0)/final.odb
 	$(MAKE) --no-print-directory check-targets TARGETS_DB=$(B0)/final.odb TARGETS_FOLDER=$(B0)/targets
 
+# the clock-network transition check on B0's database and sign-off's parasitics of it
+b0-clock-net-slew: $(B0)/final.odb
+	CONSTRAINTS=constraints/cft_b0_func.sdc $(MAKE) --no-print-directory clock-net-slew CLOCK_NET_DB=$(B0)/final.odb \
+	  CLOCK_NET_SPEF=build/signoff/cft_b0/parasitics TARGETS_FOLDER=$(B0)/targets
+
 b0-signoff: b0-views
 	status=0; \
 	signoff run signoff/cft_b0.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory b0-targets || status=1; \
+	$(MAKE) --no-print-directory b0-clock-net-slew || status=1; \
 	exit $$status

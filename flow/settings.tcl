@@ -127,8 +127,11 @@ set eco_wire_cap_scale 1.3
 set eco_tie_separation 2
 
 # B0 ECO
-# B0's 75 ps limit is repaired with no margin. A0's own repair left about 1,900 pins between 75 and
-# 80 ps, and a margin of 20% made 6,126 repairs, near 10% of A0's instances against the 3% allowed.
+# B0's 75 ps limit is repaired with a margin of 3%, to 72.75 ps. A0's own repair left about 1,900
+# pins between 75 and 80 ps, and a margin of 20% made 6,126 repairs, near 10% of A0's instances
+# against the 3% allowed. With no margin, sign-off read 51 signal pins at 75.0 to 77.0 ps after
+# the route, every one under 75 ps before it: most rose by 0.1 to 3.5 ps as the nets around them
+# were routed again. On A0's database 4,119 pins are over 73 ps and 5,735 over 72 ps at SS.
 if {[info exists ::env(ECO_REVISION)] && $::env(ECO_REVISION) eq "B0"} {
-  set eco_slew_margin 0
+  set eco_slew_margin 3
 }

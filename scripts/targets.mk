@@ -2,7 +2,7 @@ TARGETS_FOLDER := build/targets
 TARGETS_THREADS := 2
 TARGETS_OPENROAD := THREADS=$(TARGETS_THREADS) openroad -no_splash -exit -threads $(TARGETS_THREADS)
 
-.PHONY: check-targets check-targets-case clock-report
+.PHONY: check-targets check-targets-case clock-report clock-net-slew
 
 # the specification's targets that sign-off does not measure
 TARGETS_DB ?= $(BUILD)/final.odb
@@ -27,6 +27,17 @@ clock-report: $(CLOCK_DB) $(TARGETS_FOLDER)/lib/.done
 	mkdir -p $(TARGETS_FOLDER)
 	DB=$(CLOCK_DB) TT_LIBRARIES=$(TARGETS_FOLDER)/lib REPORT=$(TARGETS_FOLDER)/clock_report.txt \
 	  $(TARGETS_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(TARGETS_FOLDER)/clock_report.log
+
+# Transition on every clock-network pin, tree buffers and gates included, at SS, TT and FF on
+# sign-off's parasitics, against the 75 ps for clock nets. Sign-off's clock check reads only the
+# registers' and macros' clock pins, and its electrical check holds the other clock-network pins
+# to the signal limit, so this check stands in for them.
+CLOCK_NET_DB ?= $(BUILD)/final.odb
+CLOCK_NET_SPEF ?= build/signoff/cft/parasitics
+clock-net-slew: $(CLOCK_NET_DB) $(TARGETS_FOLDER)/lib/.done
+	mkdir -p $(TARGETS_FOLDER)
+	DB=$(CLOCK_NET_DB) SPEF_FOLDER=$(CLOCK_NET_SPEF) TT_LIBRARIES=$(TARGETS_FOLDER)/lib REPORT=$(TARGETS_FOLDER)/clock_net_slew.txt \
+	  $(TARGETS_OPENROAD) scripts/clock_net_slew.tcl 2>&1 | tee $(TARGETS_FOLDER)/clock_net_slew.log
 
 # Each target must fail on a database made wrong for it. A case is the script in tests/cases, the
 # database that it spoils and the line that the check must print.
