@@ -82,6 +82,13 @@ Clocks and timing
      - Asynchronous to ``clk_core``. Times the ``reg_`` ports and scan
        chain 16.
 
+The block's timing assumes a BUFx4 driving each clock pin. On A0's final
+database ``clk_core``'s pin drives the 110 um root net to the tree's first
+buffer alone, and reads 83 ps at the pin and 94.6 ps at that buffer at SS,
+over the 75 ps that clock nets are held to (runs/clock_net_slew.rst). This is
+open in A0 and B0; the planned fix puts a clock buffer beside the pin, so that
+the chip's driver sees one buffer input.
+
 ``scan_en`` must be held low in functional operation. It is also the test
 enable of every clock gate, so the macro contents are lost during shift.
 

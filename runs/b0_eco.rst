@@ -1,15 +1,122 @@
 B0 repair on A0's final database
 ================================
 
-``make b0`` ran the repair stage (``flow/eco.tcl``) on A0's final database of
-the flow of 6db79d8 with the B0 constraints (10 ps hold uncertainty, 75 ps
-signal transition), sign-off's parasitics of that database at SS, TT and FF,
-and the clock tree frozen (no leaf buffers), on 8 threads beside A0's sign-off
-run. Its route ended clean and the B0 final database was written, but its
-views and its sign-off run were not run in the working session.
+``make b0`` runs the repair stage on A0's final database with the B0
+constraints (10 ps hold uncertainty, 75 ps transition on every net), sign-off's
+parasitics of that database at SS, TT and FF, and A0's clock tree frozen (no
+leaf buffers). Its route touches only the nets whose pins changed. The B0 rules
+freeze the clock tree, the macros, the pins and every register, and allow at
+most 3% of A0's instances to be added, resized or moved.
 
-First run, with A0's slew margin
---------------------------------
+The repair ran on three A0 databases in turn. The first two sections below are
+history. The current B0 is the third run, on the A0 database that signed off
+(route of the flow of 6db79d8, post-route repair of 6573e8e), with the repair
+of 78e9053.
+
+On the signed-off A0, with no margin (repair of 6573e8e)
+--------------------------------------------------------
+
+::
+
+   before: setup 6.7 ps, hold -2.9 ps, setup TNS 0.0 ps, hold TNS -47.0 ps
+   [INFO RSZ-0034] Found 481 slew violations.
+   [INFO RSZ-0039] Resized 84 instances.
+   [INFO RSZ-0038] Inserted 821 buffers in 478 nets.
+   [INFO RSZ-0046] Found 358 endpoints with hold violations.
+   eco: 1183 cells added, 91 resized, 0 moved, 2326 nets to route again
+
+That is 1.31% of A0's 97,503 instances. The route ended clean in one session
+(6,771, 435, 261, 23, then 0 violations; 1,758 s on 8 threads). ``make
+b0-targets`` passed on its final database: hold buffers 1.47% of cell area
+(2,110 delay cells), 95,228 placed cells, SLVT 0.73%.
+
+Its full sign-off run (``signoff run signoff/cft_b0.toml -j 6 --record``) was
+stopped once it had failed. Lock, size, design, structure, placement,
+coverage, equivalence, bench, crossings, grid, frozen, LVS, parasitics, slack
+(36 of 36 items, hold with 10 ps at every corner), corners, power, macros,
+clocks, sdc, routing and gate-level simulation passed. Electrical failed::
+
+   FAIL  electrical   11 of 13 items passed, 1210 s
+     fail slew/func/SS: 60 pins over; worst clkbuf_0_clk_core/A 0.09431 ns (at most 0.075),
+       delaybuf_148_clk_core/A 0.08368 ns (at most 0.075)
+     fail slew/shift/SS: 60 pins over; (the same pins)
+
+The 60 pins, against the timer on A0's final database and A0's extraction:
+
+- 9 are pins of A0's clock tree, which B0 freezes: the clk_core root net
+  (94.3 ps at ``clkbuf_0_clk_core/A``, 83.7 ps at ``delaybuf_148_clk_core/A``,
+  82.9 ps at the port) and six first-level buffers of ``write_rotator.clock_1``
+  (75.2 to 78.2 ps). They read the same on A0, where sign-off's electrical
+  check does not hold them to 75 ps (runs/clock_net_slew.rst).
+- 51 are signal pins at 75.0 to 77.0 ps. Every one was under 75 ps on A0, so
+  the repair did not see them. Most rose by 0.1 to 3.5 ps as the nets around
+  them were routed again. Two rose by 10 to 19 ps: the load of net ``_002276_``,
+  ``scheduler.entry[20].data_reg[57]``, had been resized from SDFHx1 to SDFHx2,
+  and its net was routed again (56.9 to 75.5 ps).
+
+The repair had resized 82 registers (77 SDFHx1 to SDFHx2, 3 SDFHx2 to SDFHx3,
+2 SDFHx3 to SDFHx4), against the B0 rule that freezes every register.
+Sign-off's frozen check passed, since it compares the registers' names, not
+their cells.
+
+Fixes, in the repair of 78e9053:
+
+- B0 runs ``flow/eco_b0.tcl``, which reads A0's repair script unchanged, so
+  that A0's script and its stage hash stay as they were. It bars the sequential
+  cells (``DFF*``, ``SDF*``, ``DHL*``, ``DLL*``, ``ICG*``) as targets of a
+  resize and, once the repair is written, compares every register's cell with
+  A0's and fails on a change. Setting the registers don't-touch was tried
+  first: the repair then stopped on RSZ-3006, since a don't-touch load pin also
+  bars a buffer in front of it.
+- B0 repairs slew with a margin of 3%, to 72.75 ps. On A0's database at SS,
+  1,949 pins are over 75 ps, 2,904 over 74, 4,119 over 73 and 5,735 over 72.
+
+On the signed-off A0, registers frozen, 3% margin (repair of 78e9053)
+---------------------------------------------------------------------
+
+::
+
+   eco_b0: 16436 registers, their cells barred from resizing
+   before: setup 6.7 ps, hold -2.9 ps, setup TNS 0.0 ps, hold TNS -47.0 ps
+   [INFO RSZ-0034] Found 876 slew violations.
+   [INFO RSZ-0039] Resized 18 instances.
+   [INFO RSZ-0038] Inserted 1689 buffers in 871 nets.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 359 endpoints with hold violations.
+   eco: 2048 cells added, 18 resized, 0 moved, 3305 nets to route again
+   eco_b0: all 16436 registers keep their cells
+
+Between the hold step and the legalization, slew was repaired again on 4 nets
+(4 buffers, 3 resized) and hold once more on 2 endpoints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Instances
+     - Share of A0's 97,503
+   * - Added (1,693 slew buffers, 355 delay cells)
+     - 2,048
+     - 2.10%
+   * - Resized
+     - 18
+     - 0.02%
+   * - Moved
+     - 0
+     - 0
+   * - All
+     - 2,066
+     - 2.12%, against 3%
+
+The repair took 1,058 s on 8 threads. Its route of the 3,305 nets ended clean
+in one session: 8,986, 519, 300, 3, then 0 violations, 1,820 s on 8 threads
+(peak 17.1 GB), no antenna violation. Finish took 27 s.
+
+The first A0 database (flow of 6db79d8, earlier repair)
+--------------------------------------------------------
+
+On the first A0 database, with A0's slew margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The stage at first repaired slew with A0's margin of 20%, so to 60 ps::
 
@@ -26,8 +133,8 @@ own repair, at 20% of 100 ps, left every pin under 80 ps and many just under.
 B0 now repairs to 75 ps with no margin (the B0 section of the flow's
 settings).
 
-Second run, with no margin
---------------------------
+On the first A0 database, with no margin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -91,6 +198,61 @@ The finish stage then added fill (29 s).
 cell area (2,122 delay cells, 216.3 of 14,565.8 um2) against 10%, 94,912 placed
 cells, SLVT 0.90%.
 
-Not run: the B0 views, sign-off's extraction and
+On that database, not run: the B0 views, sign-off's extraction and
 checks of it (hold at 10 ps and slew at 75 ps at every corner, setup after the
 repair).
+
+Sign-off of the current B0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make b0-views``, then ``signoff run signoff/cft_b0.toml -j 6 --record`` on
+the final database of the repair of 78e9053, about 2 h 35 min (its RTL check
+9,108 s)::
+
+   OPEN  electrical   11 of 13 items passed, 1646 s
+     fail slew/func/SS: 21 pins over; worst clkbuf_0_clk_core/A 0.09514 ns (at most 0.075),
+       delaybuf_148_clk_core/A 0.0844 ns (at most 0.075) [open: ...]
+     fail slew/shift/SS: 21 pins over; (the same pins) [open: ...]
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN cft_b0 (not signed off): 28 passed; open: electrical; not applicable:
+     antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - B0
+   * - Setup at SS, func and shift
+     - +8.7 ps, +337.3 ps
+   * - Hold with 10 ps, both modes
+     - +0.1 ps at FF, +1.8 ps at TT, +8.1 ps at SS
+   * - Pins over 75 ps at SS
+     - 21: the 9 clock-tree pins of A0 (95.1 ps worst), 12 signal pins on 7 nets
+       (75.7 to 82.2 ps)
+   * - Pins over 75 ps at TT and FF
+     - 0
+   * - Changes in sign-off's count
+     - 2,048 added, 18 resized, 11 moved; eco_changed_pct 2.21 against 3
+   * - Power, IR drop
+     - 97.2 mW, 1.08%
+   * - Frozen check (ports, logic, clock tree, pins, pin order, outline)
+     - passed
+
+The 12 signal pins were timed on A0's database and extraction and on B0's:
+every one of the 7 nets kept its loads and its number of wire segments, and
+read 65.8 to 72.4 ps on A0, under the repair's 72.75 ps target. They rose by 7
+to 14 ps (``_091552_/A`` from 71.5 to 82.2 ps), with the new routes of the
+ECO around them and the changes upstream of their drivers. A second repair
+round on B0's own extraction is the planned fix; the margin alone did not
+reach these nets.
+
+``make b0-targets`` on the same database fails one target::
+
+   PASS  slvt_share_pct         0.86% (827 of 96093)                 at most 25%
+   PASS  hold_buffer_share_pct  1.46% (2111 buffers, 214.8 of 14693.5 um2) under 10% of cell area
+   FAIL  placed_cells           96093                                at most 96000  (2.00 times the planned 48,000)
+
+The 3% slew margin added 1,693 buffers where no margin added 821, and took
+the placed cells 93 over the ceiling. The next B0 run must repair slew with
+fewer cells: a smaller margin with the second round above.

@@ -122,7 +122,70 @@ first-level buffers east of it.
 The root buffer makes the tree earlier, not later: the long root wire is now
 driven by a BUFx12f instead of the port's BUFx4. The hold miss that the edits
 open is what the post-route repair's hold step, which runs after its clock
-leaf buffers, is for. Put into A0's post-route repair, before its setup and
-hold steps, the two edits are the next change to A0. They change A0's final
-database, so A0's sign-off run, and B0 on top of it, must be run again. This
-was not done here.
+leaf buffers, is for. The fix in the post-route repair
+--------------------------------
+
+``runs/clock_net_repair_trial.patch`` puts the fix into A0's post-route repair
+(``flow/eco.tcl``, and two settings in its section of ``flow/settings.tcl``),
+after the tie-cell repair and before the register clock pins' leaf buffers and
+the setup and hold steps. Every clock-network net with a load other than a
+register or macro clock pin over the tree's 65 ps target at SS is handled: a
+net that a clock port drives alone gets a BUFx12f beside the pin, and a net of
+a BUFx12f tree buffer with 8 loads or more gets a copy of the buffer, which
+takes the loads east of the median. The patch is not in the flow. It was
+applied to a copy of the flow of 8bfe576, and ``make finish`` ran from the
+same routed database in a build folder of its own, on 8 threads::
+
+   eco: clock net clk_core at 94.4 ps: clock_root_1 drives 2 loads
+   eco: clock net clknet_leaf_204_clk_core at 65.6 ps left as it is
+   eco: clock net clknet_3_6_0_clk_core_regs at 66.0 ps: clock_split_1 drives 5 loads
+   eco: clock net egress.code_clock_split1 at 69.6 ps: clock_split_2 drives 8 loads
+   eco: clock net egress.align_clock_split3 at 65.9 ps: clock_split_3 drives 8 loads
+   eco: clock net write_rotator.clock_1 at 78.4 ps: clock_split_4 drives 8 loads
+   eco: clock net egress.align_clock at 66.9 ps: clock_split_5 drives 8 loads
+   eco: 1 clock buffers at clock pins, 5 tree buffers copied
+   eco: 2 leaf buffers added for clock pins above 65 ps
+   eco: 603 cells added, 53 resized, 0 moved, 1095 nets to route again
+
+For a copied buffer the line names the copied buffer's input net. The repair
+took 931 s. Its route stopped twice on DRT-1231, at
+``egress.code_data_reg[205]/SE`` and ``egress.trailer_data_reg[313]/D``, the
+two pins of earlier repairs, and the third session ended clean (5,435, 114, 1,
+then 0 violations); 3,115 s in all, peak 16.3 GB.
+
+Sign-off's parasitics, corners, slack, clocks and electrical checks on that
+final database (``signoff run signoff/cft.toml --only
+parasitics,corners,slack,clocks,electrical``) all passed, and
+``make clock-net-slew`` on it passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 as signed off
+     - With the fix in the repair
+   * - Clock-network pins over 75 ps (SS, TT, FF)
+     - 9, 0, 0; worst 94.6 ps at SS
+     - 0, 0, 0; worst 69.3 ps at SS (``clkbuf_0_clk_core/A``), 66.3 at TT
+   * - Setup at SS, func and shift
+     - +8.4 ps, +338.4 ps
+     - +8.1 ps, +338.4 ps
+   * - Hold at FF, TT, SS
+     - +2.1, +4.9, +7.3 ps
+     - +0.2, +3.9, +4.7 ps
+   * - Worst pin of sign-off's max-slew report at SS
+     - 94.6 ps (``clkbuf_0_clk_core/A``)
+     - 86.0 ps (``_093725_/B``)
+   * - Clock skew, port skew (sign-off)
+     - 103.9 ps, 31.7 ps
+     - 105.0 ps, 31.5 ps
+   * - Clock-pin slew at TT (sign-off)
+     - 51.3 ps
+     - 51.3 ps
+   * - Cells added, resized by the repair
+     - 624, 53
+     - 603, 53
+
+Not run on that database: DRC, LVS, the rest of sign-off, the target check and
+B0. It is not the landed A0. Committing the patch changes A0's repair stage,
+so A0's full sign-off run, and B0 on top of it, must then be run again.

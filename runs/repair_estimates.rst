@@ -160,3 +160,24 @@ not applicable) in 8,513 s, with ``signoff/pending`` empty:
 The B0 repair was run again on this database (1,183 cells added, 91 resized,
 0 moved of 97,503, 1.31%); its route ended clean in one session (6,771, 435,
 261, 23, 0 violations; 1,758 s). Its views and sign-off run were not run.
+
+Release run
+-----------
+
+``signoff run signoff/cft.toml --release -j 6 --out build/signoff/cft_release``
+ran on the same final database and files (tree of ed83418, ``signoff/pending``
+empty), beside the B0 runs, from about 15:22 to 19:15. Its last lines::
+
+   PASS  rtl          7 of 7 items passed, 14150 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS cft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the recorded ones: setup +8.4 ps and hold +2.1 ps (FF),
+clock skew 103.9 ps, port skew 31.7 ps, clock-pin slew 51.3 ps at TT, power
+96.9 mW.
+
+After it, ``make clock-net-slew`` found nine clock-network pins of this
+database over the 75 ps that clock nets are held to, which sign-off does not
+judge (runs/clock_net_slew.rst), so A0 is not signed off against the
+requirements although both sign-off runs passed.

@@ -182,3 +182,48 @@ from the routes.
      - 0
      - 0 after the repair's route (second session); sign-off's DRC passed
      - 624 cells added, 53 resized; 14,499 cell area
+   * - `A0 release run <repair_estimates.rst>`_
+     - final database of the 6573e8e repair, tree of ed83418
+     - ``signoff run --release``: SIGNOFF PASS, 29 passed
+     - +8.4 (sign-off)
+     - 0
+     - +2.1 (sign-off)
+     - 0
+     - sign-off's DRC passed
+     - record check passed, 21 of 21
+   * - `Clock-network transition <clock_net_slew.rst>`_
+     - A0's final database (6573e8e repair), check of 78e9053
+     - ``make clock-net-slew`` on sign-off's parasitics: fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9 clock-network pins over 75 ps at SS, worst 94.6 ps; a trial in memory took all under 70 ps
+   * - `Clock-network fix in the repair, outside the flow <clock_net_slew.rst>`_
+     - 829b775 RTL, 6db79d8 route, 8bfe576 repair with runs/clock_net_repair_trial.patch
+     - final database; sign-off's timing checks only
+     - +8.1 (sign-off)
+     - 0
+     - +0.2 (sign-off)
+     - 0
+     - 0 router violations in the third session; DRC not run
+     - 603 added, 53 resized; 0 clock-network pins over 75 ps
+   * - `B0 repair on the signed-off A0, no margin <b0_eco.rst>`_
+     - 6573e8e repair on A0's final database
+     - final database, sign-off run stopped after its electrical check failed
+     - +6.7 before
+     - 0 before
+     - slack check passed with 10 ps at every corner
+     - n/a
+     - 0 router violations in one session
+     - 1,183 added, 91 resized (82 of them registers); 60 pins over 75 ps at SS
+   * - `B0 repair, registers frozen, 3% margin <b0_eco.rst>`_
+     - 78e9053 repair on A0's final database
+     - final database, full sign-off run
+     - +8.7 (sign-off)
+     - 0
+     - +0.1 at FF with 10 ps (sign-off)
+     - n/a
+     - 0 router violations in one session
+     - 2,048 added, 18 resized, 0 moved (2.12%); 21 pins over 75 ps at SS
