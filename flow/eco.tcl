@@ -120,6 +120,95 @@ proc clock_pin_slew {pin} {
   set scene [list [sta::find_scene SS]]
   return [expr {max([$vertex slew_scenes_string rise $scene max 0 3], [$vertex slew_scenes_string fall $scene max 0 3])}]
 }
+# Clock nets inside the tree are held to the tree's target as well (make clock-net-slew reads
+# them). A net that the clock port drives alone gets a clock buffer beside the pin: the clk_core
+# pin drove 110 um of root wire to the first tree buffer, read 94.6 ps there at SS, and a BUFx12f
+# beside the pin took it under 70 ps in a trial (runs/clock_net_slew.rst). A tree buffer with
+# eco_clock_split_loads loads or more gets a copy of itself beside it, which takes the loads east
+# of the median: one BUFx12f drove 16 BUFx12f inputs at up to 78.4 ps. Register clock pins are
+# left to the leaf buffers below.
+proc is_register {master} {
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]}]
+}
+proc sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+set root_buffers 0
+set split_buffers 0
+if {![info exists ::env(ECO_FROZEN_CLOCKS)]} {
+  set clock_master [[ord::get_db] findMaster $eco_clock_root_buffer]
+  sta::worst_slack_cmd max
+  set over_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 0} continue
+    set first [sta_pin [lindex $loads 0]]
+    if {$first eq "NULL" || ![sta::is_clock $first]} continue
+    set worst 0.0
+    foreach iterm $loads {
+      if {[is_register [[$iterm getInst] getMaster]]} continue
+      set worst [expr {max($worst, [clock_pin_slew [sta_pin $iterm]])}]
+    }
+    if {$worst > $eco_clock_slew_ps} {
+      lappend over_nets [list $net $loads $worst]
+    }
+  }
+  foreach item $over_nets {
+    lassign $item net loads worst
+    set driver [$net getFirstOutput]
+    set ports [$net getBTerms]
+    if {$driver eq "NULL" && [llength $ports] == 1} {
+      set box [[lindex [[lindex $ports 0] getBPins] 0] getBBox]
+      set core [$block getCoreArea]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {max([$core yMin], min([$core yMax], ([$box yMin] + [$box yMax]) / 2))}]
+      incr root_buffers
+      set buffer [odb::dbInst_create $block $clock_master clock_root_$root_buffers]
+      set root_net [odb::dbNet_create $block clock_root_net_$root_buffers]
+    } elseif {$driver ne "NULL" && [llength $loads] >= $eco_clock_split_loads && [[[$driver getInst] getMaster] getName] eq $eco_clock_root_buffer} {
+      set source [$driver getInst]
+      set xs {}
+      foreach iterm $loads {
+        lappend xs [[[$iterm getInst] getBBox] xMin]
+      }
+      set median [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+      set east {}
+      foreach iterm $loads {
+        if {[[[$iterm getInst] getBBox] xMin] >= $median} {
+          lappend east $iterm
+        }
+      }
+      set loads $east
+      lassign [$source getLocation] x y
+      incr split_buffers
+      set buffer [odb::dbInst_create $block [$source getMaster] clock_split_$split_buffers]
+      set root_net [odb::dbNet_create $block clock_split_net_$split_buffers]
+      set net [[$source findITerm A] getNet]
+    } else {
+      puts "eco: clock net [$net getName] at [format %.1f $worst] ps left as it is"
+      continue
+    }
+    $root_net setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $root_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $root_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: clock net [$net getName] at [format %.1f $worst] ps: [$buffer getName] drives [llength $loads] loads"
+  }
+  global_connect
+}
+puts "eco: $root_buffers clock buffers at clock pins, $split_buffers tree buffers copied"
+
 set leaf_buffers 0
 if {![info exists ::env(ECO_FROZEN_CLOCKS)]} {
   set span [ord::microns_to_dbu $eco_clock_leaf_span]

@@ -117,6 +117,10 @@ set eco_slew_margin 20
 set eco_hold_margin 3
 set eco_clock_slew_ps 65
 set eco_clock_leaf_buffer BUFx4_ASAP7_75t_L
+# the buffer beside a clock pin that drives its root net alone, and the tree buffer that is copied
+set eco_clock_root_buffer BUFx12f_ASAP7_75t_L
+# the fewest loads of a tree buffer that is copied when a load is over eco_clock_slew_ps
+set eco_clock_split_loads 8
 # the longest wire in um that a leaf buffer of the repair drives or is driven by
 set eco_clock_leaf_span 50
 # Estimated wire capacitance of the nets that the repair changes, against the platform's figure.
