@@ -131,11 +131,13 @@ set eco_wire_cap_scale 1.3
 set eco_tie_separation 2
 
 # B0 ECO
-# B0's 75 ps limit is repaired with a margin of 3%, to 72.75 ps. A0's own repair left about 1,900
-# pins between 75 and 80 ps, and a margin of 20% made 6,126 repairs, near 10% of A0's instances
-# against the 3% allowed. With no margin, sign-off read 51 signal pins at 75.0 to 77.0 ps after
-# the route, every one under 75 ps before it: most rose by 0.1 to 3.5 ps as the nets around them
-# were routed again. On A0's database 4,119 pins are over 73 ps and 5,735 over 72 ps at SS.
+# B0 repairs to its 75 ps limit with no margin, in two rounds (flow/b0.mk). A0's own repair left
+# about 1,900 pins between 75 and 80 ps, and a margin of 20% made 6,126 repairs, near 10% of A0's
+# instances against the 3% allowed. One round with no margin left 51 signal pins at 75.0 to 77.0
+# ps after its route, every one under 75 ps before it; one round with a margin of 3% added 2,048
+# cells, over the ceiling of placed cells by 93, and still left 12 pins at 75.7 to 82.2 ps, on
+# nets whose capacitance rose by 12 to 20% in the route. Those nets are only seen on the routed
+# wires, which the second round reads.
 if {[info exists ::env(ECO_REVISION)] && $::env(ECO_REVISION) eq "B0"} {
-  set eco_slew_margin 3
+  set eco_slew_margin 0
 }
