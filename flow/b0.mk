@@ -31,7 +31,7 @@ $(B0)/10_eco1.odb: $(B0)/10_eco1_placed.odb flow/eco_route.tcl
 	$(call run_stage,eco1_route,$(call eco_route,$<,$@,$(B0)))
 
 $(B0)/eco1_parasitics/parasitics/SS.spef: $(B0)/10_eco1.odb
-	signoff run signoff/cft_b0.toml --only parasitics -D routed=$(B0)/10_eco1.odb --out $(B0)/eco1_parasitics \
+	signoff run signoff/cft.toml --only parasitics -D routed=$(B0)/10_eco1.odb --out $(B0)/eco1_parasitics \
 	  > $(B0)/logs/eco1_parasitics.log 2>&1 || { tail -20 $(B0)/logs/eco1_parasitics.log; exit 1; }
 	test -s $@
 
