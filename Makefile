@@ -179,19 +179,19 @@ include scripts/targets.mk
 
 # Everything from a clean checkout: A0's flow to GDS and the hand-off views, its full sign-off run
 # and the project's own checks of what sign-off does not measure, then the same for B0, whose ECO
-# starts from A0's final database. B0's flow and views run beside A0's sign-off run, which takes
-# SIGNOFF_THREADS of the cores while the ECO takes THREADS; A0's run is logged in its log folder.
-# Every part runs, and the target fails if any of them failed. SIGNOFF_ARGS=--release
-# applies the release bars to both runs.
+# starts from A0's final database. B0's flow, views, sign-off run and checks run beside A0's
+# sign-off run, which takes SIGNOFF_THREADS of the cores while B0 takes THREADS, and which is
+# logged in A0's log folder. Every part runs, and the target fails if any of them failed.
+# SIGNOFF_ARGS=--release applies the release bars to both runs.
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= 5
 signoff: $(BUILD)/final.odb gds views
 	status=0; \
 	signoff run signoff/cft.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(LOG_FOLDER)/signoff.log 2>&1 & a0=$$!; \
-	$(MAKE) --no-print-directory b0-views || status=1; \
+	$(MAKE) --no-print-directory b0-signoff || status=1; \
 	wait $$a0 || status=1; \
 	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(LOG_FOLDER)/signoff.log || status=1; \
-	for target in scan-shift reset-x check-targets clock-report clock-net-slew b0-signoff; do $(MAKE) $$target || status=1; done; \
+	for target in scan-shift reset-x check-targets clock-report clock-net-slew; do $(MAKE) $$target || status=1; done; \
 	exit $$status
 
 ifneq ($(wildcard tb/bench.mk),)

@@ -82,12 +82,13 @@ Clocks and timing
      - Asynchronous to ``clk_core``. Times the ``reg_`` ports and scan
        chain 16.
 
-The block's timing assumes a BUFx4 driving each clock pin. On A0's final
-database ``clk_core``'s pin drives the 110 um root net to the tree's first
-buffer alone, and reads 83 ps at the pin and 94.6 ps at that buffer at SS,
-over the 75 ps that clock nets are held to (runs/clock_net_slew.rst). This is
-open in A0 and B0; the planned fix puts a clock buffer beside the pin, so that
-the chip's driver sees one buffer input.
+The block's timing assumes a BUFx4 driving each clock pin. A0's post-route
+repair puts a BUFx12f beside the ``clk_core`` pin, which before drove the
+110 um root net to the tree's first buffer alone and read 94.6 ps at that
+buffer at SS. So the chip's driver sees one buffer input at the pin, and every
+clock-network pin of A0's final database reads at most 69.3 ps at SS, 66.3 ps
+at TT and 65.8 ps at FF against the 75 ps that clock nets are held to
+(``make clock-net-slew``, runs/clock_net_slew.rst). B0 keeps A0's tree.
 
 ``scan_en`` must be held low in functional operation. It is also the test
 enable of every clock gate, so the macro contents are lost during shift.
@@ -95,8 +96,9 @@ enable of every clock gate, so the macro contents are lost during shift.
 The port figures below are measured from the mean arrival of the clock at the
 block's registers. The chip's clock tree must deliver each clock to the block's
 pin early by the block's insertion delay, which the Liberty view states. On the
-final database of the flow of 6db79d8 (``make clock-report``) the mean
-insertion delay is:
+final database of A0 (route of the flow of 6db79d8, post-route repair of
+903c7dc; ``make clock-report`` on sign-off's extraction) the mean insertion
+delay is:
 
 .. list-table::
    :header-rows: 1
@@ -106,17 +108,17 @@ insertion delay is:
      - TT
      - FF
    * - ``clk_core``, 16,287 registers
-     - 330.6 ps
-     - 243.9 ps
-     - 196.1 ps
+     - 330.2 ps
+     - 250.3 ps
+     - 205.1 ps
    * - ``clk_core``, 1,026 port registers
-     - 317.6 ps
-     - 234.6 ps
-     - 188.8 ps
+     - 318.6 ps
+     - 242.1 ps
+     - 198.8 ps
    * - ``clk_reg``, 131 registers
-     - 199.3 ps
-     - 149.5 ps
-     - 122.1 ps
+     - 199.5 ps
+     - 149.6 ps
+     - 122.2 ps
 
 Every port has a minimum delay of 0, so the chip may change
 an input right at the clock edge.

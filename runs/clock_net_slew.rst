@@ -122,7 +122,9 @@ first-level buffers east of it.
 The root buffer makes the tree earlier, not later: the long root wire is now
 driven by a BUFx12f instead of the port's BUFx4. The hold miss that the edits
 open is what the post-route repair's hold step, which runs after its clock
-leaf buffers, is for. The fix in the post-route repair
+leaf buffers, is for.
+
+The fix in the post-route repair
 --------------------------------
 
 ``runs/clock_net_repair_trial.patch`` puts the fix into A0's post-route repair
