@@ -11,35 +11,36 @@ $(B0)/a0_parasitics/parasitics/SS.spef: $(BUILD)/final.odb
 	  > $(B0)/logs/a0_parasitics.log 2>&1 || { tail -20 $(B0)/logs/a0_parasitics.log; exit 1; }
 	test -s $@
 
-# The repair runs in two rounds. The second repairs again on sign-off's extraction of the first
-# round's routed database: that route moves the wires of nets beside the ones it changed, and in a
+# The repair runs in three rounds. Each later round repairs again on sign-off's extraction of the
+# round before's routed database: a route moves the wires of nets beside the ones it changed. In a
 # single round sign-off read 12 signal pins on 7 such nets 7 to 14 ps above their figure on A0's
-# extraction, as their capacitance rose by 12 to 20% (runs/b0_eco.rst). The second round's routed
-# database is the one that the finish stage reads, 10_eco.odb as in A0.
+# extraction, as their capacitance rose by 12 to 20%; after a second round, which changed 115
+# nets, it read 3 pins at 75.1 to 75.8 ps (runs/b0_eco.rst). The last round's routed database is
+# the one that the finish stage reads, 10_eco.odb as in A0.
 B0_ECO_INPUTS := flow/eco_b0.tcl flow/eco.tcl flow/repair_hold.tcl flow/settings.tcl $(B0_SDC) $(SDC)
 b0_repair = BUILD=$(B0) ECO_REVISION=B0 ECO_FROZEN_CLOCKS=1 ECO_INPUT=$(1) ECO_PLACED=$(2) \
   CONSTRAINTS=constraints/cft_b0_func.sdc ECO_PARASITICS=$(3) $(OPENROAD) flow/eco_b0.tcl
 
-$(B0)/10_eco1_placed.odb $(B0)/10_eco1.odb $(B0)/10_eco2_placed.odb $(B0)/10_eco.odb: private LOG_FOLDER := $(B0)/logs
+$(B0)/lib:
+	mkdir -p $(B0)/reports $(B0)/logs
+	ln -sfn $(realpath $(BUILD)/lib) $@
 
-$(B0)/10_eco1_placed.odb: $(BUILD)/final.odb $(B0)/a0_parasitics/parasitics/SS.spef $(B0_ECO_INPUTS)
-	mkdir -p $(B0)/reports
-	ln -sfn $(realpath $(BUILD)/lib) $(B0)/lib
-	$(call run_stage,eco1,$(call b0_repair,$(BUILD)/final.odb,$@,$(B0)/a0_parasitics/parasitics))
+# round $(1): the repair of database $(2) with the parasitics in folder $(3), routed into $(4)
+define b0_round
+$(B0)/10_eco$(1)_placed.odb $(4): private LOG_FOLDER := $(B0)/logs
+$(B0)/10_eco$(1)_placed.odb: $(2) $(3)/SS.spef $(B0_ECO_INPUTS) | $(B0)/lib
+	$$(call run_stage,eco$(1),$$(call b0_repair,$(2),$$@,$(3)))
+$(4): $(B0)/10_eco$(1)_placed.odb flow/eco_route.tcl
+	$$(call run_stage,eco$(1)_route,$$(call eco_route,$$<,$$@,$(B0)))
+endef
+$(eval $(call b0_round,1,$(BUILD)/final.odb,$(B0)/a0_parasitics/parasitics,$(B0)/10_eco1.odb))
+$(eval $(call b0_round,2,$(B0)/10_eco1.odb,$(B0)/eco1_parasitics/parasitics,$(B0)/10_eco2.odb))
+$(eval $(call b0_round,3,$(B0)/10_eco2.odb,$(B0)/eco2_parasitics/parasitics,$(B0)/10_eco.odb))
 
-$(B0)/10_eco1.odb: $(B0)/10_eco1_placed.odb flow/eco_route.tcl
-	$(call run_stage,eco1_route,$(call eco_route,$<,$@,$(B0)))
-
-$(B0)/eco1_parasitics/parasitics/SS.spef: $(B0)/10_eco1.odb
-	signoff run signoff/cft.toml --only parasitics -D routed=$(B0)/10_eco1.odb --out $(B0)/eco1_parasitics \
-	  > $(B0)/logs/eco1_parasitics.log 2>&1 || { tail -20 $(B0)/logs/eco1_parasitics.log; exit 1; }
+$(B0)/eco%_parasitics/parasitics/SS.spef: $(B0)/10_eco%.odb
+	signoff run signoff/cft.toml --only parasitics -D routed=$< --out $(B0)/eco$*_parasitics \
+	  > $(B0)/logs/eco$*_parasitics.log 2>&1 || { tail -20 $(B0)/logs/eco$*_parasitics.log; exit 1; }
 	test -s $@
-
-$(B0)/10_eco2_placed.odb: $(B0)/10_eco1.odb $(B0)/eco1_parasitics/parasitics/SS.spef $(B0_ECO_INPUTS)
-	$(call run_stage,eco2,$(call b0_repair,$(B0)/10_eco1.odb,$@,$(B0)/eco1_parasitics/parasitics))
-
-$(B0)/10_eco.odb: $(B0)/10_eco2_placed.odb flow/eco_route.tcl
-	$(call run_stage,eco2_route,$(call eco_route,$<,$@,$(B0)))
 
 $(B0)/final.odb: $(B0)/10_eco.odb flow/finish.tcl
 	$(MAKE) --no-print-directory b0-stage STAGE=finish LOG_FOLDER=$(B0)/logs COMMAND="BUILD=$(B0) $(OPENROAD) flow/finish.tcl"

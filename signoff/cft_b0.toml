@@ -46,9 +46,13 @@ driver = "BUFx4_ASAP7_75t_R"
 name = "rst_*"
 driver = "BUFx4_ASAP7_75t_R"
 
+# A routed database of a repair round is judged with -D routed=... and its own --out.
+[vars]
+routed = "build/cft_b0/final.odb"
+
 [files]
 synth = "build/cft/synth.v"
-odb = "build/cft_b0/final.odb"
+odb = "$routed"
 gds = "build/cft_b0/final.gds"
 
 [[mode]]
