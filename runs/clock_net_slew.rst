@@ -188,6 +188,48 @@ parasitics,corners,slack,clocks,electrical``) all passed, and
      - 624, 53
      - 603, 53
 
-Not run on that database: DRC, LVS, the rest of sign-off, the target check and
-B0. It is not the landed A0. Committing the patch changes A0's repair stage,
-so A0's full sign-off run, and B0 on top of it, must then be run again.
+Not run on that database at the time: DRC, LVS, the rest of sign-off, the
+target check and B0.
+
+In the flow (903c7dc)
+---------------------
+
+Commit 903c7dc applies the patch unchanged to ``flow/eco.tcl`` and
+``flow/settings.tcl``. Since the stages are keyed by the content of their
+inputs, ``make build/cft/final.odb`` in a build folder holding the copy of the
+trial's databases reran no stage: the trial's final database is A0's final
+database of 903c7dc.
+
+``signoff run signoff/cft.toml -j 5 --record`` on it ended SIGNOFF PASS, 28
+checks passed (2 h 38 min on 5 threads, beside B0's repair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 of 903c7dc
+   * - Setup at SS, func and shift
+     - +8.1 ps (``out_ready`` to ``egress.beat_slice[6].skid_gate.gate/ENA``),
+       +338.4 ps
+   * - Hold at FF, TT, SS
+     - +0.2, +3.9, +4.7 ps (``in_data[105]`` to its port register at each)
+   * - Worst signal transition at SS, TT, FF
+     - 86.0, 78.6, 80.3 ps, against 100 ps
+   * - Clock skew, port skew at SS, clock-pin slew at TT
+     - 105.0 ps, 31.5 ps, 51.3 ps
+   * - IR drop
+     - 1.01% on VDD (6.4 mV), 1.08% on VSS (6.8 mV)
+   * - Power
+     - 96.9 mW, 58.9 mW of it in the macros
+   * - DRC, router violations, LVS
+     - 0, 0, passed
+   * - Placed cells, cell area
+     - 94,024, 14,498 um2
+
+The project's own checks on the same database passed: ``make clock-net-slew``
+(0 of 27,507 clock-network pins over 75 ps; worst 69.3 ps at SS, 66.3 ps at
+TT, 65.8 ps at FF, each at ``clkbuf_0_clk_core/A``), ``make check-targets``
+(hold buffers 1.21% of cell area, SLVT 0.56%, 94,024 placed cells),
+``make scan-shift`` (16,414 of 16,414 scan flops in chains, SCAN TRACE PASS and SCAN SHIFT PASS) and
+``make clock-report`` (``clk_core`` register skew 105.0 ps at SS, 75.4 ps at
+TT, 59.8 ps at FF).
