@@ -13,8 +13,9 @@ Outline and supplies
 The block is a rectangle 1.3 times as tall as it is wide. With ``CONTEXTS`` = 24
 the floorplan makes the die 167.616 x 217.890 um (36,522 um2) with the core
 2.16 um inside each edge, which the LEF view gives as the block's size. The
-final database of the flow of 6db79d8 holds 93,894 placed cells and 18
-macros, at 57.0% utilization of the core. Signals inside the block use M1
+final database of A0 (route of the flow of 6db79d8, post-route repair of
+903c7dc) holds 94,024 placed cells and 18 macros, at 57.0% utilization of the
+core. Signals inside the block use M1
 to M7. M8 and M9 carry power, and the block's supply pins are its VDD and VSS
 straps on M9.
 
@@ -224,7 +225,7 @@ Static IR drop inside the block is held within 3% per rail at SS (18.9 mV at
 0.63 V), measured from the block's M9 straps. The drop of the chip's grid up to
 those straps adds to it, so the chip's own budget must leave room for the
 block's. On A0's final database (route of the flow of 6db79d8, post-route
-repair of 6573e8e) sign-off measured 1.01% (6.4 mV) on VDD and 1.08% (6.8 mV)
+repair of 903c7dc) sign-off measured 1.01% (6.4 mV) on VDD and 1.08% (6.8 mV)
 on VSS.
 
 .. list-table::
@@ -252,12 +253,12 @@ on VSS.
      - Sign-off power run at SS, A0's final database
    * - Standard cells at the sustained workload: clock tree 11.1 mW,
        registers 10.1 mW, logic 16.9 mW
-     - 38.0 mW
+     - 38.1 mW
      - Sign-off power run at SS, A0's final database
    * - Block total, sustained workload
      - 96.9 mW
      - Sign-off power and IR run at SS, A0's final database (route of the flow
-       of 6db79d8, post-route repair of 6573e8e)
+       of 6db79d8, post-route repair of 903c7dc)
 
 Deliverables
 ------------
@@ -292,7 +293,7 @@ A0 and B0
      - A0's, unchanged; registers keep their names
    * - Instances changed
      - none
-     - at most 3% of A0's, added, resized or moved by the ECO
+     - 1,321 added, 7 resized, 0 moved (1.36% of A0's, 3% allowed)
    * - Databases and views (``make``)
      - ``build/cft/final.odb``, ``final.gds``, ``views/``
      - ``build/cft_b0/final.odb``, ``final.gds``, ``views/``

@@ -8,10 +8,163 @@ leaf buffers). Its route touches only the nets whose pins changed. The B0 rules
 freeze the clock tree, the macros, the pins and every register, and allow at
 most 3% of A0's instances to be added, resized or moved.
 
-The repair ran on three A0 databases in turn. The first two sections below are
-history. The current B0 is the third run, on the A0 database that signed off
-(route of the flow of 6db79d8, post-route repair of 6573e8e), with the repair
-of 78e9053.
+The repair has run on four A0 databases in turn. The current B0 is the first
+section below: three repair rounds with no slew margin on the A0 database
+with the clock-network fix (route of the flow of 6db79d8, post-route repair
+of 903c7dc), with the B0 flow of e92ed38. The sections after it are history.
+
+On the A0 with the clock-network fix, three rounds (flow of e92ed38)
+--------------------------------------------------------------------
+
+The first round repairs on sign-off's extraction of A0's final database, and
+each later round on sign-off's extraction of the round before's routed
+database (``make b0``, flow/b0.mk). Every round repairs to 75 ps with no
+margin. The first round, on 8 threads beside A0's sign-off run::
+
+   eco_b0: 16436 registers, their cells barred from resizing
+   before: setup 4.3 ps, hold -3.4 ps, setup TNS 0.0 ps, hold TNS -43.7 ps
+   [INFO RSZ-0034] Found 479 slew violations.
+   [INFO RSZ-0039] Resized 7 instances.
+   [INFO RSZ-0038] Inserted 902 buffers in 477 nets.
+   [INFO RSZ-0046] Found 335 endpoints with hold violations.
+   eco: 1245 cells added, 7 resized, 0 moved, 2066 nets to route again
+   eco_b0: all 16436 registers keep their cells
+
+Its route stopped once on DRT-1231 at ``write_rotator.payload_1_reg[330]/D``
+in its second iteration, and the second session ended clean (5,593, 288, 174,
+2, then 0 violations). The second round, on that route's extraction (326 s)::
+
+   before: setup 7.4 ps, hold 1.8 ps, setup TNS 0.0 ps, hold TNS 0.0 ps
+   [INFO RSZ-0034] Found 31 slew violations.
+   [INFO RSZ-0038] Inserted 58 buffers in 31 nets.
+   [INFO RSZ-0046] Found 14 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 10 hold buffers.
+   eco: 71 cells added, 0 resized, 0 moved, 115 nets to route again
+
+The 14 hold endpoints are those under the repair's 3 ps margin, and none was
+under zero. The second round's route ended clean in one session (475, 37, 14,
+1, 1, then 0 violations). The two rounds together changed, against A0's final
+database (instance names and cells compared):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Instances
+     - Share of A0's 97,482
+   * - Added: 966 slew buffers (618 ``wire``, 348 ``load_slew``), 350 hold
+       cells (341 HB4xp67, 6 HB1xp67, 3 BUFx2)
+     - 1,316
+     - 1.35%
+   * - Resized: three logic cells, a buffer, three hold cells of A0 to BUFx2
+     - 7
+     - 0.01%
+   * - Moved
+     - 0
+     - 0
+   * - All
+     - 1,323
+     - 1.36%, against 3%
+
+The largest legalization move of a new cell was 17.5 um in the first round
+and 5.0 um in the second. Times on 8 threads: first repair 1,006 s, its route
+3,497 s (two sessions, peak 16.7 GB), extraction 326 s, second repair 770 s,
+its route 1,108 s, finish 21 s.
+
+The full sign-off run on the two-round database (flow of 104924e) was
+stopped in its RTL check, once its electrical check had opened. Every other
+check that had ended passed, 19 in all, slack (36 items, 10 ps hold
+uncertainty at every corner), frozen, LVS, power, IR and gate-level
+simulation among them. Electrical read 3 pins over 75 ps at SS in both
+modes::
+
+   _093158_/B                              0.075000    0.075836   -0.000836 (VIOLATED)
+   _093971_/B                              0.075000    0.075833   -0.000833 (VIOLATED)
+   _093582_/B                              0.075000    0.075109   -0.000109 (VIOLATED)
+
+They lie beside the 115 nets of the second round, as the 12 pins of the single
+round lay beside that round's nets, so a third round was added (e92ed38). On
+the second round's extraction it found::
+
+   before: setup 7.3 ps, hold 1.6 ps, setup TNS 0.0 ps, hold TNS 0.0 ps
+   [INFO RSZ-0034] Found 2 slew violations.
+   [INFO RSZ-0038] Inserted 4 buffers in 2 nets.
+   [INFO RSZ-0046] Found 3 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1 hold buffers.
+   eco: 5 cells added, 0 resized, 0 moved, 8 nets to route again
+
+Its report before the repair lists the same 3 pins as sign-off, at the same
+figures (75.84, 75.83 and 75.11 ps), on 2 nets. The round took 790 s.
+
+The three rounds together changed, against A0's final database (instance
+names and cells compared):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Instances
+     - Share of A0's 97,482
+   * - Added: 970 slew buffers (622 ``wire``, 348 ``load_slew``), 351 hold
+       cells (342 HB4xp67, 6 HB1xp67, 3 BUFx2)
+     - 1,321
+     - 1.36%
+   * - Resized
+     - 7
+     - 0.01%
+   * - Moved
+     - 0
+     - 0
+   * - All
+     - 1,328
+     - 1.36%, against 3%
+
+The third round's route ended clean in one session (58, 2, then 0
+violations), 1,110 s. The first round's input parasitics were sign-off's
+extraction of the same A0 database from the run of the clock-network trial
+(runs/clock_net_slew.rst), copied into the B0 build folder rather than
+extracted again.
+
+Sign-off on the three-round database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first full run (``signoff run signoff/cft_b0.toml -j 8 --record``) was
+stopped after 17 checks, once electrical had failed on one item alone::
+
+   FAIL  electrical   13 of 14 items passed, 1117 s
+     fail pending/slew/*: nothing fails under the pending row cft_b0:electrical:slew/*: remove the row
+
+Every slew item passed, so the row was removed (a1009ea) and the run started
+again on 10 threads. When this record was written it was in its RTL check.
+The 25 checks that had ended all passed, and the RTL, goals and record checks
+had not ended. Its figures, read from sign-off's timing reports (10 ps hold
+uncertainty):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - A0 before the ECO (B0 rules)
+     - B0, three rounds
+   * - Setup at SS, func and shift
+     - +4.3 ps (the repair's timer)
+     - +11.5 ps, +338.4 ps
+   * - Hold at FF, TT, SS
+     - -3.4 ps at worst (the repair's timer)
+     - +1.6, +7.6, +12.5 ps
+   * - Signal pins over 75 ps at SS, TT, FF
+     - 479 nets (the first round's count at SS)
+     - 0, 0, 0; worst 75.0 ps at SS (74.999 ps), 68.6 ps at TT, 69.1 ps at FF
+   * - Clock-network pins over 75 ps (``make b0-clock-net-slew``)
+     - 0
+     - 0; worst 69.3 ps at SS
+   * - Placed cells, hold-buffer area, SLVT (``make b0-targets``)
+     - 94,024, 1.21%, 0.56%
+     - 95,345, 1.45%, 0.74%
+
+The worst pin at SS sits 0.001 ps under the limit. Its net (``_008989_``)
+kept its pins and cells through the three rounds, and a later route nearby
+can push it over, as the 12 and the 3 pins above were pushed.
 
 On the signed-off A0, with no margin (repair of 6573e8e)
 --------------------------------------------------------

@@ -227,3 +227,30 @@ from the routes.
      - n/a
      - 0 router violations in one session
      - 2,048 added, 18 resized, 0 moved (2.12%); 21 pins over 75 ps at SS
+   * - `A0 with the clock-network fix in the repair <clock_net_slew.rst>`_
+     - 829b775 RTL, 6db79d8 route, 903c7dc repair
+     - final database, full sign-off run (PASS)
+     - +8.1 (sign-off)
+     - 0
+     - +0.2 (sign-off)
+     - 0
+     - 0 router violations; sign-off's DRC passed
+     - 14,498 (94,024 placed cells); 0 clock-network pins over 75 ps
+   * - `B0 repair, two rounds, no margin <b0_eco.rst>`_
+     - 104924e B0 flow on A0 of 903c7dc
+     - final database, sign-off run stopped in its RTL check after electrical opened
+     - slack check passed
+     - 0
+     - slack check passed with 10 ps at every corner
+     - n/a
+     - 0 router violations in each round's route
+     - 1,316 added, 7 resized, 0 moved (1.36%); 3 pins over 75 ps at SS
+   * - `B0 repair, three rounds, no margin <b0_eco.rst>`_
+     - e92ed38 B0 flow on A0 of 903c7dc
+     - final database, full sign-off run
+     - +11.5 (sign-off)
+     - 0
+     - +1.6 at FF with 10 ps (sign-off)
+     - n/a
+     - 0 router violations in each round; sign-off's DRC passed
+     - 1,321 added, 7 resized, 0 moved (1.36%); 0 pins over 75 ps; RTL check not ended at landing
