@@ -135,10 +135,15 @@ stopped after 17 checks, once electrical had failed on one item alone::
      fail pending/slew/*: nothing fails under the pending row cft_b0:electrical:slew/*: remove the row
 
 Every slew item passed, so the row was removed (a1009ea) and the run started
-again on 10 threads. When this record was written it was in its RTL check.
-The 25 checks that had ended all passed, and the RTL, goals and record checks
-had not ended. Its figures, read from sign-off's timing reports (10 ps hold
-uncertainty):
+again on 10 threads. It ended SIGNOFF PASS, 29 checks passed (2 h 25 min)::
+
+   PASS  frozen       6 of 6 items passed, 929 s
+   PASS  electrical   13 of 13 items passed, 1170 s
+   PASS  slack        36 of 36 items passed, 1182 s
+   SIGNOFF PASS cft_b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its goal ``eco_changed_pct`` read 1.42% (1,321 added, 7 resized and 3 moved by
+its count). Its figures, with 10 ps hold uncertainty:
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +166,9 @@ uncertainty):
    * - Placed cells, hold-buffer area, SLVT (``make b0-targets``)
      - 94,024, 1.21%, 0.56%
      - 95,345, 1.45%, 0.74%
+   * - Power, IR drop
+     - 96.9 mW, 1.08%
+     - 97.1 mW, 1.08%
 
 The worst pin at SS sits 0.001 ps under the limit. Its net (``_008989_``)
 kept its pins and cells through the three rounds, and a later route nearby

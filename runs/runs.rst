@@ -247,10 +247,10 @@ from the routes.
      - 1,316 added, 7 resized, 0 moved (1.36%); 3 pins over 75 ps at SS
    * - `B0 repair, three rounds, no margin <b0_eco.rst>`_
      - e92ed38 B0 flow on A0 of 903c7dc
-     - final database, full sign-off run
+     - final database, full sign-off run (PASS)
      - +11.5 (sign-off)
      - 0
      - +1.6 at FF with 10 ps (sign-off)
      - n/a
      - 0 router violations in each round; sign-off's DRC passed
-     - 1,321 added, 7 resized, 0 moved (1.36%); 0 pins over 75 ps; RTL check not ended at landing
+     - 1,321 added, 7 resized, 0 moved (1.36%); 0 pins over 75 ps

@@ -11,8 +11,8 @@ clock of 1.0625 GHz (941 ps) and 18 SRAM macros.
 
 ![Routed layout: staging macros in red along the north and south edges, flops in blue, other cells in green](runs/cft_routed.png)
 
-A0 is signed off. B0 is not signed off yet, because its full sign-off run had
-not ended when this commit landed.
+Both revisions are signed off by their full sign-off runs. The release runs
+and the tag are still to come.
 
 - A0: the full `signoff run signoff/cft.toml --record` of the final database
   (RTL of 829b775, route of the flow of 6db79d8, post-route repair of
@@ -32,15 +32,13 @@ not ended when this commit landed.
   on sign-off's extraction of the round before, to the B0 rules (10 ps hold
   uncertainty, 75 ps transition). It changed 1.36% of A0's instances (3%
   allowed), kept every register's cell and routed clean (runs/b0_eco.rst).
-  Its full `signoff run signoff/cft_b0.toml --record` on 10 threads was in its
-  RTL check when this commit landed, and the landing stops it. The 25 checks
-  that had ended all passed, electrical among them (worst signal pin 75.0 ps
-  at SS against 75 ps), slack with 10 ps hold uncertainty (+1.6 ps at FF),
-  frozen, LVS, DRC, IR, gate-level simulation and mutants. The RTL, goals and
-  record checks had not ended. `make b0-targets` and `make b0-clock-net-slew`
-  pass on the same database. A run just before it was stopped once its
-  electrical check had failed on the B0 transition row of `signoff/pending`
-  alone. Nothing failed under the row any more, so the row was removed.
+  Its full `signoff run signoff/cft_b0.toml --record` ended SIGNOFF PASS, 29
+  checks passed with the frozen check among them (2 h 25 min on 10 threads).
+  Sign-off's goal counts 1.42% changed (it also counts 3 cells moved).
+  `make b0-targets` and `make b0-clock-net-slew` pass on the same database.
+  An earlier run of the same database was stopped once its electrical check
+  had failed on the B0 transition row of `signoff/pending` alone. Nothing
+  failed under the row any more, so the row was removed.
 - The clock tree misses its own skew target (105.0 ps among `clk_core`
   registers at SS against 50 ps). Sign-off's clock checks pass.
 - One `make signoff` from a clean checkout has not been run. Its parts were run
@@ -55,9 +53,8 @@ The A0 column is the full `signoff` run of A0's final database of 903c7dc
 (RTL of 829b775, route of 6db79d8), on 5 threads, with the project's target
 check, clock report and clock-network check on the same database. The B0
 column is the full `signoff` run of B0's final database of e92ed38 (three
-repair rounds on that A0), whose checks other than the RTL check had ended
-when this commit landed, with `make b0-targets` and `make b0-clock-net-slew`
-on the same database. Timing is sign-off's, with 5% OCV and its own
+repair rounds on that A0), on 10 threads, with `make b0-targets` and
+`make b0-clock-net-slew` on the same database. Timing is sign-off's, with 5% OCV and its own
 extraction.
 
 | Target | Specification | A0 | B0 | Run |
@@ -76,12 +73,12 @@ extraction.
 | Hold-buffer area | under 10% of cell area after the ECO | 1.21% (1,727 delay cells) | 1.45% (2,078 delay cells) | `make check-targets`, `make b0-targets` |
 | Placed cells | about 48,000 planned, at most 96,000 | 94,024 (1.96 times the plan) | 95,345 (1.99 times the plan) | `make check-targets`, `make b0-targets` |
 | Pin sides, routing layers | ingress west, egress east, the rest south; signals M1 to M7 | 0 of 1,147 pins misplaced; 0 nets above M7 | the same | `make check-targets` |
-| B0 changes | at most 3% of A0's instances; registers, clock tree, macros and pins frozen | - | 1,321 added (970 slew buffers, 351 hold cells), 7 resized, 0 moved of 97,482 (1.36%); every register keeps its cell; sign-off's frozen check passed | B0 repair; `signoff` frozen (its goals check had not ended) |
+| B0 changes | at most 3% of A0's instances; registers, clock tree, macros and pins frozen | - | 1,321 added (970 slew buffers, 351 hold cells), 7 resized, 0 moved of 97,482 (1.36%); every register keeps its cell; sign-off's goal passed at 1.42% (it also counts 3 cells moved); its frozen check passed | B0 repair; `signoff` goals, frozen |
 | Outline | 1.3 times as tall as wide, die at most 36,700 um2 | 167.62 x 217.89 um (36,522 um2), ratio 1.2999 | A0's | `signoff` placement |
 | Utilization | 46% | 46.19% at the floorplan | - | `make check-targets` |
 | Global-route overflow | none | 0 | - | flow report |
 | Router and DRC | none | 0 router violations; sign-off's DRC passed | 0 router violations in each round's route; sign-off's DRC passed | `signoff` routing, drc |
-| Power and static IR drop | 3% per rail at SS | 96.9 mW (58.9 mW in macros); 1.01% on VDD (6.4 mV), 1.08% on VSS (6.8 mV) | sign-off's power check passed; 1.01% on VDD (6.4 mV), 1.08% on VSS (6.8 mV) |  `signoff` ir, power |
+| Power and static IR drop | 3% per rail at SS | 96.9 mW (58.9 mW in macros); 1.01% on VDD (6.4 mV), 1.08% on VSS (6.8 mV) | 97.1 mW (58.9 mW in macros); 1.01% on VDD (6.4 mV), 1.08% on VSS (6.8 mV) |  `signoff` ir, power |
 | LVS, equivalence | clean | passed | passed, with the frozen check | `signoff` lvs, equiv |
 | Sustained rate | 1.0 legacy cells per cycle | 1.0000 | the same RTL | bench |
 | Latency | at most 13 cycles | 11 cycles | the same RTL | bench |
@@ -98,13 +95,10 @@ from synthesis to GDS with the post-route repair, the hand-off views, and the
 project's own checks: the scan shift simulation, the four-state reset
 simulation, the targets that sign-off does not measure, the clock report by
 group and the clock-network transition check, each seen to fail on a case in
-`tests/cases/` or on an earlier database. A0's full sign-off run passed, and
-its own checks passed on the same database.
+`tests/cases/` or on an earlier database. The full sign-off runs of A0 and B0
+passed, and their own checks passed on the same databases.
 
 Open, in the order planned:
-- B0's full sign-off run to its verdict. The run was stopped in its RTL check
-  by the landing. That check reads the same RTL and synthesized netlist as
-  A0's, which passed it.
 - `signoff run --release` on A0 of 903c7dc and on B0, then the release tag
   v1.0.
 - One `make signoff` from a clean checkout. It now runs B0's repair, views,
