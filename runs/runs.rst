@@ -254,3 +254,12 @@ from the routes.
      - n/a
      - 0 router violations in each round; sign-off's DRC passed
      - 1,321 added, 7 resized, 0 moved (1.36%); 0 pins over 75 ps
+   * - `Register skew: group balancing trial <clock_skew_balance.rst>`_
+     - 903c7dc flow from A0's ``6_dpl.odb``, with runs/clock_balance_trial.patch
+     - clock-tree stage, not routed
+     - +7.3 (stage report, estimated wires)
+     - 0
+     - +2.3 (stage report)
+     - n/a
+     - n/a
+     - 30 clock buffers added; register skew 103.3 ps against 128.8 ps at the same stage
