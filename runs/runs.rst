@@ -263,3 +263,21 @@ from the routes.
      - n/a
      - n/a
      - 30 clock buffers added; register skew 103.3 ps against 128.8 ps at the same stage
+   * - `Release runs <release_runs.rst>`_
+     - A0 of 903c7dc, B0 of e92ed38
+     - ``signoff run --release`` on both: SIGNOFF PASS, 29 and 30 passed
+     - +8.1 and +11.5 (sign-off)
+     - 0
+     - +0.15 and +1.6 (sign-off)
+     - 0
+     - sign-off's DRC passed
+     - record checks passed, 21 of 21 and 22 of 22
+   * - `Clean rebuild <release_runs.rst>`_
+     - a408096, empty build folder, 8 threads
+     - A0's final database, GDS and views; stopped in the sign-off runs
+     - as A0
+     - as A0
+     - as A0
+     - 0
+     - 0 router violations
+     - every A0 database identical to the signed-off build's; 3 h 6 min

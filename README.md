@@ -11,38 +11,49 @@ clock of 1.0625 GHz (941 ps) and 18 SRAM macros.
 
 ![Routed layout: staging macros in red along the north and south edges, flops in blue, other cells in green](runs/cft_routed.png)
 
-Both revisions are signed off by their full sign-off runs. The release runs
-and the tag are still to come.
+Both revisions are signed off by their full sign-off runs and by
+`signoff run --release`. The register-skew target of the plan is missed and
+listed in `signoff/pending`. The release tag waits for one whole
+`make signoff` from a clean checkout, which has been run as far as A0's
+sign-off run (below).
 
 - A0: the full `signoff run signoff/cft.toml --record` of the final database
   (RTL of 829b775, route of the flow of 6db79d8, post-route repair of
   903c7dc) ended SIGNOFF PASS, 28 checks passed and the rest not applicable
-  (2 h 38 min on 5 threads beside B0's repair). The project's own checks pass
-  on the same database: the targets, the scan shift simulation, the clock
+  (2 h 38 min on 5 threads beside B0's repair). `signoff run --release` on the
+  same database ended SIGNOFF PASS, 29 passed with the record check among them
+  (2 h 23 min on 6 threads, runs/release_runs.rst). The project's own checks
+  pass on the same database: the targets, the scan shift simulation, the clock
   report and the clock-network transition check (worst 69.3 ps at SS against
   75 ps). The post-route repair of 903c7dc buffers the `clk_core` pin, whose
   root net read 94.6 ps before, and copies a loaded tree buffer
   (runs/clock_net_slew.rst). Sign-off holds clock-network pins to the 100 ps
   signal limit rather than the 75 ps clock limit of the SDC, so that part of
   the requirement rests on the project's own check, and `signoff/pending`
-  keeps a `tool:` row for it. `signoff run --release` has not been run on this
-  database. It passed on the previous A0 (repair of 6573e8e), which missed the
-  clock-network limit.
+  keeps a `tool:` row for it.
 - B0: the ECO of e92ed38 repairs A0's final database in three rounds, each
   on sign-off's extraction of the round before, to the B0 rules (10 ps hold
   uncertainty, 75 ps transition). It changed 1.36% of A0's instances (3%
   allowed), kept every register's cell and routed clean (runs/b0_eco.rst).
   Its full `signoff run signoff/cft_b0.toml --record` ended SIGNOFF PASS, 29
-  checks passed with the frozen check among them (2 h 25 min on 10 threads).
-  Sign-off's goal counts 1.42% changed (it also counts 3 cells moved).
-  `make b0-targets` and `make b0-clock-net-slew` pass on the same database.
-  An earlier run of the same database was stopped once its electrical check
-  had failed on the B0 transition row of `signoff/pending` alone. Nothing
-  failed under the row any more, so the row was removed.
-- The clock tree misses its own skew target (105.0 ps among `clk_core`
-  registers at SS against 50 ps). Sign-off's clock checks pass.
-- One `make signoff` from a clean checkout has not been run. Its parts were run
-  one by one on the same databases.
+  checks passed with the frozen check among them (2 h 25 min on 10 threads),
+  and `signoff run --release` ended SIGNOFF PASS, 30 passed (2 h 29 min on 6
+  threads). Sign-off's goal counts 1.42% changed (it also counts 3 cells
+  moved). `make b0-targets` and `make b0-clock-net-slew` pass on the same
+  database.
+- The clock tree misses the plan's register skew: 105.0 ps among `clk_core`
+  registers at SS against 50 ps. The spread lies between clock-gate groups,
+  not inside them, and three trials missed the target, the last at 103.3 ps
+  at the clock-tree stage (runs/clock_skew_balance.rst). It stands in
+  `signoff/pending` with this figure and cause. Sign-off's clock checks pass.
+- Clean rebuild: `make signoff SIGNOFF_ARGS=--release` was started from a
+  fresh clone of a408096 into an empty build folder. Every A0 stage from
+  synthesis to the final database gave a file identical to the signed-off
+  build's (sha256), and the GDS differs only in its date stamps, so the
+  release run above is a run of the rebuilt database too. A0's flow and views
+  took 3 h 6 min (stage times below). The run was stopped after that, so the
+  clean run's own sign-off runs of A0 and B0 and the project's checks after
+  them are still to be run.
 
 The RTL was frozen at commit 9d513f1, so a later RTL change needs a reason from
 a report, a review finding or a failing test.
@@ -95,24 +106,18 @@ from synthesis to GDS with the post-route repair, the hand-off views, and the
 project's own checks: the scan shift simulation, the four-state reset
 simulation, the targets that sign-off does not measure, the clock report by
 group and the clock-network transition check, each seen to fail on a case in
-`tests/cases/` or on an earlier database. The full sign-off runs of A0 and B0
-passed, and their own checks passed on the same databases.
+`tests/cases/` or on an earlier database. The full sign-off runs and the release runs
+of A0 and B0 passed, and their own checks passed on the same databases.
 
 Open, in the order planned:
-- `signoff run --release` on A0 of 903c7dc and on B0, then the release tag
-  v1.0.
-- One `make signoff` from a clean checkout. It now runs B0's repair, views,
-  sign-off run and checks beside A0's sign-off run. By the stage times below
-  it takes about 8 hours (A0's flow with its views about 2.8 h, then B0's
-  chain about 5.5 h), longer than a working session, and has not been run.
-- The clock tree's own skew target: 105.0 ps among `clk_core` registers at SS
-  against 50 ps (`make clock-report`). The spread comes from two groups at the
-  ends (runs/hold_cells_lead.rst): the earliest are the input buffer's port
-  registers at the west edge, the latest the flops on long leaf wires of
-  `write_rotator.gate_2`. Two trials aimed at it (delay buffers ahead of the
-  early gates, runs/closure_pass.rst, 88.6 ps; the macro lead,
-  runs/hold_cells_lead.rst, no change) missed it. Sign-off's own clock checks
-  pass.
+- One whole `make signoff` from a clean checkout, then the release tag v1.0.
+  The clean rebuild of a408096 reproduced A0's final database exactly, but
+  the run was stopped during its sign-off runs and B0's rounds. The whole run
+  takes about 8 hours, longer than a working session, because B0's chain of
+  about 5 hours follows A0's flow.
+- The plan's register skew, 105.0 ps at SS against 50 ps, missed by three
+  trials and listed in `signoff/pending`
+  (runs/clock_skew_balance.rst).
 - The `tool:` row for sign-off's clock-network transition limit, for which
   `make clock-net-slew` stands in.
 
@@ -138,16 +143,20 @@ levels is needed.
 
 `build/` may be a link to a scratch folder. A clean-checkout `make ci`
 took 28 minutes at low priority beside a detailed route, and 16 minutes alone
-on 8 threads. The flow's stages, on 12 threads: synthesis 265 s, floorplan
-20 s, power grid 133 s, scan 16 s, placement 519 s, stitching 16 s, detailed
-placement 115 s, clock tree 521 s, global route 781 s and detailed route
-2,344 s (flow of 6db79d8, from an empty build folder). On 8 threads: the
-repair 931 s, its route 3,115 s (three sessions, two stopped on DRT-1231) and
-finish 22 s (903c7dc). A0's views took 17 minutes one after another, and its
-full `signoff` run 2 h 38 min on 5 threads. B0's three rounds on 8 threads
-beside A0's run (e92ed38): repairs 1,006 s, 770 s and 790 s, routes 3,497 s
-(two sessions), 1,108 s and 1,110 s, extractions of the first two routes
-326 s and 380 s, finish 26 s, in all 2 h 30 min. B0's views took 18 minutes.
+on 8 threads. The clean rebuild of a408096 ran A0's stages on 8 threads,
+at low priority beside two release runs: synthesis 295 s, floorplan 22 s,
+power grid 167 s, scan 20 s, placement 929 s, stitching 20 s, detailed
+placement 153 s, clock tree 680 s, global route 991 s, detailed route 3,183 s,
+sign-off's extraction of the route 371 s, the repair 823 s, its route 2,794 s
+(three sessions, two stopped on DRT-1231), finish 21 s, and the GDS and views
+706 s, 3 h 6 min in all. A0's full `signoff` run took 2 h 38 min on 5 threads
+and its release run 2 h 23 min on 6. B0's three rounds on 8 threads beside
+A0's run (e92ed38): repairs 1,006 s, 770 s and 790 s, routes 3,497 s (two
+sessions), 1,108 s and 1,110 s, extractions of the first two routes 326 s and
+380 s, finish 26 s, in all 2 h 30 min. B0's views took 18 minutes, its full
+`signoff` run 2 h 25 min and its release run 2 h 29 min. By these times a
+whole clean `make signoff` takes about 8 hours, since B0 waits for A0's final
+database and B0's sign-off run for B0's.
 
 ## Tools
 
