@@ -108,4 +108,9 @@ and on 8 threads from the repair on, and in the rebuild on 8 throughout.
 
 The release run above is therefore a run of the rebuilt A0 database as well.
 Then A0's sign-off run (``--release``, 5 threads) and B0's first round started
-side by side.
+side by side. B0's first two rounds also gave repaired and routed databases
+identical to those of the signed-off B0 (repairs 684 s and 1,075 s, routes
+2,545 s and 1,328 s). The rebuild was stopped 6 h 32 min after its start,
+during B0's third repair and during A0's sign-off run, which had passed 26
+checks with none failed and was still in its rtl check. B0's views, its
+sign-off run and the project's checks of the rebuild were not reached.

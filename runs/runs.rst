@@ -274,10 +274,10 @@ from the routes.
      - record checks passed, 21 of 21 and 22 of 22
    * - `Clean rebuild <release_runs.rst>`_
      - a408096, empty build folder, 8 threads
-     - A0's final database, GDS and views; stopped in the sign-off runs
+     - A0's final database, GDS and views, B0's second round; stopped in A0's sign-off run
      - as A0
      - as A0
      - as A0
      - 0
      - 0 router violations
-     - every A0 database identical to the signed-off build's; 3 h 6 min
+     - every A0 database and B0's first two rounds identical to the signed-off build's; A0 in 3 h 6 min

@@ -51,9 +51,11 @@ sign-off run (below).
   synthesis to the final database gave a file identical to the signed-off
   build's (sha256), and the GDS differs only in its date stamps, so the
   release run above is a run of the rebuilt database too. A0's flow and views
-  took 3 h 6 min (stage times below). The run was stopped after that, so the
-  clean run's own sign-off runs of A0 and B0 and the project's checks after
-  them are still to be run.
+  took 3 h 6 min (stage times below). B0's first two rounds were identical as
+  well. The run was stopped 6 h 32 min after its start, during B0's third
+  round and A0's sign-off run (26 checks passed, none failed, the rtl check
+  still running), so the clean run's own sign-off verdicts and the project's
+  checks after them are still to come.
 
 The RTL was frozen at commit 9d513f1, so a later RTL change needs a reason from
 a report, a review finding or a failing test.
