@@ -233,3 +233,29 @@ TT, 65.8 ps at FF, each at ``clkbuf_0_clk_core/A``), ``make check-targets``
 ``make scan-shift`` (16,414 of 16,414 scan flops in chains, SCAN TRACE PASS and SCAN SHIFT PASS) and
 ``make clock-report`` (``clk_core`` register skew 105.0 ps at SS, 75.4 ps at
 TT, 59.8 ps at FF).
+
+Sign-off's limit on clock-network pins, run again
+-------------------------------------------------
+
+The ``tool:`` row was tried again with signoff 1.6d. The database is the
+final database of the flow of d7b1005 (runs/clock_rule_route.rst), the last
+one kept whose clock root was not yet buffered. ``make clock-net-slew`` on it,
+with sign-off's own extraction from the run below, fails on 9 clock-network
+pins at SS::
+
+   clock-network pins: 27493, limit 75.0 ps at every corner
+   SS: 9 pins over, worst 94.4 ps at clkbuf_0_clk_core/A
+     clkbuf_0_clk_core/A                                  94.4 ps
+     delaybuf_148_clk_core/A                              83.7 ps
+     clk_core                                             82.9 ps
+   FAIL: 9 clock-network pin corners over 75.0 ps
+
+``signoff run signoff/cft.toml --only electrical`` on the same database
+listed four signal pins over 100 ps and none of the nine, so the electrical
+check still holds clock-network pins to the signal limit::
+
+   FAIL  electrical   11 of 13 items passed, 1309 s
+           fail slew/func/SS: 4 pins over; worst wire31511/A 0.1473 ns (at most 0.1),
+           place24399/A 0.1473 ns (at most 0.1)
+
+The row stays in ``signoff/pending``, and ``make clock-net-slew`` stands in.
