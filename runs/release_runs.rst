@@ -61,17 +61,35 @@ Clean rebuild
 ``make signoff SIGNOFF_ARGS=--release`` was started from a fresh clone of
 a408096 with ``build/`` linked to an empty folder, at the Makefile's 8 threads
 and at low priority beside the two release runs and the skew trial of
-runs/clock_skew_balance.rst.
+runs/clock_skew_balance.rst. It was stopped 6 h 32 min after its start, with
+the working session, during B0's third round and A0's sign-off run (26 checks
+passed, none failed, the rtl check still running).
 
-Each stage's output was compared with the file of the signed-off build by its
-sha256 hash. The flow's stages had run on 12 threads up to detailed routing
-and on 8 threads from the repair on, and in the rebuild on 8 throughout.
+The run was then taken up again in the next session with
+``make signoff SIGNOFF_ARGS=--release`` from a fresh clone of 23e90b7, linked
+to the same build folder. Between a408096 and 23e90b7 only the README, the run
+records and ``signoff/pending`` changed, so the flow, constraints, Makefile and
+sign-off configurations are those of a408096.
+
+- A0's stages from synthesis to the final database are keyed by the content
+  of their inputs, and none ran again.
+- The views, the GDS and B0's rounds were then keyed by the dates of their
+  sources in ``flow/views.mk`` and ``flow/b0.mk``, and a fresh clone dates
+  every source anew. A0's views and GDS were written again (about 20 minutes).
+- B0's first two rounds and its third repair would have run again too. Their
+  files were identical to those of the signed-off B0 (sha256), so their dates
+  were set after the clone's in the order of the rules, and make reused them.
+  Those stages keep their times from the first part below.
+
+Each output was compared with the file of the signed-off build by its sha256
+hash. The flow's stages had run on 12 threads up to detailed routing and on 8
+threads from the repair on, and in the rebuild on 8 throughout.
 
 .. list-table::
    :header-rows: 1
 
    * - Output
-     - Rebuild of a408096
+     - Rebuild
    * - ``synth.v``, ``1_floorplan.odb`` to ``6_dpl.odb``
      - identical
    * - ``7_cts.odb``, ``8_grt.odb``, ``9_route.odb``
@@ -83,6 +101,9 @@ and on 8 threads from the repair on, and in the rebuild on 8 throughout.
    * - ``final.gds``
      - 16,492,518 records, none different outside the date stamps of the
        library and its structures
+   * - B0's repaired and routed databases of each round, ``10_eco.odb`` and
+       ``final.odb``
+     - identical
 
 .. list-table::
    :header-rows: 1
@@ -101,16 +122,56 @@ and on 8 threads from the repair on, and in the rebuild on 8 throughout.
      - 371, 823 s
    * - repair's route (three sessions, two stopped on DRT-1231)
      - 2,794 s
-   * - finish, GDS and views
-     - 21, 706 s
+   * - finish
+     - 21 s
    * - A0 from an empty folder to its views
      - 3 h 6 min
+   * - A0's views again in the second part: netlists and LEF, shift SDC,
+       SS, TT and FF models, GDS
+     - 104, 46, 295, 363, 325, 40 s
+   * - A0's ``signoff run --release`` (5 threads), beside B0
+     - 2 h 23 min (rtl check 8,560 s)
+   * - B0: sign-off's extraction of A0, then three rounds of repair, route and
+       extraction
+     - 623 s; repairs 684, 1,075, 1,056 s; routes 2,545, 1,328, 1,721 s;
+       extractions 502 and 404 s; 2 h 46 min in all (the extractions from
+       the files' times)
+   * - B0: finish, views and GDS
+     - 35 s; netlists and LEF 130 s, shift SDC 57 s, SS, TT and FF models
+       331, 308 and 281 s, GDS 44 s; 20 min in all
+   * - B0's ``signoff run --release`` (8 threads)
+     - 2 h 26 min (rtl check 8,730 s)
+   * - B0's target and clock-network checks, then A0's scan shift, four-state,
+       target, clock report and clock-network checks
+     - 33 min in all, the scan shift simulation 207 s and the four-state
+       simulation 3 s; all passed
 
-The release run above is therefore a run of the rebuilt A0 database as well.
-Then A0's sign-off run (``--release``, 5 threads) and B0's first round started
-side by side. B0's first two rounds also gave repaired and routed databases
-identical to those of the signed-off B0 (repairs 684 s and 1,075 s, routes
-2,545 s and 1,328 s). The rebuild was stopped 6 h 32 min after its start,
-during B0's third repair and during A0's sign-off run, which had passed 26
-checks with none failed and was still in its rtl check. B0's views, its
-sign-off run and the project's checks of the rebuild were not reached.
+Verdicts of the rebuild's sign-off runs::
+
+   SIGNOFF PASS cft: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cft_b0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure of A0's rebuild run equals that of the release run above; only
+the RTL simulation time differs. The same holds for B0's run against B0's
+release run, with its goal at 1.42% of instances changed and its record check
+at 22 of 22.
+
+The whole run comes to about 9 h 10 min when its parts are put end to end:
+A0's flow (3 h 6 min), then B0's chain, which waits for A0's final database
+(3 h 6 min with its views), then B0's sign-off run and the project's checks.
+A0's sign-off run lies beside B0's chain. The rtl check alone takes about 2 h 25 min in each
+sign-off run. The second part of the run, from the start of make to its end
+with status 0, took 4 h 7 min.
+
+The project's checks of the rebuild printed these lines, each under the
+check's name::
+
+   B0 targets:             PASSED: targets, 0 failing
+   B0 clock network:       PASS: no clock-network pin over 75.0 ps at SS, TT or FF
+   A0 scan shift:          scan flops in chains: 16414 of 16414, SCAN TRACE PASS, SCAN SHIFT PASS
+   A0 four-state reset:    RESET X PASS
+   A0 targets:             PASSED: targets, 0 failing
+   A0 clock report:        clk_core registers 16287 SS 297.1 330.2 402.1 105.0 60.1
+   A0 clock network:       PASS: no clock-network pin over 75.0 ps at SS, TT or FF
+
+The clock report equals that of the signed-off database line for line.

@@ -273,11 +273,11 @@ from the routes.
      - sign-off's DRC passed
      - record checks passed, 21 of 21 and 22 of 22
    * - `Clean rebuild <release_runs.rst>`_
-     - a408096, empty build folder, 8 threads
-     - A0's final database, GDS and views, B0's second round; stopped in A0's sign-off run
-     - as A0
-     - as A0
-     - as A0
+     - a408096, then 23e90b7 with the same flow; empty build folder, 8 threads
+     - ``make signoff SIGNOFF_ARGS=--release`` to its end, status 0: A0 and B0 to GDS and views, both sign-off runs SIGNOFF PASS (29 and 30 passed), the project's checks passed
+     - +8.1 and +11.5 (sign-off)
      - 0
-     - 0 router violations
-     - every A0 database and B0's first two rounds identical to the signed-off build's; A0 in 3 h 6 min
+     - +0.15 and +1.6 (sign-off)
+     - 0
+     - sign-off's DRC passed
+     - every A0 and B0 database identical to the signed-off build's; about 9 h 10 min of stages end to end
