@@ -21,6 +21,14 @@ B0_ECO_INPUTS := flow/eco_b0.tcl flow/eco.tcl flow/repair_hold.tcl flow/settings
 b0_repair = BUILD=$(B0) ECO_REVISION=B0 ECO_FROZEN_CLOCKS=1 ECO_INPUT=$(1) ECO_PLACED=$(2) \
   CONSTRAINTS=constraints/cft_b0_func.sdc ECO_PARASITICS=$(3) $(OPENROAD) flow/eco_b0.tcl
 
+# the rounds rerun when their sources' content changes, not their dates
+$(B0)/stamps/eco.hash: FORCE
+	$(call stage_hash,$(B0_ECO_INPUTS) $(FLOW_COMMON),post-route repair)
+$(B0)/stamps/eco_route.hash: FORCE
+	$(call stage_hash,flow/eco_route.tcl flow/load.tcl,detailed route)
+$(B0)/stamps/finish.hash: FORCE
+	$(call stage_hash,flow/finish.tcl $(FLOW_COMMON),detailed route)
+
 $(B0)/lib:
 	mkdir -p $(B0)/reports $(B0)/logs
 	ln -sfn $(realpath $(BUILD)/lib) $@
@@ -28,9 +36,9 @@ $(B0)/lib:
 # round $(1): the repair of database $(2) with the parasitics in folder $(3), routed into $(4)
 define b0_round
 $(B0)/10_eco$(1)_placed.odb $(4): private LOG_FOLDER := $(B0)/logs
-$(B0)/10_eco$(1)_placed.odb: $(2) $(3)/SS.spef $(B0_ECO_INPUTS) | $(B0)/lib
+$(B0)/10_eco$(1)_placed.odb: $(2) $(3)/SS.spef $(B0)/stamps/eco.hash | $(B0)/lib
 	$$(call run_stage,eco$(1),$$(call b0_repair,$(2),$$@,$(3)))
-$(4): $(B0)/10_eco$(1)_placed.odb flow/eco_route.tcl
+$(4): $(B0)/10_eco$(1)_placed.odb $(B0)/stamps/eco_route.hash
 	$$(call run_stage,eco$(1)_route,$$(call eco_route,$$<,$$@,$(B0)))
 endef
 $(eval $(call b0_round,1,$(BUILD)/final.odb,$(B0)/a0_parasitics/parasitics,$(B0)/10_eco1.odb))
@@ -42,7 +50,7 @@ $(B0)/eco%_parasitics/parasitics/SS.spef: $(B0)/10_eco%.odb
 	  > $(B0)/logs/eco$*_parasitics.log 2>&1 || { tail -20 $(B0)/logs/eco$*_parasitics.log; exit 1; }
 	test -s $@
 
-$(B0)/final.odb: $(B0)/10_eco.odb flow/finish.tcl
+$(B0)/final.odb: $(B0)/10_eco.odb $(B0)/stamps/finish.hash
 	$(MAKE) --no-print-directory b0-stage STAGE=finish LOG_FOLDER=$(B0)/logs COMMAND="BUILD=$(B0) $(OPENROAD) flow/finish.tcl"
 
 .PHONY: b0-stage

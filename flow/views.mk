@@ -10,15 +10,22 @@ PYTHON_EXE ?= python3
 
 .PHONY: gds views
 
+# as in the flow's stages, the views are written again when their sources' content changes, and a
+# fresh checkout of the same sources reuses them
+$(VIEW_FOLDER)/stamps/views.hash: FORCE
+	$(call stage_hash,$(VIEW_INPUTS),views)
+$(VIEW_FOLDER)/stamps/gds.hash: FORCE
+	$(call stage_hash,scripts/gds_merge.py flow/settings.tcl,views)
+
 # layout, netlists, abstract and constraints
-$(VIEW_FOLDER)/cft.def $(VIEW_FOLDER)/cft.v $(VIEW_FOLDER)/cft_power.v $(VIEW_FOLDER)/cft.lef $(VIEW_FOLDER)/cft_func.sdc &: $(VIEW_DB) $(VIEW_INPUTS)
+$(VIEW_FOLDER)/cft.def $(VIEW_FOLDER)/cft.v $(VIEW_FOLDER)/cft_power.v $(VIEW_FOLDER)/cft.lef $(VIEW_FOLDER)/cft_func.sdc &: $(VIEW_DB) $(VIEW_FOLDER)/stamps/views.hash
 	$(call run_stage,views,DB=$(VIEW_DB) VIEWS=$(VIEW_FOLDER) $(OPENROAD) flow/views.tcl)
 
 # timing model and parasitics, one corner per session
-$(VIEW_FOLDER)/cft_%.lib $(VIEW_FOLDER)/cft_%.spef: $(VIEW_DB) $(VIEW_INPUTS)
+$(VIEW_FOLDER)/cft_%.lib $(VIEW_FOLDER)/cft_%.spef: $(VIEW_DB) $(VIEW_FOLDER)/stamps/views.hash
 	$(call run_stage,views_$*,DB=$(VIEW_DB) VIEWS=$(VIEW_FOLDER) CORNER=$* $(OPENROAD) flow/views.tcl)
 
-$(VIEW_FOLDER)/cft_shift.sdc: $(VIEW_DB) $(VIEW_INPUTS)
+$(VIEW_FOLDER)/cft_shift.sdc: $(VIEW_DB) $(VIEW_FOLDER)/stamps/views.hash
 	$(call run_stage,views_shift,DB=$(VIEW_DB) VIEWS=$(VIEW_FOLDER) VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
 
 views: $(addprefix $(VIEW_FOLDER)/,cft.v cft_power.v cft.lef cft_func.sdc cft_shift.sdc) \
@@ -27,7 +34,7 @@ views: $(addprefix $(VIEW_FOLDER)/,cft.v cft_power.v cft.lef cft_func.sdc cft_sh
 # The stream takes the technology's, cells' and macros' LEF and the cells' GDS of every flavor in
 # the settings. The platform has no GDS for the fake macros, so they stay empty.
 flow_setting = $(shell echo 'source flow/settings.tcl; puts [set $(1)]' | tclsh)
-$(GDS_FILE): $(VIEW_FOLDER)/cft.def scripts/gds_merge.py flow/settings.tcl
+$(GDS_FILE): $(VIEW_FOLDER)/cft.def $(VIEW_FOLDER)/stamps/gds.hash
 	$(call run_stage,gds,$(PYTHON_EXE) scripts/gds_merge.py --def $< --top cft \
 	  --technology $(PLATFORM)/KLayout/asap7.lyt \
 	  --lef $(call flow_setting,tech_lef) $(call flow_setting,cell_lefs) $(call flow_setting,macro_lefs) \

@@ -81,6 +81,12 @@ sign-off configurations are those of a408096.
   were set after the clone's in the order of the rules, and make reused them.
   Those stages keep their times from the first part below.
 
+After the release, ``flow/views.mk`` and ``flow/b0.mk`` key the views, the
+GDS and B0's rounds by the content of their sources too, as the flow's stages
+are. In a copy of the signed-off build folder, ``make gds views b0`` and B0's
+views from a fresh clone then ran nothing, and a changed ``flow/views.tcl``
+made the shift SDC be written again.
+
 Each output was compared with the file of the signed-off build by its sha256
 hash. The flow's stages had run on 12 threads up to detailed routing and on 8
 threads from the repair on, and in the rebuild on 8 throughout.

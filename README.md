@@ -139,7 +139,7 @@ levels is needed.
 | `make ci` | The CI test: sign-off's lock, design, bench, coverage, mutants and goals checks, the flow through global placement, the floorplan and scan check, the early sign-off run and the four-state reset simulation, each own check with its failing case. `.ci/run` calls it. |
 | `make signoff` | Everything from a clean checkout: A0's flow to the final database, the GDS and the hand-off views, then A0's full `signoff` run (logged in `build/cft/logs/signoff.log`) beside B0's ECO, views, sign-off run, target check and clock-network check, then A0's scan shift simulation, four-state simulation, target check, clock report and clock-network transition check. `SIGNOFF_ARGS=--release` applies the release bars to both runs. |
 | `make bench` | Builds the testbench with Verilator and runs its twelve sign-off runs. |
-| `make finish` | The flow to the final database; each stage reruns only when the content of its inputs changes. `make dplace`, `cts`, `grt`, `droute` and `eco` stop earlier. The `eco` stage repairs hold and transition on the routed database with sign-off's extraction of it, and `eco_route` routes the changed nets in a session of its own, restarted when the router stops on a pin without access. |
+| `make finish` | The flow to the final database; each stage reruns only when the content of its inputs changes, as do the views, the GDS and B0's stages. `make dplace`, `cts`, `grt`, `droute` and `eco` stop earlier. The `eco` stage repairs hold and transition on the routed database with sign-off's extraction of it, and `eco_route` routes the changed nets in a session of its own, restarted when the router stops on a pin without access. |
 | `make gds views` | The GDS and the hand-off views (netlists, LEF abstract, SDC of both modes, and Liberty and SPEF at SS, TT and FF) of the final database, in `build/cft/views` and `build/cft/final.gds`. |
 | `make b0`, `make b0-views`, `make b0-signoff` | The B0 ECO on A0's final database in three rounds, each on sign-off's extraction of the database before it (`flow/eco_b0.tcl`: A0's repair script with the registers frozen), its GDS and views (`build/cft_b0/`), and its sign-off run with `signoff/cft_b0.toml`, `make b0-targets` and `make b0-clock-net-slew`. |
 | `make pin-order` | The pin table of the integration notes (`doc/pin_order.csv`), written from the final database. |
