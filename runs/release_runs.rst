@@ -83,8 +83,9 @@ sign-off configurations are those of a408096.
 
 After the release, ``flow/views.mk`` and ``flow/b0.mk`` key the views, the
 GDS and B0's rounds by the content of their sources too, as the flow's stages
-are. In a copy of the signed-off build folder, ``make gds views b0`` and B0's
-views from a fresh clone then ran nothing, and a changed ``flow/views.tcl``
+are. In a copy of the signed-off build folder, once the new stamps had been
+written and the outputs' dates set after them, ``make gds views b0`` and B0's
+views from a fresh clone ran nothing, and a changed ``flow/views.tcl``
 made the shift SDC be written again.
 
 Each output was compared with the file of the signed-off build by its sha256
