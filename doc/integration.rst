@@ -269,6 +269,30 @@ views built by ``make``, together with the ECO script and its limits. The B0
 ECO changes no pin, flop, macro or clock-tree cell, so the views differ only in
 timing and in the cells that the ECO touched.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Files, in each database's ``views/`` folder
+   * - Netlists
+     - ``cft.v``, and ``cft_power.v`` with the supply connections
+   * - Layout
+     - ``cft.def``, and the LEF abstract ``cft.lef``
+   * - Constraints
+     - ``cft_func.sdc``, ``cft_shift.sdc``
+   * - Timing models
+     - ``cft_SS.lib``, ``cft_TT.lib``, ``cft_FF.lib``
+   * - Parasitics
+     - ``cft_SS.spef``, ``cft_TT.spef``, ``cft_FF.spef``
+
+The three SPEF files are one extraction written three times. The ASAP7 kit has
+one RC set, so the extraction of each corner uses the same rules, and the files
+differ only in their ``*DATE`` line. Integration must not take them for corner
+extractions. Timing the block at SS, TT and FF with them applies the same wire
+parasitics at each corner. Each Liberty model is timed with its own corner's
+cell libraries on that one extraction.
+
 A0 and B0
 ---------
 
