@@ -30,8 +30,8 @@ $(BUILD)/lib/.done:
 # files, its section of flow/settings.tcl and the previous stage's hash.
 define stage_hash
 	@mkdir -p $(@D)
-	@{ echo $(BUILD) $(RTL); sha256sum $(1); sed -n '1,/^$$/p; /^# $(2)$$/,/^$$/p' flow/settings.tcl; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$; { echo $(BUILD) $(RTL); sha256sum $(1); sed -n '1,/^$$/p; /^# $(2)$$/,/^$$/p' flow/settings.tcl; } | sha256sum > $$new; \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 define run_stage
@@ -107,8 +107,8 @@ $(BUILD)/10_eco_placed.odb: $(BUILD)/stamps/eco.hash $(BUILD)/route_parasitics/p
 	$(call run_stage,eco,ECO_PARASITICS=$(BUILD)/route_parasitics/parasitics $(OPENROAD) flow/eco.tcl)
 
 # The repair's route. A route that stops on a pin without access (DRT-1231) lists the pin and is
-# run again in a new session, at most three times in all.
-eco_route = { rm -f $(1).retry; routed=1; for attempt in 1 2 3; do \
+# run again in a new session, at most six times in all: B0's route stopped on three pins in turn.
+eco_route = { rm -f $(1).retry; routed=1; for attempt in 1 2 3 4 5 6; do \
   if BUILD=$(3) ECO_PLACED=$(1) ECO_OUTPUT=$(2) $(OPENROAD) flow/eco_route.tcl; then routed=0; break; fi; \
   test -f $(1).retry || break; done; test $$routed = 0; }
 
@@ -178,21 +178,44 @@ include tb/sims.mk
 include scripts/targets.mk
 
 # Everything from a clean checkout: A0's flow to GDS and the hand-off views, its full sign-off run
-# and the project's own checks of what sign-off does not measure, then the same for B0, whose ECO
-# starts from A0's final database. B0's flow, views, sign-off run and checks run beside A0's
-# sign-off run, which takes SIGNOFF_THREADS of the cores while B0 takes THREADS, and which is
-# logged in A0's log folder. Every part runs, and the target fails if any of them failed.
-# SIGNOFF_ARGS=--release applies the release bars to both runs.
+# and the project's own checks of what sign-off does not measure, and the same for B0, whose ECO
+# starts from A0's final database. Once that database is written, B0's chain runs beside A0's
+# views and sign-off run, and A0's own checks start once that run has extracted the parasitics.
+# B0's sign-off run starts once B0's GDS is written, beside B0's views. The threads of the parts
+# that run side by side add up to at most 15. Every part runs, and the target fails if any of them
+# failed. SIGNOFF_ARGS=--release applies the release bars to both runs.
 SIGNOFF_ARGS ?=
 SIGNOFF_THREADS ?= 5
-signoff: $(BUILD)/final.odb gds views
+B0_SIGNOFF_THREADS ?= 6
+VIEW_THREADS ?= 2
+
+# waits until the sign-off log $(1) lists the parasitics check, and fails if the run $(2) ends first
+wait_for_parasitics = until grep -qE '^[A-Z/]+ +parasitics ' $(1); do \
+  kill -0 $(2) 2>/dev/null || grep -qE '^[A-Z/]+ +parasitics ' $(1) || { echo "no parasitics in $(1)"; exit 1; }; \
+  sleep 20; done
+
+signoff: $(BUILD)/final.odb
+	mkdir -p $(LOG_FOLDER) $(B0)/logs
+	rm -f $(LOG_FOLDER)/signoff.log $(LOG_FOLDER)/checks.log $(B0)/logs/release.log
 	status=0; \
-	signoff run signoff/cft.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) > $(LOG_FOLDER)/signoff.log 2>&1 & a0=$$!; \
-	$(MAKE) --no-print-directory b0-signoff || status=1; \
-	wait $$a0 || status=1; \
+	$(MAKE) --no-print-directory b0-signoff > $(B0)/logs/release.log 2>&1 & b0=$$!; \
+	{ $(MAKE) --no-print-directory gds views THREADS=$(VIEW_THREADS) && \
+	  signoff run signoff/cft.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS); } > $(LOG_FOLDER)/signoff.log 2>&1 & a0=$$!; \
+	( $(call wait_for_parasitics,$(LOG_FOLDER)/signoff.log,$$a0) && $(MAKE) --no-print-directory a0-checks ) \
+	  > $(LOG_FOLDER)/checks.log 2>&1 & checks=$$!; \
+	wait $$a0 || status=1; wait $$checks || status=1; wait $$b0 || status=1; \
+	tail -3 $(LOG_FOLDER)/checks.log; \
 	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF)' $(LOG_FOLDER)/signoff.log || status=1; \
-	for target in scan-shift reset-x check-targets clock-report clock-net-slew; do $(MAKE) $$target || status=1; done; \
+	grep -E '^(PASS|FAIL|OPEN|N/A|SIGNOFF|b0-)' $(B0)/logs/release.log || status=1; \
 	exit $$status
+
+.PHONY: a0-checks
+a0-checks:
+	status=0; \
+	for target in a0-identity scan-shift reset-x check-targets clock-report clock-net-slew; do \
+	  $(MAKE) --no-print-directory $$target || { status=1; echo "a0-checks: $$target failed"; }; \
+	done; \
+	test $$status = 0 && echo "a0-checks: all passed"; exit $$status
 
 ifneq ($(wildcard tb/bench.mk),)
 include tb/bench.mk

@@ -23,6 +23,71 @@ proc read_db {args} {
   }
   puts "eco_b0: [dict size $eco_b0_registers] registers, their cells barred from resizing"
 }
+
+# time of each step in the log
+proc eco_b0_timed {command} {
+  rename $command eco_b0_untimed_$command
+  proc $command {args} [format {
+    set start [clock milliseconds]
+    set result [uplevel 1 [list eco_b0_untimed_%1$s {*}$args]]
+    puts [format "eco_b0: %1$s took %%.1f s" [expr {([clock milliseconds] - $start) / 1000.0}]]
+    return $result
+  } $command]
+}
+
+# Registers are frozen, so a register's net that the route takes over the limit cannot be trimmed
+# by a faster driver afterwards (flow/eco_trim.tcl). Register nets get a margin instead. The step
+# runs once A0's script has done its repairs, after its second hold repair and before it counts
+# and legalizes the new cells, and is followed by setup and hold repair again.
+rename source eco_b0_source
+set eco_b0_hold_repairs 0
+proc source {args} {
+  set result [uplevel 1 [list eco_b0_source {*}$args]]
+  if {[lindex $args end] eq "flow/repair_hold.tcl" && [incr ::eco_b0_hold_repairs] == 2} {
+    eco_b0_register_margin
+  }
+  return $result
+}
+
+proc eco_b0_register_margin {} {
+  global block eco_b0_register_margin cap_margin
+
+  # register nets above the margin's slew, with the scan enable free as in the repair
+  unset_case_analysis [get_ports scan_en]
+  set limit 75.0
+  set target [expr {$limit * (1.0 - $eco_b0_register_margin / 100.0)}]
+  set_max_transition $target [current_design]
+  set report $::report_folder/${::eco_name}_register_slew.rpt
+  report_check_types -max_slew -violators > $report
+  set_max_transition $limit [current_design]
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin_name]} continue
+    set net [[sta::sta_to_db_pin [sta::find_pin $pin_name]] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {[regexp {^(DFF|SDF|DHL|DLL)} [[[$driver getInst] getMaster] getName]]} {
+      dict set nets [$net getName] 1
+    }
+  }
+  close $file
+
+  set max_length [rsz::check_max_wire_length 0 false]
+  set instances [llength [$block getInsts]]
+  foreach name [dict keys $nets] {
+    rsz::repair_net_cmd [get_nets $name] $max_length $eco_b0_register_margin $cap_margin
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  puts "eco_b0: [dict size $nets] register nets over $target ps,\
+    [expr {[llength [$block getInsts]] - $instances}] cells added for them"
+  repair_timing -setup -skip_last_gasp
+  uplevel #0 {source flow/repair_hold.tcl}
+}
+
+foreach command {read_spef repair_design repair_timing repair_tie_fanout detailed_placement global_route write_db report_checks report_check_types} {
+  eco_b0_timed $command
+}
 source flow/eco.tcl
 
 set changed 0

@@ -131,13 +131,16 @@ set eco_wire_cap_scale 1.3
 set eco_tie_separation 2
 
 # B0 ECO
-# B0 repairs to its 75 ps limit with no margin, in two rounds (flow/b0.mk). A0's own repair left
+# B0 repairs to its 75 ps limit with no margin, in one round (flow/b0.mk). A0's own repair left
 # about 1,900 pins between 75 and 80 ps, and a margin of 20% made 6,126 repairs, near 10% of A0's
-# instances against the 3% allowed. One round with no margin left 51 signal pins at 75.0 to 77.0
-# ps after its route, every one under 75 ps before it; one round with a margin of 3% added 2,048
-# cells, over the ceiling of placed cells by 93, and still left 12 pins at 75.7 to 82.2 ps, on
-# nets whose capacitance rose by 12 to 20% in the route. Those nets are only seen on the routed
-# wires, which the second round reads.
+# instances against the 3% allowed; a margin of 3% added 2,048 cells, over the ceiling of placed
+# cells by 93. The route then raises a few unchanged nets over the limit, and their drivers are
+# swapped to SLVT on sign-off's extraction of the routed database (flow/eco_trim.tcl). Registers
+# are frozen, so their nets get a margin in the repair instead. In a trial without it, the route
+# raised 3,389 register nets that the repair left alone by 3.0% at the 99th percentile, and the 12
+# that crossed 75 ps read 73.7 ps or more before it. A margin of 7% took 1,036 buffers for 510
+# nets, over the ceiling of placed cells, so the margin is 4%, to 72 ps.
+set eco_b0_register_margin 4
 if {[info exists ::env(ECO_REVISION)] && $::env(ECO_REVISION) eq "B0"} {
   set eco_slew_margin 0
 }
