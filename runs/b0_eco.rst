@@ -9,9 +9,222 @@ freeze the clock tree, the macros, the pins and every register, and allow at
 most 3% of A0's instances to be added, resized or moved.
 
 The repair has run on four A0 databases in turn. The current B0 is the first
-section below: three repair rounds with no slew margin on the A0 database
-with the clock-network fix (route of the flow of 6db79d8, post-route repair
-of 903c7dc), with the B0 flow of e92ed38. The sections after it are history.
+section below: one repair round with a margin on register nets, A0's route and
+a trim of drivers on the routed database (release 1.1). The sections after it
+are history.
+
+One round, a margin on register nets and a trim of drivers
+-----------------------------------------------------------
+
+The three rounds of release 1.0 took 1 h 29 min from A0's final database to
+B0's GDS on an unloaded machine, of which 49 min were routes. Each round ended
+with a route of the whole die.
+
+Where the route's time goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's log of B0's first route (the repair of release 1.0, rebuilt on 8
+threads beside one other route) shows the same pattern in each session::
+
+   [INFO DRT-0166] Complete pin access.
+   [INFO DRT-0267] cpu time = 00:06:29, elapsed time = 00:01:31, ...
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 5593.
+   [INFO DRT-0267] cpu time = 00:37:26, elapsed time = 00:05:12, ...
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 286.
+   [INFO DRT-0267] cpu time = 00:34:26, elapsed time = 00:04:51, ...
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin write_rotator.payload_1_reg\[330\]/D does not have access point
+
+Pin access covers every instance (399 unique patterns), and iterations 0 and 1
+each visit every tile of the die: 35 min of processor time each for 2,066
+changed nets, against under 5 min for each later iteration. The stop on a pin
+without an access point, an unchanged register's data pin, costs a second
+session of 11 min (5,593, 288, 174, 2, then 0 violations). The route took
+1,571 s. A0's own post-route route of this build stopped twice in the same
+way, at ``egress.code_data_reg[205]/SE`` and ``egress.trailer_data_reg[313]/D``,
+and took 1,723 s in three sessions.
+
+Routing only the changed nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A route of the changed nets alone was tried (``runs/held_route_trial.patch``).
+Every net that kept its wires was held: its wire was set aside, its shapes
+were written as special wiring, which the router does not touch, and the wire
+was put back after the route. The router first stopped on the held nets'
+guides (DRT-0218), so they were removed. On A0's post-route repair (1,096 nets
+to route, 4 threads), with every other net held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Pin access
+     - 9 s, 5,041 pins
+   * - Iteration 0
+     - 4 min 31 s (17 min 17 s of processor time), 2,080 violations
+   * - Iteration 1
+     - 4 min 41 s, 222 violations
+   * - Iterations 2 to 5
+     - 144, 64, 58, 58 violations, under 40 s each
+   * - Iteration 6
+     - no progress in 6 min, stopped
+
+Of the 58 violations left, 39 were shorts on M2 between a held wire and a new
+cell's net: a held wire over a new cell's pin left it no access. Letting the
+router move the held nets over the pins of new and resized cells (2,743 nets
+on B0's repair) brought back the stops on pins without access. B0's route with 5,363 such
+nets stopped twice, and its third session was stopped by hand. Its DRC report after iteration 1
+held 3,686 violations, 2,940 of them end-of-line keep-outs. 2,746 of those lay
+between a held net and a routed one, and 160 between two held nets, which the
+original wires do not break, so the special wiring does not stand in exactly
+for a routed wire. Iterations 0 and 1 still visited the whole die (3 min 42 s
+and 3 min 32 s on 8 threads). The trial is not used.
+
+Trim on the routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A margin on every net is out of reach. On A0's final database at SS, with the
+scan enable free, 1,936 pins are over 75 ps, 5,732 over 72 ps and 33,896 over
+62.5 ps, and a margin of 3% had already added 2,048 cells. So the repair runs
+in one round with no margin, and the pins that the route takes over the limit
+are mended on sign-off's extraction of the routed database without a new
+route: ``flow/eco_trim.tcl`` swaps each one's driver to the SLVT cell of the
+same function and size, whose layout is the same, and undoes a swap that takes
+hold under zero.
+
+The first trial, with no margin anywhere, left 78 pins over 75 ps after the
+route. Swaps of 19 drivers mended every pin whose driver is a logic cell. The
+other 45 pins lie on 12 nets driven by registers, which B0 freezes::
+
+   eco: pass 1, 78 pins over 75.0 ps, worst hold 1.8 ps
+   eco: place20742 BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_SL for place20741/A at 78.01 ps
+   ...
+   eco: 19 drivers swapped, 45 pins over 75.0 ps, setup 7.4 ps, hold 1.8 ps
+   place25982/A 78.61 ps: driver in_buffer.port_data_reg\[252\] (SDFHx2_ASAP7_75t_L) is frozen ...
+
+Before the route, these 12 registers' outputs read 72.8 to 74.8 ps on A0's
+extraction, and after it 75.1 to 77.4 ps, with loads up to 78.6 ps. The largest
+rise was 5.5% (``place25982/A``, 74.5 to 78.6 ps). The repair therefore gives
+every net driven by a register a margin of 7%, to 69.75 ps, which covers a rise
+of 7.5%, and the trim mends the rest.
+
+The run of the flow of 466dd72
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On A0's final database of this build (identical to release 1.0's), 8 threads::
+
+   eco_b0: 255 register nets over 72.0 ps, 512 cells added for them
+   eco: 1759 cells added, 7 resized, 0 moved, 2835 nets to route again
+   eco_b0: all 16436 registers keep their cells
+
+The route stopped three times on DRT-1231, each time in iteration 2 after
+about 11 min, at ``scheduler.entry[37].data_reg[30]/D``,
+``write_rotator.payload_1_reg[330]/D`` and ``scheduler.entry[7].data_reg[34]/SE``.
+The stage then allowed three sessions and failed. A fourth session, started
+by hand with the three pins listed, ended clean (6,988, 385, 231, 6, then 0
+violations, 13 min). The stage now allows six sessions. On sign-off's
+extraction of the routed database the trim found 46 pins over 75 ps, none on a
+register's net, and 21 swaps mended them all::
+
+   eco: pass 1, 46 pins over 75.0 ps, worst hold 1.2 ps
+   eco: place24988 BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_SL for _093138_/B at 78.07 ps
+   ...
+   eco: pass 2, 0 pins over 75.0 ps, worst hold 1.2 ps
+   eco: 21 drivers swapped, 0 pins over 75.0 ps, setup 7.2 ps, hold 1.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (three rounds)
+     - This run (one round and a trim)
+   * - Cells added, resized (the repair's count)
+     - 1,321, 7
+     - 1,759, 7, and 21 drivers swapped
+   * - Worst hold and setup in the repair's timer (10 ps hold uncertainty)
+     - +1.6 ps, +7.3 ps
+     - +1.2 ps, +7.2 ps
+   * - Signal pins over 75 ps at SS, TT and FF (sign-off's extraction)
+     - 0, worst 74.999 ps
+     - 0 after the trim
+   * - Placed cells (``make b0-targets``)
+     - 95,345
+     - 95,783
+   * - Sign-off, setup at SS (func, shift)
+     - +11.5 ps, +338.4 ps
+     - +10.0 ps, +337.3 ps
+   * - Sign-off, hold at FF, TT, SS with 10 ps
+     - +1.6, +7.6, +12.5 ps
+     - +1.2, +7.1, +11.8 ps
+   * - Sign-off, worst transition at SS, TT, FF
+     - 74.999, 68.6, 69.1 ps
+     - 74.97, 68.6, 69.2 ps
+   * - Sign-off's count (added, resized, moved) and goal
+     - 1,321, 7, 3; 1.42%
+     - 1,759, 28, 3; 1.90% against 3%
+   * - Hold buffers, SLVT (``make b0-targets``)
+     - 1.45%, 0.74%
+     - 1.43%, 0.78%
+   * - Clock-network pins over 75 ps (``make b0-clock-net-slew``)
+     - 0, worst 69.3 ps
+     - 0, worst 69.8 ps at SS
+
+The sign-off figures are those of ``signoff run signoff/cft_b0.toml --record
+--only parasitics,slack,electrical,frozen,placement,size,power,goals -j 7``,
+which renewed B0's figures in runs/signoff.csv::
+
+   PASS  frozen       6 of 6 items passed, 231 s
+   PASS  electrical   13 of 13 items passed, 452 s
+   PASS  slack        36 of 36 items passed, 456 s
+   PASS  power        4 of 4 items passed, 474 s
+   ERROR goals        2 of 4 items passed, 0 s
+   SIGNOFF FAIL cft_b0 (not signed off): 7 passed; failed: goals; ...
+
+The goals check failed only because the bench did not run in this partial
+run, so its latency figure was missing; ``eco_changed_pct`` read 1.90%. The
+other checks of a full run (bench, equivalence, rtl, gate-level simulation,
+DRC, LVS, antenna, IR and the rest) were not run on this B0. Its worst pin at
+SS is 74.97 ps, so the repair's zero margin on logic nets still leaves the
+worst transition at the limit.
+
+Times of the chain, from the files' times and the stages' logs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.0, unloaded
+     - This run
+   * - Extraction of A0
+     - (in the chain)
+     - 328 s
+   * - Repair
+     - 514, 450, 518 s
+     - 819 s (the timed commands 304 s, the 255 register nets about 270 s)
+   * - Route
+     - 1,395, 806, 775 s
+     - 2,158 s in three stopped sessions, then 939 s
+   * - Extractions between rounds, trim
+     - two extractions
+     - extraction 240 s, trim 175 s
+   * - Finish, netlists and LEF, GDS
+     - 9 min with the views
+     - 18 s, 61 s, 22 s
+   * - From A0's final database to B0's GDS
+     - 1 h 29 min
+     - about 74 min of stages
+
+The chain is not within the 45 minutes aimed at. Two thirds of it is the route,
+and of that two thirds went to the sessions that stopped on pins without an
+access point. Each stopped session repeats pin access and both sweeps of the
+die before it reaches the pin. In the repair, the timed commands (reading the
+three corners' parasitics, the repairs, the reports and the legalization) take
+304 s; the rest is reading the libraries and the database and A0's script's
+loops over every instance and net, which were not timed one by one.
+
 
 On the A0 with the clock-network fix, three rounds (flow of e92ed38)
 --------------------------------------------------------------------

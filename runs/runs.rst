@@ -281,3 +281,12 @@ from the routes.
      - 0
      - sign-off's DRC passed
      - every A0 and B0 database identical to the signed-off build's; about 9 h 10 min of stages end to end
+   * - `B0 in one round with a trim <b0_eco.rst>`_
+     - A0 of release 1.0 (rebuilt, identical by ``make a0-identity``), B0 of 466dd72
+     - B0's final database and GDS; ``signoff run --record --only`` of parasitics, slack, electrical, frozen, placement, size, power, goals
+     - +10.0 (sign-off)
+     - 0
+     - +1.2 at FF (sign-off, 10 ps)
+     - 0
+     - 0 router violations; DRC not run
+     - 1,759 added, 28 resized, 3 moved (1.90%); 0 pins over 75 ps; about 74 min of chain stages

@@ -11,11 +11,13 @@ clock of 1.0625 GHz (941 ps) and 18 SRAM macros.
 
 ![Routed layout: staging macros in red along the north and south edges, flops in blue, other cells in green](runs/cft_routed.png)
 
-Both revisions are signed off. One `make signoff SIGNOFF_ARGS=--release`
-from a clean checkout rebuilt A0 and B0 to GDS, ended SIGNOFF PASS for both
-configurations under the release bars, and the project's own checks passed
-(runs/release_runs.rst). The release is tagged `v1.0`. The register-skew
-target of the plan is missed and listed in `signoff/pending`.
+Release 1.0 (commit 723e422, listed under Releases below) is signed off: one
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout rebuilt A0 and B0
+to GDS, ended SIGNOFF PASS for both configurations under the release bars, and
+the project's own checks passed (runs/release_runs.rst). The register-skew
+target of the plan is missed and listed in `signoff/pending`. Release 1.1
+changes only B0's ECO and the order of `make signoff`, and is not yet signed
+off (see Status).
 
 - A0: the full `signoff run signoff/cft.toml --record` of the final database
   (RTL of 829b775, route of the flow of 6db79d8, post-route repair of
@@ -23,14 +25,14 @@ target of the plan is missed and listed in `signoff/pending`.
   (2 h 38 min on 5 threads beside B0's repair). `signoff run --release` on the
   same database ended SIGNOFF PASS, 29 passed with the record check among them
   (2 h 23 min on 6 threads, runs/release_runs.rst). The project's own checks
-  pass on the same database: the targets, the scan shift simulation, the clock
-  report and the clock-network transition check (worst 69.3 ps at SS against
-  75 ps). The post-route repair of 903c7dc buffers the `clk_core` pin, whose
-  root net read 94.6 ps before, and copies a loaded tree buffer
-  (runs/clock_net_slew.rst). Sign-off holds clock-network pins to the 100 ps
-  signal limit rather than the 75 ps clock limit of the SDC, so that part of
-  the requirement rests on the project's own check, and `signoff/pending`
-  keeps a `tool:` row for it.
+  pass on the same database: the targets, the scan shift simulation (16,414
+  of 16,414 scan flops in chains), the clock report and the clock-network
+  transition check (worst 69.3 ps at SS against 75 ps). The post-route
+  repair of 903c7dc buffers the `clk_core` pin, whose root net read 94.6 ps
+  before, and copies a loaded tree buffer (runs/clock_net_slew.rst).
+  Sign-off holds clock-network pins to the 100 ps signal limit rather than
+  the 75 ps clock limit of the SDC, so that part of the requirement rests on
+  the project's own check, and `signoff/pending` keeps a `tool:` row for it.
 - B0: the ECO of e92ed38 repairs A0's final database in three rounds, each
   on sign-off's extraction of the round before, to the B0 rules (10 ps hold
   uncertainty, 75 ps transition). It changed 1.36% of A0's instances (3%
@@ -61,6 +63,19 @@ target of the plan is missed and listed in `signoff/pending`.
 The RTL was frozen at commit 9d513f1, so a later RTL change needs a reason from
 a report, a review finding or a failing test.
 
+## Releases
+
+Each release is named by its commit. Release 1.0 is rebuilt by checking out
+commit 723e422 and running `make signoff`, with `SIGNOFF_ARGS=--release` for
+the release bars under which it was signed off. Commit 723e422 keeps the flow,
+constraints, Makefile and sign-off configurations of a408096 and 23e90b7, the
+commits from which the clean run of release 1.0 was made.
+
+| Version | Commit | What changed | Signed off by |
+|---|---|---|---|
+| 1.0 | 723e422 | The first release. | The clean `make signoff SIGNOFF_ARGS=--release`, run in two working sessions into a build folder that started empty, which ended with status 0. It built A0 and B0 to GDS and views, both sign-off runs ended SIGNOFF PASS with 29 and 30 checks passed, and the project's checks passed (runs/release_runs.rst). |
+| 1.1 | To be given by the release run | B0's repair in one round, with a margin of 4% on the nets of frozen registers, and a trim of drivers to SLVT on the routed database in place of the second and third rounds. `make signoff` runs B0's chain, A0's checks and both sign-off runs side by side, and checks A0 against release 1.0. | Pending |
+
 ## Targets
 
 The A0 column is the full `signoff` run of A0's final database of 903c7dc
@@ -70,8 +85,9 @@ column is the full `signoff` run of B0's final database of e92ed38 (three
 repair rounds on that A0), on 10 threads, with `make b0-targets` and
 `make b0-clock-net-slew` on the same database. The clean rebuild of
 runs/release_runs.rst reproduced both databases exactly, and its release runs
-and checks read the same figures. Timing is sign-off's, with 5% OCV and its
-own extraction.
+and checks read the same figures. These are release 1.0's figures; release
+1.1's B0 figures so far are under Status and in runs/b0_eco.rst. Timing is
+sign-off's, with 5% OCV and its own extraction.
 
 | Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
@@ -89,17 +105,17 @@ own extraction.
 | Hold-buffer area | under 10% of cell area after the ECO | 1.21% (1,727 delay cells) | 1.45% (2,078 delay cells) | `make check-targets`, `make b0-targets` |
 | Placed cells | about 48,000 planned, at most 96,000 | 94,024 (1.96 times the plan) | 95,345 (1.99 times the plan) | `make check-targets`, `make b0-targets` |
 | Pin sides, routing layers | ingress west, egress east, the rest south; signals M1 to M7 | 0 of 1,147 pins misplaced; 0 nets above M7 | the same | `make check-targets` |
-| B0 changes | at most 3% of A0's instances; registers, clock tree, macros and pins frozen | - | 1,321 added (970 slew buffers, 351 hold cells), 7 resized, 0 moved of 97,482 (1.36%); every register keeps its cell; sign-off's goal passed at 1.42% (it also counts 3 cells moved); its frozen check passed | B0 repair; `signoff` goals, frozen |
+| B0 changes | at most 3% of A0's instances; registers, clock tree, macros and pins frozen | - | 1,321 added (970 slew buffers, 351 hold cells), 7 resized, 0 moved of 97,482 (1.36%); every register keeps its cell; sign-off's goal passed at 1.42% (it also counts 3 cells moved); its frozen check passed 6 of 6 items | B0 repair; `signoff` goals, frozen |
 | Outline | 1.3 times as tall as wide, die at most 36,700 um2 | 167.62 x 217.89 um (36,522 um2), ratio 1.2999 | A0's | `signoff` placement |
 | Utilization | 46% | 46.19% at the floorplan | - | `make check-targets` |
 | Global-route overflow | none | 0 | - | flow report |
-| Router and DRC | none | 0 router violations; sign-off's DRC passed | 0 router violations in each round's route; sign-off's DRC passed | `signoff` routing, drc |
+| Router and DRC | none | 0 router violations, 0 DRC violations in sign-off's DRC | 0 router violations in each round's route; sign-off's DRC passed | `signoff` routing, drc |
 | Power and static IR drop | 3% per rail at SS | 96.9 mW (58.9 mW in macros); 1.01% on VDD (6.4 mV), 1.08% on VSS (6.8 mV) | 97.1 mW (58.9 mW in macros); 1.01% on VDD (6.4 mV), 1.08% on VSS (6.8 mV) |  `signoff` ir, power |
-| LVS, equivalence | clean | passed | passed, with the frozen check | `signoff` lvs, equiv |
+| LVS, equivalence | clean | passed | passed, and the frozen check passed 6 of 6 items | `signoff` lvs, equiv, frozen |
 | Sustained rate | 1.0 legacy cells per cycle | 1.0000 | the same RTL | bench |
 | Latency | at most 13 cycles | 11 cycles | the same RTL | bench |
-| Mutants | 26 of 30, 14 of 20 | passed | passed | `signoff` mutants |
-| Coverage | 90% of lines and branches | passed (100%, 100%) | passed | `signoff` coverage |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 caught | 30 of 30 and 20 of 20 caught (the same RTL and bench) | `signoff` mutants. The counts are those of `signoff run --only design,bench,coverage,mutants` at f5230cd, whose RTL and bench are the final ones (runs/exact_close_split.rst). |
+| Coverage | 90% of lines and branches | 100% of lines (491 of 491), 100% of branches (292 of 292) | the same figures, from the same RTL and bench | `signoff` coverage, with the counts of the same run at f5230cd (runs/exact_close_split.rst) |
 | Gate-level simulation | the bench on the netlists | 24 of 24 items passed | 24 of 24 items passed | `signoff` gatesim |
 
 ## Status
@@ -115,7 +131,35 @@ group and the clock-network transition check, each seen to fail on a case in
 runs and the clean `make signoff` of A0 and B0 passed, and their own checks
 passed on the same databases.
 
+Release 1.1 is open. Its B0 ECO runs one repair round with a margin of 4% on
+the nets of frozen registers, A0's route, and a trim that swaps the drivers of
+the pins that the route takes over 75 ps to SLVT cells of the same layout on
+sign-off's extraction of the routed database (runs/b0_eco.rst). On this
+build it added 1,759 cells, resized 7 and swapped 21 drivers, and left no pin
+over 75 ps. `make b0-targets` passed with 95,783 placed cells (at most 96,000),
+hold buffers 1.43% of cell area and SLVT 0.78%. Its
+`make signoff` runs B0's chain beside A0's views and sign-off run, A0's own
+checks once that run has extracted the parasitics, and B0's sign-off run once
+B0's GDS is written. A0's outputs are checked against release 1.0's by
+`make a0-identity` (runs/a0_release.sha256).
+
 Open:
+- Release 1.1 is not signed off. The clean `make signoff SIGNOFF_ARGS=--release`
+  of its commit has not been run, and B0's full sign-off run on the new ECO
+  has not been run either. A partial sign-off run of it passed the parasitics,
+  slack, electrical, frozen, placement, size and power checks (setup
+  +10.0 ps, hold +1.2 ps at FF with 10 ps, no pin over 75 ps, 1.90% changed)
+  and renewed B0's figures in `runs/signoff.csv`; its goals check failed only
+  on the bench figure that the partial run leaves out (runs/b0_eco.rst).
+  `make b0-clock-net-slew` passed (worst 69.8 ps at SS).
+- B0's chain from A0's final database to B0's GDS took about 74 minutes of
+  stages on this build, against the 45 minutes aimed at. Its route visits the
+  whole die twice in each session and stopped three times on pins without
+  access points (DRT-1231), each stop costing a new session. A route of the
+  changed nets alone was tried and not used (runs/b0_eco.rst).
+- The new order of `make signoff` has not run end to end. Its parts ran one by
+  one on this build: A0's views on 2 threads, which equal those on 8 threads,
+  B0's chain, B0's GDS and `make b0-targets`.
 - The plan's register skew, 105.0 ps at SS against 50 ps, missed by three
   trials and listed in `signoff/pending`
   (runs/clock_skew_balance.rst).
@@ -123,11 +167,9 @@ Open:
   `make clock-net-slew` stands in. It was tried again with signoff 1.6d, and
   the electrical check still passed 9 clock-network pins over 75 ps on an
   earlier database (runs/clock_net_slew.rst).
-- The whole clean `make signoff` takes about 9 hours of stages end to end,
-  against the 5 hours aimed at. A0's flow takes 3 h 6 min, B0's chain waits
-  for A0's final database and takes 3 h 6 min, and B0's sign-off run takes
-  2 h 26 min, as long as its rtl check alone (8,730 s). It does not fit in one
-  working session.
+- The RTL check leaves 199 points to random simulation, all in the cones of
+  four XOR trees (runs/rtl_check_points.rst), so each sign-off run lasts as
+  long as its random part.
 
 The block is flat, so its timing is that of one netlist and no timing across
 levels is needed.
@@ -137,11 +179,12 @@ levels is needed.
 | Command | What it does |
 |---|---|
 | `make ci` | The CI test: sign-off's lock, design, bench, coverage, mutants and goals checks, the flow through global placement, the floorplan and scan check, the early sign-off run and the four-state reset simulation, each own check with its failing case. `.ci/run` calls it. |
-| `make signoff` | Everything from a clean checkout: A0's flow to the final database, the GDS and the hand-off views, then A0's full `signoff` run (logged in `build/cft/logs/signoff.log`) beside B0's ECO, views, sign-off run, target check and clock-network check, then A0's scan shift simulation, four-state simulation, target check, clock report and clock-network transition check. `SIGNOFF_ARGS=--release` applies the release bars to both runs. |
+| `make signoff` | Everything from a clean checkout: A0's flow to the final database, then side by side B0's chain (`make b0-signoff`, logged in `build/cft_b0/logs/release.log`), A0's GDS, views and full `signoff` run (`build/cft/logs/signoff.log`), and A0's own checks once that run has extracted the parasitics (`make a0-checks`: identity with release 1.0, scan shift, four-state reset, targets, clock report, clock network). B0's sign-off run starts once B0's GDS is written, beside B0's views, target check and clock-network check. The threads of the parts side by side add up to at most 15. `SIGNOFF_ARGS=--release` applies the release bars to both runs. |
 | `make bench` | Builds the testbench with Verilator and runs its twelve sign-off runs. |
 | `make finish` | The flow to the final database; each stage reruns only when the content of its inputs changes, as do the views, the GDS and B0's stages. `make dplace`, `cts`, `grt`, `droute` and `eco` stop earlier. The `eco` stage repairs hold and transition on the routed database with sign-off's extraction of it, and `eco_route` routes the changed nets in a session of its own, restarted when the router stops on a pin without access. |
-| `make gds views` | The GDS and the hand-off views (netlists, LEF abstract, SDC of both modes, and Liberty and SPEF at SS, TT and FF) of the final database, in `build/cft/views` and `build/cft/final.gds`. |
-| `make b0`, `make b0-views`, `make b0-signoff` | The B0 ECO on A0's final database in three rounds, each on sign-off's extraction of the database before it (`flow/eco_b0.tcl`: A0's repair script with the registers frozen), its GDS and views (`build/cft_b0/`), and its sign-off run with `signoff/cft_b0.toml`, `make b0-targets` and `make b0-clock-net-slew`. |
+| `make gds views` | The GDS and the hand-off views (netlists, LEF abstract, SDC of both modes, and Liberty and SPEF at SS, TT and FF) of the final database, in `build/cft/views` and `build/cft/final.gds`. The section Hand-off views below says what the SPEF files hold. |
+| `make b0`, `make b0-gds`, `make b0-views`, `make b0-signoff` | The B0 ECO on A0's final database (`flow/eco_b0.tcl`: A0's repair script with the registers frozen and a margin on their nets, A0's route, then `flow/eco_trim.tcl` on sign-off's extraction of the routed database), its GDS and views (`build/cft_b0/`), and its sign-off run with `signoff/cft_b0.toml`, `make b0-targets` and `make b0-clock-net-slew`. |
+| `make a0-identity` | A0's databases, netlists, views and GDS against release 1.0's (`runs/a0_release.sha256`, written by `make a0-release-hashes`); SPEF files are compared without their `*DATE` line and the GDS without its time stamps. `make a0-identity-case` shows it failing on a changed list. |
 | `make pin-order` | The pin table of the integration notes (`doc/pin_order.csv`), written from the final database. |
 | `make scan-shift`, `make reset-x` | The scan shift simulation of every chain of the final database, and the four-state reset simulation of the RTL. |
 | `make check-targets`, `make clock-report`, `make clock-net-slew`, `make wire-cap-ratio` | The specification's targets that sign-off does not measure, clock latency and skew by group, the transition on every clock-network pin at SS, TT and FF on sign-off's parasitics, and sign-off's extracted wire capacitance against the repair's estimate, net by net. |
@@ -153,8 +196,9 @@ levels is needed.
 took 23 minutes at low priority beside a sign-off run, and 16 minutes alone
 on 8 threads.
 
-Stage times of the clean `make signoff`, on 8 threads at low priority beside
-the sign-off runs (runs/release_runs.rst):
+Stage times of release 1.0's clean `make signoff`, on 8 threads at low
+priority beside the sign-off runs (runs/release_runs.rst). Release 1.1 runs
+these parts side by side, and its clean run has not been made yet:
 
 | Part | Stages and wall times |
 |---|---|
@@ -165,6 +209,26 @@ the sign-off runs (runs/release_runs.rst):
 | B0 views | finish 35 s, netlists and LEF 130 s, shift SDC 57 s, SS 331 s, TT 308 s, FF 281 s, GDS 44 s |
 | B0 sign-off | `signoff run --release`, 8 threads: 2 h 26 min (rtl check 8,730 s) |
 | Own checks | B0's targets and clock network, then A0's scan shift (207 s), four-state reset (3 s), targets, clock report and clock network: 33 min, all passed |
+
+## Hand-off views
+
+`make views` writes A0's hand-off views into `build/cft/views`, and
+`make b0-views` writes B0's into `build/cft_b0/views` (flow/views.mk,
+flow/views.tcl).
+
+| View | Files |
+|---|---|
+| Netlists | `cft.v`, and `cft_power.v` with the supply connections |
+| Layout | `cft.def`, and the LEF abstract `cft.lef` |
+| Constraints | `cft_func.sdc`, `cft_shift.sdc` |
+| Timing models | `cft_SS.lib`, `cft_TT.lib`, `cft_FF.lib` |
+| Parasitics | `cft_SS.spef`, `cft_TT.spef`, `cft_FF.spef` |
+
+The three SPEF files are one extraction written three times. The ASAP7 kit
+has one RC set, so each corner's session extracts the routed database with the
+same rules, and the files differ only in their `*DATE` line. Integration must
+not take them for corner extractions. Each Liberty model is timed with its own
+corner's cell libraries on that one extraction.
 
 ## Tools
 
