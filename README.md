@@ -159,7 +159,8 @@ Open:
   changed nets alone was tried and not used (runs/b0_eco.rst).
 - The new order of `make signoff` has not run end to end. Its parts ran one by
   one on this build: A0's views on 2 threads, which equal those on 8 threads,
-  B0's chain, B0's GDS and `make b0-targets`.
+  B0's chain (its fourth route session started by hand after the stage's
+  limit of three, now six), B0's GDS and `make b0-targets`.
 - The plan's register skew, 105.0 ps at SS against 50 ps, missed by three
   trials and listed in `signoff/pending`
   (runs/clock_skew_balance.rst).
