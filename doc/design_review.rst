@@ -205,14 +205,19 @@ as ``+test=review``.
        under the fields its bytes were accepted under. A cut inside an open
        packet marks both segments bad. Entries that share a context must
        agree, so a cut follows only a map write. A disabled entry's bytes
-       leave by flush under the old fields. One case is left: a rewrite that
-       meets a segment just closed full, while a packet is open, sends the
-       packet's rest to the new destination without a bad mark, since an
-       empty segment is not cut. It stands in ``signoff/pending``.
+       leave by flush under the old fields. A rewrite that meets a segment
+       just closed full while a packet is open has no bytes to cut, so the
+       first cell under the new fields marks the context bad and the next
+       segment carries the bad flag.
      - ``map_retarget``: rewrites to a new destination with and without an
        open packet, a template-only change, unchanged fields, a flush before
        the first new cell and a disabled entry, then random rewrites under
-       traffic. ``FIGURE bytes_under_replaced_entry`` must be 0.
+       traffic. ``FIGURE bytes_under_replaced_entry`` must be 0. Its
+       exact-close cases ("exact close before a rewrite" and "exact close
+       inside a packet before a rewrite", under two pairs of fields each)
+       close a full segment just ahead of the rewrite and require the next
+       segment under the new fields, with the bad flag set only inside a
+       packet.
    * - S5
      - A flush takes a lookup slot, so a mix that flushes 23 contexts once a
        timeout accepts 0.989 cells per cycle, and the rate runs that leave

@@ -299,9 +299,11 @@ cells and drops. Both are clear after a core reset.
        cleared.
 
 A bad mark is therefore carried in the header of the next new cell that the
-context closes after the event. The receiver discards every packet that has a
-byte in a new cell whose bad flag is set, and the packet that such a cell's
-start cuts short.
+context closes after the event. A cell's own mark goes to the segment that
+holds its first byte: the next segment when the cell cuts the open one, the
+segment that it closes when it closes one full. The receiver discards every
+packet that has a byte in a new cell whose bad flag is set, and the packet
+that such a cell's start cuts short.
 
 New cell
 --------
@@ -369,9 +371,11 @@ buffer and credits stop until room returns.
 Flush timer
 -----------
 
-A context's timer restarts whenever a cell for it is accepted. When a context
-has gone ``FLUSH_TIMEOUT`` cycles without an accepted cell and its open segment
-is not empty, its segment is closed as flushed within 64 cycles. This bound
+A context's timer restarts whenever a cell for it is accepted. It expires
+``FLUSH_TIMEOUT`` cycles after that cell, and a cell accepted in the cycle of
+expiry is in the flushed segment. When a context has gone ``FLUSH_TIMEOUT``
+cycles without an accepted cell and its open segment is not empty, its segment
+is closed as flushed within 64 cycles. This bound
 holds for a ``FLUSH_TIMEOUT`` of 64 or more, the range that is supported, and
 while the ready queue and the staging pool have room. While ``out_ready`` is held low the queue
 fills, and the flush waits until it has room again. A flush is
@@ -433,7 +437,7 @@ writes. While both domains are out of reset, ``reg_ack`` rises at most 12
        finished. Bits 24:16 give the number of free staging rows of 64
        bytes, out of 256. Each context always holds the row that its next
        byte goes to, so the count is ``256 - CONTEXTS`` when the CFT is idle
-       and every segment has been sent.
+       and every segment has been sent. Other bits read 0.
    * - 0x004
      - ``MAP_STAGE``
      - RW
@@ -506,8 +510,9 @@ Where requests meet
    * - Flush against a cell of the same context
      - A cell accepted before the flush closes the segment is in that segment;
        a cell accepted one cycle before the closing cycle cancels the flush.
-       If such a cell closes a full segment, the flush closes the segment
-       that holds its remaining bytes. No byte is lost or sent twice.
+       If a cell accepted two or more cycles before the closing cycle closes
+       a full segment or cuts the segment, the flush closes the segment that
+       holds that cell's remaining bytes. No byte is lost or sent twice.
    * - A beat read against the write of the same staging word
      - Not visible: every byte that a beat carries is written at least one
        edge before the beat's read, and a read on the edge of a write to the
@@ -541,5 +546,6 @@ changes no core state. The register port does not raise ``reg_ack`` while either
 domain is in reset, except that an access already performed may still be
 acknowledged on the first three ``clk_reg`` edges after ``rst_core_n`` falls.
 A write that meets a core reset leaves either the written value or the reset
-value. A request raised in the first ``clk_reg`` cycle after either reset ends
-is held until both domains are out of reset and is then performed normally.
+value. A request raised while the core is in reset, or in the first
+``clk_reg`` cycle after either reset ends, is held until both domains are out
+of reset and is then performed normally.
