@@ -190,6 +190,10 @@ DRC, LVS, antenna, IR and the rest) were not run on this B0. Its worst pin at
 SS is 74.97 ps, so the repair's zero margin on logic nets still leaves the
 worst transition at the limit.
 
+B0's full ``signoff run --release`` was then made in release 1.1's clean run
+of eb29739 and ended SIGNOFF PASS, 29 passed, goals 4 of 4 and record 22 of
+22, with the same figures (runs/release_runs.rst).
+
 Times of the chain, from the files' times and the stages' logs:
 
 .. list-table::

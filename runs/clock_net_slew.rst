@@ -259,3 +259,33 @@ check still holds clock-network pins to the signal limit::
            place24399/A 0.1473 ns (at most 0.1)
 
 The row stays in ``signoff/pending``, and ``make clock-net-slew`` stands in.
+
+Run again on release 1.1's clean rebuild
+----------------------------------------
+
+The row was tried a third time with signoff 1.6d and OpenROAD 26Q2, on A0's
+final database of the clean ``make signoff SIGNOFF_ARGS=--release`` of
+eb29739 (runs/release_runs.rst), which is release 1.0's database by its
+hash. Its clock-network pins all lie under 75 ps, so sign-off's electrical
+check cannot show a miss on them: its SS max-slew report lists only the worst
+pin, ``_093725_/B`` at 85.97 ps against 100 ps. The timer underneath was
+therefore asked directly, in a short OpenROAD session with the loading of
+``scripts/clock_net_slew.tcl``, A0's func constraints and sign-off's SS
+parasitics, followed by ``report_check_types -max_slew -violators`` after each
+limit below in turn (not kept in the repository):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit set
+     - Pins reported over
+   * - ``set_max_transition -clock_path 30 [all_clocks]``
+     - 0
+   * - ``set_max_transition -data_path 30 [all_clocks]``
+     - 164,193, ``clkbuf_0_clk_core/A`` among them at 69.32 ps
+
+``sta::is_clock`` is true for ``clkbuf_0_clk_core/A``. The timer still holds
+clock-network pins to the data-path limit and applies the clock-path limit to
+none, so the row stays, and ``make clock-net-slew`` stands in. It passed in
+the same run: no clock-network pin over 75 ps, worst 69.3 ps at SS and
+65.8 ps at FF, both at ``clkbuf_0_clk_core/A``.

@@ -182,3 +182,95 @@ check's name::
    A0 clock network:       PASS: no clock-network pin over 75.0 ps at SS, TT or FF
 
 The clock report equals that of the signed-off database line for line.
+
+Release 1.1: clean run
+----------------------
+
+``make signoff SIGNOFF_ARGS=--release`` was started from a fresh clone of
+eb29739 with ``build/`` linked to an empty folder, on an otherwise idle
+machine, at the Makefile's threads (A0's flow and B0's chain 8, A0's views 2,
+A0's sign-off run 5, B0's sign-off run 6). It ran in one session, from 10:05
+to 15:00, and ended with status 0 after 17,696 s (4 h 55 min).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Wall time
+   * - A0: synthesis, floorplan, power grid, scan
+     - 125, 10, 66, 7 s
+   * - A0: placement, stitching, detailed placement
+     - 267, 7, 65 s
+   * - A0: clock tree, global route, detailed route
+     - 363, 531, 1,663 s
+   * - A0: sign-off's extraction of the route, repair, repair's route (three
+       sessions, two stopped on DRT-1231), finish
+     - about 3 min, 448, 2,015, 18 s
+   * - A0 from an empty folder to its final database
+     - 1 h 36 min
+   * - A0's netlists and LEF, GDS, shift SDC, SS, TT and FF models (2 threads)
+     - 62, 20, 27, 134, 141, 161 s
+   * - A0's ``signoff run --release`` (5 threads), beside B0's chain
+     - 1 h 52 min (rtl check 6,757 s)
+   * - A0's own checks, once that run had extracted the parasitics
+     - identity with release 1.0, scan shift, four-state reset, targets,
+       clock report and clock network; ended 12:20, all passed
+   * - B0's chain: sign-off's extraction of A0, repair, route (four sessions,
+       three stopped on DRT-1231), extraction, trim, finish, netlists and
+       LEF, GDS
+     - about 7 min, 944 s, 3,469 s, about 4 min, 173, 14, 55, 21 s; 1 h 29
+       min from A0's final database to B0's GDS
+   * - B0's shift SDC, SS, TT and FF models (2 threads), target check,
+       clock-network check
+     - 32, 144, 149, 155 s; both checks passed
+   * - B0's ``signoff run --release`` (6 threads)
+     - 1 h 49 min (rtl check 6,536 s), from B0's GDS at 13:11 to 15:00
+
+The route's stops were on the same pins as in the builds before:
+``egress.code_data_reg[205]/SE`` and ``egress.trailer_data_reg[313]/D`` in
+A0's repair route, and ``scheduler.entry[37].data_reg[30]/D``,
+``write_rotator.payload_1_reg[330]/D`` and
+``scheduler.entry[7].data_reg[34]/SE`` in B0's. Each stopped session of B0's
+route cost about 14 minutes here.
+
+``make a0-identity`` found all 26 files of runs/a0_release.sha256 equal,
+so A0 is release 1.0's A0 on this machine too, and A0's sign-off figures equal
+release 1.0's: setup +8.1 ps, hold +0.15 ps at FF, power 96.9 mW, record
+check 21 of 21. B0 repeats the build of runs/b0_eco.rst exactly in its
+counts: 255 register nets over 72 ps took 512 cells, 1,759 cells added and 7
+resized, 46 pins over 75 ps after the route, 21 drivers swapped, 0 left.
+
+Verdicts::
+
+   SIGNOFF PASS cft: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cft_b0: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+The clone lay outside the project's working folder, so sign-off found no lock
+to compare and marked the lock check not applicable. ``signoff run --only
+lock`` of both configurations in the working folder, whose ``signoff/`` equals
+the clone's, passed (2 of 2 and 1 of 1 items), and ``signoff lock`` printed
+LOCK PASS.
+
+The project's checks printed::
+
+   A0 identity:            26 of 26 files equal the list
+   A0 scan shift:          scan flops in chains: 16414 of 16414, SCAN TRACE PASS, SCAN SHIFT PASS
+   A0 four-state reset:    RESET X PASS
+   A0 targets:             PASSED: targets, 0 failing
+   A0 clock report:        clk_core registers 16287 SS 297.1 330.2 402.1 105.0 60.1
+   A0 clock network:       PASS: no clock-network pin over 75.0 ps at SS, TT or FF
+   B0 targets:             PASSED: targets, 0 failing
+   B0 clock network:       PASS: no clock-network pin over 75.0 ps at SS, TT or FF
+
+B0's run passed its goals (4 of 4 items, 1.90% of A0's instances changed
+against 3%) and its record check (22 of 22 items against runs/signoff.csv).
+Its figures: setup +10.0 ps at SS (func) and +337.3 ps (shift), hold +1.2,
++7.1 and +11.8 ps at FF, TT and SS with 10 ps of uncertainty, power 97.2 mW,
+static IR drop 1.08%, 95,783 placed cells and 14,655.5 um2 of cell area,
+0 DRC and 0 router violations. They equal those of the partial run of
+runs/b0_eco.rst.
+
+The run took 4 h 55 min against the 5 h aimed at. Its critical path is A0's
+flow (1 h 36 min), B0's chain (1 h 29 min) and B0's sign-off run (1 h 49 min).
+B0's chain took 1 h 29 min against the 45 min aimed at, 58 minutes of it in
+the route, whose three stopped sessions cost about 43 minutes.

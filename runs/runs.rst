@@ -290,3 +290,12 @@ from the routes.
      - 0
      - 0 router violations; DRC not run
      - 1,759 added, 28 resized, 3 moved (1.90%); 0 pins over 75 ps; about 74 min of chain stages
+   * - `Release 1.1 clean run <release_runs.rst>`_
+     - eb29739; empty build folder, Makefile's threads
+     - ``make signoff SIGNOFF_ARGS=--release`` to its end, status 0 in 4 h 55 min: A0 and B0 to GDS and views, both sign-off runs SIGNOFF PASS (28 and 29 passed, lock checked in the working folder), the project's checks passed
+     - +8.1 and +10.0 (sign-off)
+     - 0
+     - +0.15 and +1.2 (sign-off)
+     - 0
+     - sign-off's DRC passed
+     - A0 equal to release 1.0 in 26 of 26 files; B0 chain 1 h 29 min

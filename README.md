@@ -16,8 +16,11 @@ Release 1.0 (commit 723e422, listed under Releases below) is signed off: one
 to GDS, ended SIGNOFF PASS for both configurations under the release bars, and
 the project's own checks passed (runs/release_runs.rst). The register-skew
 target of the plan is missed and listed in `signoff/pending`. Release 1.1
-changes only B0's ECO and the order of `make signoff`, and is not yet signed
-off (see Status).
+(commit eb29739) changes only B0's ECO and the order of `make signoff`, and is
+signed off the same way: its clean `make signoff SIGNOFF_ARGS=--release` ended
+with status 0 in 4 h 55 min, both sign-off runs ended SIGNOFF PASS, A0's
+databases, views and GDS equal release 1.0's file by file, and the project's
+own checks passed (runs/release_runs.rst).
 
 - A0: the full `signoff run signoff/cft.toml --record` of the final database
   (RTL of 829b775, route of the flow of 6db79d8, post-route repair of
@@ -33,7 +36,15 @@ off (see Status).
   Sign-off holds clock-network pins to the 100 ps signal limit rather than
   the 75 ps clock limit of the SDC, so that part of the requirement rests on
   the project's own check, and `signoff/pending` keeps a `tool:` row for it.
-- B0: the ECO of e92ed38 repairs A0's final database in three rounds, each
+- B0 of release 1.1: one repair round on sign-off's extraction of A0, with a
+  4% margin on the nets of frozen registers, A0's route, and a trim of 21
+  drivers to SLVT on sign-off's extraction of the routed database
+  (runs/b0_eco.rst). Sign-off counts 1,759 cells added, 28 resized and 3
+  moved, 1.90% of A0's instances. Its `signoff run --release` in the clean
+  run ended SIGNOFF PASS, 29 passed with the frozen, goals and record checks
+  among them (1 h 49 min on 6 threads), and `make b0-targets` and
+  `make b0-clock-net-slew` passed on the same database.
+- B0 of release 1.0: the ECO of e92ed38 repairs A0's final database in three rounds, each
   on sign-off's extraction of the round before, to the B0 rules (10 ps hold
   uncertainty, 75 ps transition). It changed 1.36% of A0's instances (3%
   allowed), kept every register's cell and routed clean (runs/b0_eco.rst).
@@ -69,48 +80,49 @@ Each release is named by its commit. Release 1.0 is rebuilt by checking out
 commit 723e422 and running `make signoff`, with `SIGNOFF_ARGS=--release` for
 the release bars under which it was signed off. Commit 723e422 keeps the flow,
 constraints, Makefile and sign-off configurations of a408096 and 23e90b7, the
-commits from which the clean run of release 1.0 was made.
+commits from which the clean run of release 1.0 was made. Release 1.1 is
+commit eb29739, and the commits after it change only documents and run
+records.
 
 | Version | Commit | What changed | Signed off by |
 |---|---|---|---|
 | 1.0 | 723e422 | The first release. | The clean `make signoff SIGNOFF_ARGS=--release`, run in two working sessions into a build folder that started empty, which ended with status 0. It built A0 and B0 to GDS and views, both sign-off runs ended SIGNOFF PASS with 29 and 30 checks passed, and the project's checks passed (runs/release_runs.rst). |
-| 1.1 | To be given by the release run | B0's repair in one round, with a margin of 4% on the nets of frozen registers, and a trim of drivers to SLVT on the routed database in place of the second and third rounds. `make signoff` runs B0's chain, A0's checks and both sign-off runs side by side, and checks A0 against release 1.0. | Pending |
+| 1.1 | eb29739 | B0's repair in one round, with a margin of 4% on the nets of frozen registers, and a trim of drivers to SLVT on the routed database in place of the second and third rounds. `make signoff` runs B0's chain, A0's checks and both sign-off runs side by side, and checks A0 against release 1.0. | The clean `make signoff SIGNOFF_ARGS=--release` of eb29739, run in one session into a build folder that started empty, which ended with status 0 in 4 h 55 min. Both sign-off runs ended SIGNOFF PASS with 28 and 29 checks passed, the lock check passed in the working folder, `make a0-identity` found A0 equal to release 1.0, and the project's checks passed (runs/release_runs.rst). |
 
 ## Targets
 
 The A0 column is the full `signoff` run of A0's final database of 903c7dc
 (RTL of 829b775, route of 6db79d8), on 5 threads, with the project's target
-check, clock report and clock-network check on the same database. The B0
-column is the full `signoff` run of B0's final database of e92ed38 (three
-repair rounds on that A0), on 10 threads, with `make b0-targets` and
-`make b0-clock-net-slew` on the same database. The clean rebuild of
-runs/release_runs.rst reproduced both databases exactly, and its release runs
-and checks read the same figures. These are release 1.0's figures; release
-1.1's B0 figures so far are under Status and in runs/b0_eco.rst. Timing is
+check, clock report and clock-network check on the same database. The clean
+runs of releases 1.0 and 1.1 reproduced that A0 exactly, and their sign-off
+runs and checks read the same figures. The B0 column is release 1.1's B0:
+the `signoff run --release` of B0's final database in the clean run of
+eb29739, on 6 threads, with `make b0-targets` and `make b0-clock-net-slew` on
+the same database (runs/release_runs.rst, runs/b0_eco.rst). Timing is
 sign-off's, with 5% OCV and its own extraction.
 
 | Target | Specification | A0 | B0 | Run |
 |---|---|---|---|---|
-| Core clock | 941 ps at SS with OCV | setup +8.1 ps, TNS 0 (`out_ready` to an egress skid's clock-gate enable) | setup +11.5 ps, TNS 0 (the same path) | `signoff` slack |
+| Core clock | 941 ps at SS with OCV | setup +8.1 ps, TNS 0 (`out_ready` to an egress skid's clock-gate enable) | setup +10.0 ps, TNS 0 | `signoff` slack |
 | Register port clock | 5 ns | met within the run above | met within the run above | `signoff` slack |
-| Scan shift | 10 ns | setup +338.4 ps at SS in `shift` | +338.4 ps | `signoff` slack |
-| Hold | 5 ps uncertainty in A0, 10 ps in B0 | +0.2 ps at FF, +3.9 ps at TT, +4.7 ps at SS, both modes | +1.6 ps at FF, +7.6 ps at TT, +12.5 ps at SS, both modes (-3.4 ps before the repair) | `signoff` slack |
-| Signal transition | 100 ps in A0, 75 ps in B0 | 0 pins over 100 ps at any corner; worst 86.0 ps at SS | 0 pins over 75 ps at any corner; worst 75.0 ps at SS (74.999 ps, `context_pipeline.slot[2].template_kept_reg[8]/SI`), 69.1 ps at FF | `signoff` electrical |
+| Scan shift | 10 ns | setup +338.4 ps at SS in `shift` | +337.3 ps | `signoff` slack |
+| Hold | 5 ps uncertainty in A0, 10 ps in B0 | +0.2 ps at FF, +3.9 ps at TT, +4.7 ps at SS, both modes | +1.2 ps at FF, +7.1 ps at TT, +11.8 ps at SS, both modes | `signoff` slack |
+| Signal transition | 100 ps in A0, 75 ps in B0 | 0 pins over 100 ps at any corner; worst 86.0 ps at SS | 0 pins over 75 ps at any corner; worst 74.97 ps at SS, 68.6 ps at TT, 69.2 ps at FF | `signoff` electrical |
 | Clock transition at register and macro clock pins | 75 ps, 60 ps at TT | 51.3 ps at TT, 0 of 16,418 pins over | passed | `signoff` clocks |
-| Clock transition on the rest of the clock network | 75 ps throughout | 0 of 27,507 pins over; worst 69.3 ps at SS, 66.3 ps at TT, 65.8 ps at FF (`clkbuf_0_clk_core/A`) | A0's tree, frozen: 0 pins over; worst 69.3 ps at SS, 66.2 ps at TT, 65.8 ps at FF | `make clock-net-slew`, `make b0-clock-net-slew` |
+| Clock transition on the rest of the clock network | 75 ps throughout | 0 of 27,507 pins over; worst 69.3 ps at SS, 66.3 ps at TT, 65.8 ps at FF (`clkbuf_0_clk_core/A`) | A0's tree, frozen: 0 pins over; worst 69.8 ps at SS, 66.7 ps at TT, 66.3 ps at FF | `make clock-net-slew`, `make b0-clock-net-slew` |
 | Register skew | tree target 50 ps at SS among `clk_core` registers | **open**: 105.0 ps at SS, 75.4 ps at TT, 59.8 ps at FF | frozen | `make clock-report` |
 | Macro clock lead | about 40 ps | 39.6 ps at SS, mean of 35 pins | frozen | `make clock-report` |
 | Port-register skew | within 47.05 ps (5%) of the mean arrival | 31.5 ps from the mean at SS (1,061 registers); sign-off's check passed | frozen | `signoff` clocks |
-| SLVT share | at most 25% of instances | 0.56% (523 of 94,024) | 0.74% (709 of 95,345) | `make check-targets`, `make b0-targets` |
-| Hold-buffer area | under 10% of cell area after the ECO | 1.21% (1,727 delay cells) | 1.45% (2,078 delay cells) | `make check-targets`, `make b0-targets` |
-| Placed cells | about 48,000 planned, at most 96,000 | 94,024 (1.96 times the plan) | 95,345 (1.99 times the plan) | `make check-targets`, `make b0-targets` |
+| SLVT share | at most 25% of instances | 0.56% (523 of 94,024) | 0.78% (744 of 95,783) | `make check-targets`, `make b0-targets` |
+| Hold-buffer area | under 10% of cell area after the ECO | 1.21% (1,727 delay cells) | 1.43% (2,066 delay cells) | `make check-targets`, `make b0-targets` |
+| Placed cells | about 48,000 planned, at most 96,000 | 94,024 (1.96 times the plan) | 95,783 (2.00 times the plan) | `make check-targets`, `make b0-targets` |
 | Pin sides, routing layers | ingress west, egress east, the rest south; signals M1 to M7 | 0 of 1,147 pins misplaced; 0 nets above M7 | the same | `make check-targets` |
-| B0 changes | at most 3% of A0's instances; registers, clock tree, macros and pins frozen | - | 1,321 added (970 slew buffers, 351 hold cells), 7 resized, 0 moved of 97,482 (1.36%); every register keeps its cell; sign-off's goal passed at 1.42% (it also counts 3 cells moved); its frozen check passed 6 of 6 items | B0 repair; `signoff` goals, frozen |
+| B0 changes | at most 3% of A0's instances; registers, clock tree, macros and pins frozen | - | 1,759 added and 7 resized by the repair (512 of the added on 255 register nets), 21 drivers swapped to SLVT by the trim; every register keeps its cell; sign-off's goal passed at 1.90% (1,759 added, 28 resized, 3 moved); its frozen check passed 6 of 6 items | B0 repair; `signoff` goals, frozen |
 | Outline | 1.3 times as tall as wide, die at most 36,700 um2 | 167.62 x 217.89 um (36,522 um2), ratio 1.2999 | A0's | `signoff` placement |
 | Utilization | 46% | 46.19% at the floorplan | - | `make check-targets` |
 | Global-route overflow | none | 0 | - | flow report |
-| Router and DRC | none | 0 router violations, 0 DRC violations in sign-off's DRC | 0 router violations in each round's route; sign-off's DRC passed | `signoff` routing, drc |
-| Power and static IR drop | 3% per rail at SS | 96.9 mW (58.9 mW in macros); 1.01% on VDD (6.4 mV), 1.08% on VSS (6.8 mV) | 97.1 mW (58.9 mW in macros); 1.01% on VDD (6.4 mV), 1.08% on VSS (6.8 mV) |  `signoff` ir, power |
+| Router and DRC | none | 0 router violations, 0 DRC violations in sign-off's DRC | 0 router violations; sign-off's DRC passed | `signoff` routing, drc |
+| Power and static IR drop | 3% per rail at SS | 96.9 mW (58.9 mW in macros); 1.01% on VDD (6.4 mV), 1.08% on VSS (6.8 mV) | 97.2 mW (58.9 mW in macros); worst rail 1.08% (6.8 mV) |  `signoff` ir, power |
 | LVS, equivalence | clean | passed | passed, and the frozen check passed 6 of 6 items | `signoff` lvs, equiv, frozen |
 | Sustained rate | 1.0 legacy cells per cycle | 1.0000 | the same RTL | bench |
 | Latency | at most 13 cycles | 11 cycles | the same RTL | bench |
@@ -131,43 +143,36 @@ group and the clock-network transition check, each seen to fail on a case in
 runs and the clean `make signoff` of A0 and B0 passed, and their own checks
 passed on the same databases.
 
-Release 1.1 is open. Its B0 ECO runs one repair round with a margin of 4% on
-the nets of frozen registers, A0's route, and a trim that swaps the drivers of
-the pins that the route takes over 75 ps to SLVT cells of the same layout on
-sign-off's extraction of the routed database (runs/b0_eco.rst). On this
-build it added 1,759 cells, resized 7 and swapped 21 drivers, and left no pin
-over 75 ps. `make b0-targets` passed with 95,783 placed cells (at most 96,000),
-hold buffers 1.43% of cell area and SLVT 0.78%. Its
-`make signoff` runs B0's chain beside A0's views and sign-off run, A0's own
-checks once that run has extracted the parasitics, and B0's sign-off run once
-B0's GDS is written. A0's outputs are checked against release 1.0's by
-`make a0-identity` (runs/a0_release.sha256).
+Release 1.1 is signed off. Its B0 ECO runs one repair round with a margin of
+4% on the nets of frozen registers, A0's route, and a trim that swaps the
+drivers of the pins that the route takes over 75 ps to SLVT cells of the same
+layout on sign-off's extraction of the routed database (runs/b0_eco.rst). It
+added 1,759 cells, resized 7 and swapped 21 drivers, and left no pin over
+75 ps. `make signoff` runs B0's chain beside A0's views and sign-off run, A0's
+own checks once that run has extracted the parasitics, and B0's sign-off run
+once B0's GDS is written. A0's outputs are checked against release 1.0's by
+`make a0-identity` (runs/a0_release.sha256). The clean run of eb29739 ended
+with status 0 in 4 h 55 min on an idle machine, with both sign-off runs at
+SIGNOFF PASS and every own check passed (runs/release_runs.rst).
 
 Open:
-- Release 1.1 is not signed off. The clean `make signoff SIGNOFF_ARGS=--release`
-  of its commit has not been run, and B0's full sign-off run on the new ECO
-  has not been run either. A partial sign-off run of it passed the parasitics,
-  slack, electrical, frozen, placement, size and power checks (setup
-  +10.0 ps, hold +1.2 ps at FF with 10 ps, no pin over 75 ps, 1.90% changed)
-  and renewed B0's figures in `runs/signoff.csv`; its goals check failed only
-  on the bench figure that the partial run leaves out (runs/b0_eco.rst).
-  `make b0-clock-net-slew` passed (worst 69.8 ps at SS).
-- B0's chain from A0's final database to B0's GDS took about 74 minutes of
-  stages on this build, against the 45 minutes aimed at. Its route visits the
-  whole die twice in each session and stopped three times on pins without
-  access points (DRT-1231), each stop costing a new session. A route of the
+- B0's chain from A0's final database to B0's GDS took 1 h 29 min in the
+  clean run, against the 45 minutes aimed at, 58 minutes of it in the route.
+  Its route visits the whole die twice in each session and stopped three
+  times on pins without access points (DRT-1231), on the same pins in every
+  build, each stop costing a new session of about 14 minutes. A route of the
   changed nets alone was tried and not used (runs/b0_eco.rst).
-- The new order of `make signoff` has not run end to end. Its parts ran one by
-  one on this build: A0's views on 2 threads, which equal those on 8 threads,
-  B0's chain (its fourth route session started by hand after the stage's
-  limit of three, now six), B0's GDS and `make b0-targets`.
+- B0's worst transition is 74.97 ps at SS against 75 ps, so the trim leaves
+  almost no margin.
 - The plan's register skew, 105.0 ps at SS against 50 ps, missed by three
   trials and listed in `signoff/pending`
   (runs/clock_skew_balance.rst).
 - The `tool:` row for sign-off's clock-network transition limit, for which
   `make clock-net-slew` stands in. It was tried again with signoff 1.6d, and
   the electrical check still passed 9 clock-network pins over 75 ps on an
-  earlier database (runs/clock_net_slew.rst).
+  earlier database. On release 1.1's A0, with signoff 1.6d and OpenROAD
+  26Q2, the timer still applies a `-clock_path` transition limit to no pin
+  (runs/clock_net_slew.rst).
 - The RTL check leaves 199 points to random simulation, all in the cones of
   four XOR trees (runs/rtl_check_points.rst), so each sign-off run lasts as
   long as its random part.
@@ -197,19 +202,20 @@ levels is needed.
 took 23 minutes at low priority beside a sign-off run, and 16 minutes alone
 on 8 threads.
 
-Stage times of release 1.0's clean `make signoff`, on 8 threads at low
-priority beside the sign-off runs (runs/release_runs.rst). Release 1.1 runs
-these parts side by side, and its clean run has not been made yet:
+Stage times of release 1.1's clean `make signoff SIGNOFF_ARGS=--release` of
+eb29739, on an idle machine (runs/release_runs.rst). Its parts after A0's
+final database run side by side within 15 threads:
 
 | Part | Stages and wall times |
 |---|---|
-| A0 flow | synthesis 295 s, floorplan 22 s, power grid 167 s, scan 20 s, placement 929 s, stitching 20 s, detailed placement 153 s, clock tree 680 s, global route 991 s, detailed route 3,183 s, sign-off's extraction of the route 371 s, repair 823 s, repair route 2,794 s (three sessions, two stopped on DRT-1231), finish 21 s; 3 h 6 min with the GDS and views |
-| A0 views | netlists and LEF 104 s, shift SDC 46 s, Liberty and SPEF at SS 295 s, TT 363 s, FF 325 s, GDS 40 s |
-| A0 sign-off | `signoff run --release`, 5 threads: 2 h 23 min (rtl check 8,560 s) |
-| B0 rounds | extraction of A0 623 s (this and the extractions between rounds from the files' times); repairs 684, 1,075, 1,056 s; routes 2,545, 1,328, 1,721 s; extractions between rounds 502 and 404 s |
-| B0 views | finish 35 s, netlists and LEF 130 s, shift SDC 57 s, SS 331 s, TT 308 s, FF 281 s, GDS 44 s |
-| B0 sign-off | `signoff run --release`, 8 threads: 2 h 26 min (rtl check 8,730 s) |
-| Own checks | B0's targets and clock network, then A0's scan shift (207 s), four-state reset (3 s), targets, clock report and clock network: 33 min, all passed |
+| A0 flow, 8 threads | synthesis 125 s, floorplan 10 s, power grid 66 s, scan 7 s, placement 267 s, stitching 7 s, detailed placement 65 s, clock tree 363 s, global route 531 s, detailed route 1,663 s, sign-off's extraction of the route about 3 min, repair 448 s, repair route 2,015 s (three sessions, two stopped on DRT-1231), finish 18 s; 1 h 36 min |
+| A0 views, 2 threads | netlists and LEF 62 s, GDS 20 s, shift SDC 27 s, Liberty and SPEF at SS 134 s, TT 141 s, FF 161 s |
+| A0 sign-off | `signoff run --release`, 5 threads: 1 h 52 min (rtl check 6,757 s) |
+| A0 own checks | identity with release 1.0, scan shift, four-state reset, targets, clock report, clock network: all passed, 29 min after A0's sign-off run had started |
+| B0 chain, 8 threads | sign-off's extraction of A0 about 7 min, repair 944 s, route 3,469 s (four sessions, three stopped on DRT-1231), extraction about 4 min, trim 173 s, finish 14 s, netlists and LEF 55 s, GDS 21 s; 1 h 29 min |
+| B0 views and checks | shift SDC 32 s, SS 144 s, TT 149 s, FF 155 s; `make b0-targets` and `make b0-clock-net-slew` passed |
+| B0 sign-off | `signoff run --release`, 6 threads: 1 h 49 min (rtl check 6,536 s) |
+| Whole run | 4 h 55 min, status 0 |
 
 ## Hand-off views
 
