@@ -604,7 +604,9 @@ when its last line is ``BENCH PASS``. Each run starts from power-up, and
    * - ``reset_core``
      - Power-up with random flop and memory contents, core resets in
        mid-traffic and across register accesses, and the credit return after
-       ``MAP_ENABLE``. Run with two seeds.
+       ``MAP_ENABLE``. A core reset then falls in each cycle from the send of
+       a lone cell until after its flushed cell's first beat, and ``FLUSHES``
+       must read 0 after each. Run with two seeds.
    * - ``reset_register``
      - Register resets during a map write, a read and an acknowledged access,
        under full traffic.

@@ -42,3 +42,20 @@ bench: $(BENCH_DIR)/obj/Vcft_tb
 	@mkdir -p $(BENCH_DIR)/logs; failed=0; \
 	$(foreach run,$(BENCH_RUNS),$(call bench_run,$(run))) \
 	exit $$failed
+
+# reset_core must fail on a copy of the RTL whose flush event flag has no reset
+BENCH_CASE := $(BENCH_DIR)/cases/flush_count_unreset
+.PHONY: bench-case
+bench-case:
+	rm -rf $(BENCH_CASE)
+	mkdir -p $(BENCH_CASE)/rtl
+	cp rtl/*.v $(BENCH_CASE)/rtl/
+	sed -f tests/cases/context_flush_count_unreset.sed rtl/cft_context.v > $(BENCH_CASE)/rtl/cft_context.v
+	if cmp -s rtl/cft_context.v $(BENCH_CASE)/rtl/cft_context.v; then \
+	  echo "the case left cft_context.v unchanged"; exit 1; fi
+	$(BENCH_VERILATOR) -Mdir $(BENCH_CASE)/obj $(patsubst rtl/%,$(BENCH_CASE)/rtl/%,$(BENCH_FILES)) \
+	  > $(BENCH_CASE)/build.log 2>&1 || { grep -E '%Error' $(BENCH_CASE)/build.log | head -30; exit 1; }
+	$(BENCH_CASE)/obj/Vcft_tb $(BENCH_ARGS_reset_core) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_CASE)/reset_core.log 2>&1 || true
+	if grep -qx 'BENCH PASS' $(BENCH_CASE)/reset_core.log; then \
+	  echo "reset_core passed a flush event flag without reset"; exit 1; fi
+	grep 'BENCH FAIL test reset_core .*FLUSHES reads 1 after a core reset' $(BENCH_CASE)/reset_core.log

@@ -114,6 +114,7 @@ module cft_tb;
   int core_low_edges;
   longint core_release_cycle;
   int core_resets;
+  longint reset_fall_cycle;
   int reg_low_edges;
   int core_low_reg_edges;
   int reg_resets;
@@ -2250,6 +2251,7 @@ module cft_tb;
   task automatic core_reset_pulse(int low_cycles);
     @(posedge clk_core);
     #(period_ns * 0.37);
+    reset_fall_cycle = cycle;
     rst_core_n = 0;
     repeat (low_cycles) @(posedge clk_core);
     #(period_ns * 0.61);
@@ -2325,10 +2327,56 @@ module cft_tb;
     end
   endtask
 
+  // FLUSHES must read 0 after a core reset even when the flush was counted in
+  // the cycle before the reset reached the counters. The pin falls once in
+  // every cycle from a lone cell's send until after its flushed cell's first
+  // beat, so one of the resets meets the count whatever the pipeline depth.
+  task automatic flush_count_reset_sweep(output int resets);
+    int timeout;
+    int length;
+    int delay;
+    int first_offset;
+    longint sent;
+    bit [31:0] value;
+
+    timeout = 12;
+    length = 20;
+    first_offset = 4;
+    resets = 0;
+    traffic_on = 0;
+    ready_mode = READY_ALWAYS;
+    wait_credits(IN_CREDITS, 4000);
+    set_flush_timeout(timeout);
+    lone_flush(5, length, delay);
+
+    for (int offset = first_offset; offset <= delay + 4; offset++) begin
+      set_flush_timeout(timeout);
+      send_cell(5, 1, 1, length);
+      wait_sent();
+      sent = last_send_cycle;
+      require(cycle < sent + offset, $sformatf("bench error: flush count sweep reached cycle %0d after the send, past offset %0d", cycle - sent, offset));
+      while (cycle + 1 < sent + offset) begin
+        @(posedge clk_core);
+      end
+      core_reset_pulse(4);
+      resets++;
+      require(reset_fall_cycle - sent == offset, $sformatf("bench error: flush count sweep reset fell %0d cycles after the send, expected %0d", reset_fall_cycle - sent, offset));
+      wait_ready_status();
+      reg_read_word(ADDR_FLUSHES, value);
+      require(value == 0, $sformatf("FLUSHES reads %0d after a core reset that fell %0d cycles after a lone cell was sent, whose flushed cell leaves %0d cycles after its send",
+                                    value, offset, delay));
+      reg_write_word(ADDR_CONTROL, 1);
+      wait_credits(IN_CREDITS, 200);
+    end
+    $display("flush count across a core reset: %0d resets falling %0d to %0d cycles after the send of a lone cell, flushed %0d cycles after its send; FLUSHES read 0 after each",
+             resets, first_offset, delay + 4, delay);
+  endtask
+
   task automatic test_reset_core();
     bit [31:0] value;
     bit [63:0] entry;
     int credits_seen;
+    int sweep_resets;
     cycle_budget = 90000;
 
     // power-up: random map contents, no credit before MAP_ENABLE
@@ -2428,8 +2476,9 @@ module cft_tb;
     end
 
     credit_return_sweep();
+    flush_count_reset_sweep(sweep_resets);
     drain_all();
-    require(core_resets == 8, "core reset count");
+    require(core_resets == 8 + sweep_resets, "core reset count");
     finish_run(200);
   endtask
 

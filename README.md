@@ -195,6 +195,7 @@ levels is needed.
 | `make scan-shift`, `make reset-x` | The scan shift simulation of every chain of the final database, and the four-state reset simulation of the RTL. |
 | `make check-targets`, `make clock-report`, `make clock-net-slew`, `make wire-cap-ratio` | The specification's targets that sign-off does not measure, clock latency and skew by group, the transition on every clock-network pin at SS, TT and FF on sign-off's parasitics, and sign-off's extracted wire capacitance against the repair's estimate, net by net. |
 | `make scan-shift-case reset-x-case check-targets-case check-floorplan-case` | Each own check on a database or RTL made wrong for it, which it must fail. |
+| `make bench-case` | The testbench's `reset_core` run on a copy of the RTL whose flush event flag in `cft_context` has no reset, which it must fail on `FLUSHES` (outside CI, since it builds the testbench a second time). |
 | `make picture` | A layout picture of the final database, or of `PICTURE_DB`; the one above is the latest pass's final database. |
 | `make model` | The Murphi protocol models (outside CI). |
 
